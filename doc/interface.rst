@@ -1,0 +1,227 @@
+Equalizer interface
+===================
+
+The equalizer has four sample ports and four output ports on ``clk``, one register port on ``reg_clk`` and the
+clock, reset and scan pins. Function and timing are in the *Four-carrier LMS equalizer specification*.
+
+Top-level ports
+---------------
+
+In the table n is the carrier number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``cN_in_i``, ``cN_in_q``
+     - in
+     - 10, 10
+     - clk
+     - sample, two's complement
+   * - ``cN_in_valid``
+     - in
+     - 1
+     - clk
+     - the sample is offered in this cycle
+   * - ``cN_out_i``, ``cN_out_q``
+     - out
+     - 12, 12
+     - clk
+     - equalized symbol
+   * - ``cN_out_dec_i``, ``cN_out_dec_q``
+     - out
+     - 6, 6
+     - clk
+     - decision, an odd level
+   * - ``cN_out_valid``
+     - out
+     - 1
+     - clk
+     - the outputs hold a new symbol in this cycle
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     -
+     - register port clock and reset
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1, 1
+     - reg_clk
+     - request and its direction (1 writes)
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 10, 16
+     - reg_clk
+     - address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 16
+     - reg_clk
+     - acknowledge and read data
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     -
+     - main clock and reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - clk
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18, 18
+     - clk
+     - scan chains, 4n + c for chain c of carrier n, 16 and 17 at the top
+
+Outputs are registered, and every input is registered before it reaches logic.
+
+Sample ports
+------------
+
+A carrier accepts the sample on ``cN_in_i`` and ``cN_in_q`` at a rising edge of ``clk`` where ``cN_in_valid``
+is high, provided that
+
+* the carrier is running (STATUS.RUN, from edge 320 after ``rst_n`` rises or after a restart),
+* and at least 8 cycles have passed since its last accepted sample.
+
+Other samples are discarded without notice. There is no back pressure. ``cN_out_valid`` is high for one cycle,
+exactly 9 cycles after the edge that accepted x(n), for every n from 0 on, and the outputs hold y(n) and d(n)
+in that cycle. They keep their values until the next valid output. The first sample accepted after a start-up
+produces no output.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``:
+
+1. The host drives ``reg_addr``, ``reg_write`` and, for a write, ``reg_wdata``, and raises ``reg_req`` in the
+   same or a later cycle. They stay stable until ``reg_ack`` is high.
+2. The block performs the access and raises ``reg_ack``. For a read ``reg_rdata`` is valid while ``reg_ack`` is
+   high.
+3. The host lowers ``reg_req``, and the block then lowers ``reg_ack``. The next request may rise once
+   ``reg_ack`` is low.
+
+An access takes a few ``reg_clk`` cycles for the synchronizers plus its wait in the ``clk`` domain. Register
+accesses complete within 8 ``clk`` cycles. An access to the master memory waits for the engine and completes
+within 1,000 ``clk`` cycles.
+
+While ``rst_n`` is low, and until the block has left reset, no request is acknowledged, and a waiting request
+completes afterwards on the reset values. While ``reg_rst_n`` is low the host must hold ``reg_req`` low. An
+access that was not acknowledged before ``reg_rst_n`` fell has taken effect once or not at all. A request
+raised in the first cycle after ``reg_rst_n`` rises is served normally.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - read
+     - [15:8] 0xE4, [7:4] LANES, [3:0] 1
+   * - 0x001
+     - STATUS
+     - read, write 1 to clear OVERRUN
+     - [3:0] RUN per carrier, [7:4] OVERRUN per carrier (sticky), [11:8] BANK per carrier
+   * - 0x002
+     - RESTART
+     - write, reads 0
+     - [3:0] a 1 restarts that carrier
+   * - 0x010 + 16n
+     - CONTROL n
+     - read and write
+     - [2:0] QAM (m), [3] ADAPT, [7:4] STEP (s), [11:8] LEAK (L, 0 for none)
+   * - 0x011 + 16n
+     - MAIN_TAP n
+     - read and write
+     - [4:0] main-tap position for the next start-up
+   * - 0x012 + 16n
+     - MSE_WINDOW n
+     - read and write
+     - [3:0] w, the window is 2^w symbols
+   * - 0x013 + 16n
+     - MSE_LOW n
+     - read
+     - [15:0] of the MSE sum, and takes a snapshot of the whole sum
+   * - 0x014 + 16n
+     - MSE_HIGH n
+     - read
+     - [31:16] of the snapshot
+   * - 0x200 + 4(32n + t)
+     - COEF_RE_LOW n t
+     - read and write
+     - [15:0] of the real master coefficient of tap t. A read takes a snapshot of the whole word.
+   * - 0x201 + 4(32n + t)
+     - COEF_RE_HIGH n t
+     - read and write
+     - [7:0] holds bits 23:16, [15:8] reads as the sign
+   * - 0x202 + 4(32n + t)
+     - COEF_IM_LOW n t
+     - read and write
+     - [15:0] of the imaginary master coefficient
+   * - 0x203 + 4(32n + t)
+     - COEF_IM_HIGH n t
+     - read and write
+     - [7:0] holds bits 23:16, [15:8] reads as the sign. A write commits the whole word.
+
+Reset values: CONTROL 0x0082 (16-QAM, adaptation off, s = 8, no leakage), MAIN_TAP 4, MSE_WINDOW 8, STATUS
+0, BANK 0 after start-up. The master memory holds the start-up set after a start-up.
+
+Wide values
+~~~~~~~~~~~
+
+The master coefficients and the MSE sums are wider than the port. Reading a low half (COEF_RE_LOW or MSE_LOW)
+copies the whole value into one snapshot register, and the other halves of that word read from the snapshot,
+so a value read low half first is never torn. The block has one snapshot register for all wide values, so a
+low-half read of another word replaces it.
+
+Writes of COEF_RE_LOW, COEF_RE_HIGH and COEF_IM_LOW are staged, and a write of COEF_IM_HIGH writes the staged
+halves and its own into the word at its address in one memory cycle. Software writes the four halves in address
+order.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - register port and engine on the master memory
+     - The engine has priority. A port access waits for a free cycle and never falls between the engine's read
+       and write of one word, so each access sees the word either before or after an update.
+   * - a coefficient write and an update of that word, ADAPT = 1
+     - The order is free. Either the update is applied to the written value, or the write replaces the updated
+       value and the next block's update is applied to it.
+   * - a coefficient write with ADAPT = 0
+     - The written value stands. The first block service that the engine starts after the write sends it, and
+       it is used from the second block boundary after that block, as for an update.
+   * - two writes of one word
+     - The later write stands.
+   * - a STEP write during a block transfer
+     - The step size of a block is latched as the correlators start on the block's first error, so the block
+       in transfer keeps its step size and the write takes effect in the next block.
+   * - CONTROL, MSE_WINDOW written while samples flow
+     - QAM applies from the next symbol that the slicer forms, ADAPT and LEAK from the next block that the engine
+       serves, MSE_WINDOW from the next window. Software that needs a fixed symbol holds samples back while it
+       writes.
+   * - MAIN_TAP written during a start-up
+     - The start-up keeps the value latched as it began, and the new value serves the next restart.
+   * - RESTART while the carrier's update is pending or in progress
+     - The update is dropped, and the carrier starts afresh.
+   * - ``rst_n`` during a register access
+     - The access waits and completes after the reset, on reset values.
+   * - ``reg_rst_n`` during a register access
+     - The access takes effect once or not at all, and the host must lower ``reg_req`` during the reset.

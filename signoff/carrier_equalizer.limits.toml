@@ -1,0 +1,28 @@
+# One carrier's equalizer partition, placed four times, from its specification.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# About 17,500 cells planned; ceiling of twice that
+cells = 35000
+
+[limits]
+# 3% per rail shared between levels: 1.5% here, 1.5% in equalizer
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCK, FUNCTIONAL MODE
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.273
+uncertainty_ns = [0.05, 0.22]
+
+# CLOCK, SCAN SHIFT AT 25 MHZ
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
