@@ -1,0 +1,82 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TECHNOLOGY := $(PROJECT)/build/flow/technology
+include $(TECHNOLOGY)/technology.mk
+
+export DESIGN_NAME = carrier_equalizer
+export DESIGN_NICKNAME = carrier_equalizer
+export PLATFORM = ihp-sg13g2
+
+RTL_FILES ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/carrier/*.sv)
+ifeq ($(strip $(RTL_FILES)),)
+  $(error no partition RTL in $(PROJECT)/rtl)
+endif
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT)/flow/constraints/carrier_equalizer.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCRIPTS = $(PROJECT)/flow
+
+# CORNERS AND VIEWS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(LANE_SRAM_SLOW_LIB)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(LANE_SRAM_FAST_LIB)
+export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(LANE_SRAM_TYP_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(LANE_SRAM_SLOW_LIB)
+export ADDITIONAL_LEFS = $(LANE_SRAM_LEF)
+export ADDITIONAL_GDS = $(LANE_SRAM_GDS)
+
+# CELLS
+export DONT_USE_CELLS = $(KIT_DONT_USE)
+export FILL_CELLS = $(KIT_FILL_CELLS)
+export TIEHI_CELL_AND_PORT = $(KIT_TIEHI)
+export TIELO_CELL_AND_PORT = $(KIT_TIELO)
+export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export SYNTH_SETUP_MARGIN = 0.50
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
+
+# FLOORPLAN
+# The Python floorplan writes the outline, macros and pins; the flow reads them back from its DEF.
+export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/carrier_equalizer.def
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_CELL_AREA ?=
+# The tree and the repairs add about 15% to the synthesized cells
+export FLOORPLAN_GROWTH = 1.15
+export MACRO_HALO = 25
+export DIE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(KIT_TRACKS)
+export FASTROUTE_TCL = $(KIT_LAYERS_CARRIER_EQUALIZER)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/carrier_equalizer/pdn.tcl
+export SCAN_CHAIN_CLOCKS = clk clk clk clk
+export SCAN_PORT_OFFSET = 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export PLACE_SETUP_MARGIN = 0.30
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_SETUP_MARGIN = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export GRT_SETUP_MARGIN = 0.00
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
+
+# FINISH
+export USE_FILL = 1
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,30 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails join the TopMetal1 straps directly, and the TopMetal1 straps are the partition's supply pins.
+# Metal5 straps in the core, parallel to the rails, left pdngen unable to repair the rails' channels
+# (PDN-0179), so Metal5 carries only the macro grids.
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# MACRO GRIDS
+# The memories' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, crossed here by Metal5 stripes
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
+}
+foreach master [lsort -unique $macro_masters] {
+    define_pdn_grid -name "grid_$master" -macro -cells $master -voltage_domains CORE -halo {2 2 2 2}
+    add_pdn_stripe -grid "grid_$master" -layer Metal5 -width 2.2 -pitch 10.0 -offset 5.0
+    add_pdn_connect -grid "grid_$master" -layers {Metal4 Metal5}
+    add_pdn_connect -grid "grid_$master" -layers {Metal5 TopMetal1}
+}

@@ -1,0 +1,78 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TECHNOLOGY := $(PROJECT)/build/flow/technology
+include $(TECHNOLOGY)/technology.mk
+
+export DESIGN_NAME = equalizer
+export DESIGN_NICKNAME = equalizer
+export PLATFORM = ihp-sg13g2
+
+RTL_FILES ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/top/*.sv)
+ifeq ($(strip $(RTL_FILES)),)
+  $(error no top-level RTL in $(PROJECT)/rtl)
+endif
+export VERILOG_FILES = $(RTL_FILES) $(wildcard $(PROJECT)/rtl/carrier/carrier_equalizer.sv)
+export SDC_FILE = $(PROJECT)/flow/constraints/equalizer.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCRIPTS = $(PROJECT)/flow
+
+# The partition enters as a hard block, from the views of its own run
+PARTITION_RESULTS ?= $(PROJECT)/build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base
+PARTITION_LEF = $(PARTITION_RESULTS)/carrier_equalizer.lef
+
+# CORNERS AND VIEWS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_slow.lib)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(MASTER_SRAM_FAST_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_fast.lib)
+export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(MASTER_SRAM_TYP_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(MASTER_SRAM_SLOW_LIB)
+export ADDITIONAL_LEFS = $(MASTER_SRAM_LEF) $(wildcard $(PARTITION_LEF))
+export ADDITIONAL_GDS = $(MASTER_SRAM_GDS) $(wildcard $(PARTITION_RESULTS)/6_final.gds)
+
+# CELLS
+export DONT_USE_CELLS = $(KIT_DONT_USE)
+export FILL_CELLS = $(KIT_FILL_CELLS)
+export TIEHI_CELL_AND_PORT = $(KIT_TIEHI)
+export TIELO_CELL_AND_PORT = $(KIT_TIELO)
+export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = carrier_equalizer
+export ABC_AREA = 1
+export SYNTH_SETUP_MARGIN = 0.50
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
+
+# FLOORPLAN
+export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/equalizer.def
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(KIT_TRACKS)
+export FASTROUTE_TCL = $(KIT_LAYERS_EQUALIZER)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/scan_swap.tcl
+export SCAN_CHAIN_CLOCKS = clk reg_clk
+export SCAN_PORT_OFFSET = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export PLACE_SETUP_MARGIN = 0.30
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_SETUP_MARGIN = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export GRT_SETUP_MARGIN = 0.00
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
+
+# FINISH
+export USE_FILL = 1
