@@ -211,8 +211,8 @@ Concurrent requests
    * - two writes of one word
      - The later write stands.
    * - a STEP write during a block transfer
-     - The step size of a block is latched as the correlators start on the block's first error, so the block
-       in transfer keeps its step size and the write takes effect in the next block.
+     - The step size of block b is sampled as x(32b+1) is accepted, so the block in transfer keeps its step
+       size and the write takes effect in the next block.
    * - CONTROL, MSE_WINDOW written while samples flow
      - QAM applies from the next symbol that the slicer forms, ADAPT and LEAK from the next block that the engine
        serves, MSE_WINDOW from the next window. Software that needs a fixed symbol holds samples back while it

@@ -44,7 +44,7 @@ Number formats
    * - master coefficient C, per axis
      - 24 bits, two's complement, 1.0 = 2^22
    * - lane sum and filter sum, per axis
-     - 24 bits, two's complement, exact
+     - 24 bits, two's complement, exact (25 for the filter sum with three lanes)
    * - equalized output y, per axis
      - 12 bits, two's complement, 1.0 = 1024
    * - decision d, per axis
@@ -138,15 +138,16 @@ values depend only on the symbol indices.
 When the correlator adds the products of the last symbol of block b to tap j, it resolves the value and splits
 it at the block's step size s_b (0 to 15):
 
-    u_b(j) = A >>> s_b
+    u_b(j) = sat_16(A >>> s_b)
 
-    A = A - u_b(j) 2^s_b
+    A = A mod 2^s_b
 
 so the remainder, from 0 to 2^s_b - 1, keeps running into block b+1 and no gradient is lost or biased. The
+saturation acts only when STEP falls from 15 to 0 with a large remainder and a large positive block sum. The
 values u_b go to a holding array, and the partition raises ``acc_ready`` once tap 0 has been split. The step
-size of block b is the carrier's STEP field as latched when the correlator starts on e(32b). A STEP write
-acknowledged while samples are held back and at least 8 cycles before x(32b+1) is accepted is certain to take
-effect in block b. After a start-up every value A is 0.
+size of block b is the carrier's STEP field as the partition samples it when x(32b+1) is accepted, which is
+while block b - 1 is still being split. A STEP write acknowledged at least 8 cycles before x(32b+1) is accepted
+is certain to take effect in block b. After a start-up every value A is 0.
 
 Update engine
 -------------
@@ -197,8 +198,9 @@ Start-up
 --------
 
 After ``rst_n`` rises, the engine writes a default set for every carrier: master coefficient 2^22 + 0j (1.0)
-at the carrier's MAIN_TAP position, latched when its start-up begins, and 0 at every other tap of the carrier,
-and the recoded set into both banks of every lane memory. Bank 0 is active after start-up. Until a carrier's
+at the carrier's MAIN_TAP position, latched when its start-up begins, and 0 in the carrier's other 31 master
+words, and the recoded set into both banks of every lane memory. A MAIN_TAP of 8 LANES or more leaves the filter
+with no main tap. Bank 0 is active after start-up. Until a carrier's
 start-up is complete its lane memories are not read, it discards samples, and its outputs, error outputs,
 correlators, block counter and MSE window are held.
 
@@ -208,8 +210,10 @@ produced for it. Outputs, errors, correlators and the block count start with x(0
 
 The RESTART register runs the start-up of one carrier again with the MAIN_TAP value written since. The carrier
 stops accepting samples within 8 cycles of the write's acknowledge, its delay line, correlators, holding array,
-block counter and MSE window are cleared as after reset, and its run resumes within 400 cycles of the
-acknowledge as above, with x(-1) the first sample accepted after that. STATUS.RUN shows when a carrier is
+block counter and MSE window in progress are cleared as after reset, samples accepted before the restart
+still give their outputs 9 cycles later, and its run resumes within 400 cycles of
+the acknowledge as above, with x(-1) the first sample accepted after that. The MSE register keeps its last
+value. A restart requested before edge 320 takes effect from edge 320. STATUS.RUN shows when a carrier is
 running. A pending update of the restarted carrier is dropped.
 
 Mean-square-error monitor
@@ -292,7 +296,7 @@ Memories
    * - master memory
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - word 32n + t holds tap t of carrier n, real in bits 23:0 and imaginary in bits 47:24. Words of taps
-       8 LANES to 31 are plain storage.
+       8 LANES to 31 are written 0 at start-up and are otherwise plain storage.
 
 Both macros have ``A_DLY`` and ``B_DLY`` tied high and their BIST ports tied inactive. The read data of a macro
 goes straight into capture flip-flops, because the macro's clock-to-output leaves about 1.1 ns of the cycle.

@@ -1,0 +1,244 @@
+// Registers and master coefficient windows, serving the register port in the clk domain.
+module register_file
+  import equalizer_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           request,
+  input  logic                           request_tag,
+  input  logic                           request_write,
+  input  logic [9:0]                     request_address,
+  input  logic [15:0]                    request_data,
+  output logic                           acknowledge,
+  output logic                           acknowledge_tag,
+  output logic                           idle,
+  output logic [15:0]                    read_data,
+
+  input  logic [CARRIERS-1:0]            run,
+  input  logic [CARRIERS-1:0]            bank,
+  input  logic [CARRIERS-1:0]            swap_overrun,
+  input  logic [CARRIERS-1:0][26:0]      mse,
+  output logic [CARRIERS-1:0]            restart,
+  output logic [CARRIERS-1:0][2:0]       qam,
+  output logic [CARRIERS-1:0]            adapt,
+  output logic [CARRIERS-1:0][3:0]       step,
+  output logic [CARRIERS-1:0][3:0]       leak,
+  output logic [CARRIERS-1:0][4:0]       main_tap,
+  output logic [CARRIERS-1:0][3:0]       mse_window,
+
+  output logic                           memory_request,
+  output logic                           memory_write,
+  output logic [6:0]                     memory_word,
+  output logic [47:0]                    memory_write_data,
+  input  logic                           memory_grant,
+  input  logic                           memory_done,
+  input  logic [47:0]                    memory_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCESS,
+    MEMORY_WAIT,
+    MEMORY_BUSY,
+    DONE,
+    ACKNOWLEDGE
+  } state_t;
+
+  localparam logic [15:0] IDENTITY = {8'hE4, 4'(LANES), 4'd1};
+
+  state_t              state;
+  logic                tag;
+  logic                write;
+  logic [9:0]          address;
+  logic [15:0]         data;
+  logic [CARRIERS-1:0] overrun_seen;
+  logic [CARRIERS-1:0] overrun;
+  logic [47:16]        snapshot;
+  logic [39:0]         staging;
+
+  logic                is_coefficient;
+  logic                is_global;
+  logic                is_carrier;
+  logic [1:0]          field;
+  logic [1:0]          carrier;
+  logic [3:0]          register_index;
+  logic                memory_access;
+  logic [26:0]         carrier_mse;
+  logic [15:0]         register_value;
+
+  // REQUEST CAPTURE
+  // The front end holds tag, address and data stable while its request is high, so they are taken here only
+  // when the synchronized request is first seen.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request) begin
+      write <= request_write;
+      address <= request_address;
+      data <= request_data;
+    end
+  end
+
+  // ADDRESS DECODE
+  assign is_coefficient = address[9];
+  assign field = address[1:0];
+  assign is_global = address[9:2] == '0;
+  assign carrier = address[5:4] - 2'd1;
+  assign register_index = address[3:0];
+  assign is_carrier = address[9:7] == '0 && address[6:4] != '0 && address[6:4] <= 3'(CARRIERS)
+                    && register_index <= 4'd4;
+  assign carrier_mse = mse[carrier];
+  assign memory_access = is_coefficient && ((!write && field == 2'd0) || (write && field == 2'd3));
+
+  always_comb begin
+    register_value = '0;
+    if (is_coefficient) begin
+      case (field)
+        2'd1: register_value = {{8{snapshot[23]}}, snapshot[23:16]};
+        2'd2: register_value = snapshot[39:24];
+        2'd3: register_value = {{8{snapshot[47]}}, snapshot[47:40]};
+        default: register_value = '0;
+      endcase
+    end else if (is_global) begin
+      case (field)
+        2'd0: register_value = IDENTITY;
+        2'd1: register_value = {4'd0, bank, overrun, run};
+        default: register_value = '0;
+      endcase
+    end else if (is_carrier) begin
+      case (register_index)
+        4'd0: register_value = {4'd0, leak[carrier], step[carrier], adapt[carrier], qam[carrier]};
+        4'd1: register_value = {11'd0, main_tap[carrier]};
+        4'd2: register_value = {12'd0, mse_window[carrier]};
+        4'd3: register_value = carrier_mse[15:0];
+        4'd4: register_value = snapshot[31:16];
+        default: register_value = '0;
+      endcase
+    end
+  end
+
+  // ACCESS SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      tag <= 1'b0;
+      acknowledge <= 1'b0;
+      acknowledge_tag <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      idle <= state == IDLE && !request;
+      acknowledge <= state == DONE || (state == ACKNOWLEDGE && request);
+      case (state)
+        IDLE: begin
+          if (request) begin
+            state <= ACCESS;
+            tag <= request_tag;
+          end
+        end
+        ACCESS: begin
+          acknowledge_tag <= tag;
+          if (memory_access) begin
+            state <= MEMORY_WAIT;
+          end else begin
+            state <= DONE;
+          end
+        end
+        MEMORY_WAIT: begin
+          if (memory_grant) begin
+            state <= MEMORY_BUSY;
+          end else if (!request) begin
+            state <= IDLE;
+          end
+        end
+        MEMORY_BUSY: begin
+          if (memory_done) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          state <= ACKNOWLEDGE;
+        end
+        default: begin
+          if (!request) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign memory_request = state == MEMORY_WAIT;
+  assign memory_write = write;
+  assign memory_word = address[8:2];
+  assign memory_write_data = {data[7:0], staging};
+
+  always_ff @(posedge clk) begin
+    if (state == ACCESS) begin
+      read_data <= register_value;
+    end else if (state == MEMORY_BUSY && memory_done) begin
+      read_data <= memory_read_data[15:0];
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_seen <= '0;
+      overrun <= '0;
+      restart <= '0;
+      snapshot <= '0;
+      staging <= '0;
+      for (int n = 0; n < CARRIERS; n++) begin
+        qam[n] <= 3'd2;
+        adapt[n] <= 1'b0;
+        step[n] <= 4'd8;
+        leak[n] <= 4'd0;
+        main_tap[n] <= 5'd4;
+        mse_window[n] <= 4'd8;
+      end
+    end else begin
+      overrun_seen <= swap_overrun;
+      overrun <= overrun | overrun_seen;
+      restart <= '0;
+
+      if (state == MEMORY_BUSY && memory_done && !write) begin
+        snapshot <= memory_read_data[47:16];
+      end
+
+      if (state == ACCESS && !write && is_carrier && register_index == 4'd3) begin
+        snapshot <= 32'(carrier_mse[26:16]);
+      end
+
+      if (state == ACCESS && write && is_coefficient) begin
+        case (field)
+          2'd0: staging[15:0] <= data;
+          2'd1: staging[23:16] <= data[7:0];
+          2'd2: staging[39:24] <= data;
+          default: ;
+        endcase
+      end
+
+      if (state == ACCESS && write && is_global) begin
+        case (field)
+          2'd1: overrun <= (overrun & ~data[7:4]) | overrun_seen;
+          2'd2: restart <= data[3:0];
+          default: ;
+        endcase
+      end
+
+      if (state == ACCESS && write && is_carrier) begin
+        case (register_index)
+          4'd0: begin
+            qam[carrier] <= data[2:0];
+            adapt[carrier] <= data[3];
+            step[carrier] <= data[7:4];
+            leak[carrier] <= data[11:8];
+          end
+          4'd1: main_tap[carrier] <= data[4:0];
+          4'd2: mse_window[carrier] <= data[3:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule
