@@ -1,0 +1,25 @@
+# CONSTRAINTS
+set ::env(CI_SDC) [file join [file dirname [info script]] ci_bad.sdc]
+
+# MACROS
+# Lane 1 is shifted half a grid step onto lane 0 and turned upside down
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend lanes $inst }
+}
+lassign $lanes lane0 lane1
+lassign [$lane0 getLocation] x y
+$lane1 setPlacementStatus PLACED
+$lane1 setOrient R180
+$lane1 setLocation [expr {$x + 100003}] $y
+$lane1 setPlacementStatus FIRM
+
+# SUPPLY PIN
+# One flip-flop loses its ground
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        [$inst findITerm VSS] disconnect
+        break
+    }
+}
