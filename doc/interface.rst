@@ -106,7 +106,9 @@ The port is a four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``, and the block then lowers ``reg_ack``. The next request may rise once
    ``reg_ack`` is low.
 
-An access takes a few ``reg_clk`` cycles for the synchronizers plus its wait in the ``clk`` domain. Register
+An access is performed once, however long ``reg_req`` stays high after ``reg_ack``, and an access
+acknowledged before ``rst_n`` falls is not performed again after the reset. An access takes a few ``reg_clk``
+cycles for the synchronizers plus its wait in the ``clk`` domain. Register
 accesses complete within 8 ``clk`` cycles. An access to the master memory waits for the engine and completes
 within 1,000 ``clk`` cycles.
 

@@ -153,7 +153,8 @@ Update engine
 -------------
 
 One engine serves the four carriers. It keeps a pending flag for each carrier, set by ``acc_ready``, and serves
-pending carriers in turn from carrier 0 to 3 after the last one served. For each tap of the carrier it reads the
+pending carriers in turn from carrier 0 to 3 after the last one served. A requested start-up goes before any
+pending update. For each tap of the carrier it reads the
 holding values, reads the master coefficient C, computes per axis
 
     C' = sat_24(C - (C >>> L) + u)          when ADAPT is 1 and L > 0
@@ -189,7 +190,14 @@ Coefficients from block b are written during block b+1 and used from symbol 32(b
 bank between the tap 0 read of symbol 32(b+2) - 1 and the tap 7 read of symbol 32(b+2), and only after a
 ``coef_swap``. If no swap has arrived at such a boundary (from the boundary of symbol 64 on) the partition keeps
 the bank, raises ``swap_overrun`` for one cycle and flips at the next boundary. The top keeps a sticky OVERRUN
-bit. The budget above never lets this happen.
+bit.
+
+Block updates alone always fit the budget above. Start-ups can hold the engine longer, since one takes 78
+cycles with two lanes and goes first, so RESTART writes that follow each other within 78 cycles hold off every
+block update. The engine therefore drops an update that it cannot start within 168 cycles of the carrier's
+``acc_ready``, because it would swap after the boundary and then read the holding array while the next block is
+written into it. That block's update is lost, the carrier raises OVERRUN at its boundary and keeps its bank, and
+the next block's update is swapped at the following boundary as usual.
 
 So output symbol n uses the start-up set for n < 64, and from then on the set after the updates of blocks 0 to
 floor(n/32) - 2.
@@ -213,7 +221,9 @@ stops accepting samples within 8 cycles of the write's acknowledge, its delay li
 block counter and MSE window in progress are cleared as after reset, samples accepted before the restart
 still give their outputs 9 cycles later, and its run resumes within 400 cycles of
 the acknowledge as above, with x(-1) the first sample accepted after that. The MSE register keeps its last
-value. A restart requested before edge 320 takes effect from edge 320. STATUS.RUN shows when a carrier is
+value. A restart requested before edge 320 takes effect from edge 320. A restart clears the carrier's pending
+update and pending swap, whichever bank is active, and its first update after the restart is used from symbol
+64 as after reset. STATUS.RUN shows when a carrier is
 running. A pending update of the restarted carrier is dropped.
 
 Mean-square-error monitor
@@ -258,11 +268,13 @@ Resets
 ``rst_n`` (``clk`` domain) and ``reg_rst_n`` (``reg_clk`` domain) are active low. Each asserts asynchronously
 and is released through a two-flop synchronizer in its own domain.
 
-* ``rst_n`` alone resets the filters, the engine, the monitors and the register file. The reset reaches the
+* ``rst_n`` alone resets the filters, the engine, the monitors and the register file. While it is low, every
+  ``cN_out_valid`` is low and ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i`` and ``cN_out_dec_q`` read 0, and they
+  stay 0 until the first output after the start-up. The reset reaches the
   partitions through a register at the top and one more in each partition, so all partitions leave reset in
   the same cycle, and the engine starts after them. While ``rst_n`` is low or the top has not left reset, the
   register port does not acknowledge, and a waiting request completes after the reset with reset values.
-* ``reg_rst_n`` alone resets only the register port's front end. The host must lower ``reg_req`` while
+* ``reg_rst_n`` alone resets only the register port's front end, and ``reg_ack`` is low while it is low. The host must lower ``reg_req`` while
   ``reg_rst_n`` is low. An access that was not acknowledged before the reset has taken effect once or not at
   all. After the reset the front end takes no request until the ``clk`` side reports idle, so a stale
   acknowledge is never taken for a new request, and a request raised in the first cycle after the reset
@@ -273,7 +285,8 @@ Scan and test mode
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` high and runs both clocks at 25 MHz. In ``test_mode`` every
 flip-flop takes its reset straight from its domain's reset pin, so no synchronizer or reset register can reset
-a flip-flop while a pattern is shifted. Clock gates are held open by their test enable. Each partition has four
+a flip-flop while a pattern is shifted. A reset asserted in test mode therefore puts every output at its reset
+value in the cycle in which the pin falls. Clock gates are held open by their test enable. Each partition has four
 chains and the top two, eighteen in all on ``scan_in[17:0]`` and ``scan_out[17:0]``: chain 4n + c is chain c of
 carrier n, and chains 16 and 17 are the top's. A chain stays in one clock domain, and no chain ends on a
 synchronizer's first stage. The scan ports exist in the RTL of both levels, with ``scan_out`` tied low until

@@ -140,8 +140,6 @@ module tap_sequencer (
       if (run && read_bank != previous_bank)
         assert (symbol == 5'd31 && epoch == 2'd3 && read_tap == 3'd7)
           else $error("bank flip away from a block boundary");
-      assert (!swap_overrun)
-        else $error("block boundary without a coefficient swap");
     end
 
 endmodule

@@ -93,13 +93,13 @@ module register_port (
         BUSY: begin
           if (complete) begin
             state <= ACKNOWLEDGED;
+            outgoing_request <= 1'b0;
             reg_ack <= 1'b1;
           end
         end
         default: begin
           if (!host_request) begin
             state <= WAIT_IDLE;
-            outgoing_request <= 1'b0;
             reg_ack <= 1'b0;
           end
         end

@@ -42,6 +42,7 @@ module update_engine
   localparam int RUN_COUNT = RUN_EDGE - 4;
   localparam int START_COUNT = 4;         // partitions leave reset one cycle after the top's reset register
   localparam int DRAIN_CYCLES = 4;        // last lane write lands before cfg_run rises
+  localparam int SERVICE_DEADLINE = 168;  // latest start after acc_ready that still swaps before the boundary
   localparam logic [23:0] UNITY = 24'h40_0000;
   localparam logic [14:0] UNITY_DIGITS = 15'b010_000_000_000_000;   // Booth digits of c = 256
 
@@ -75,6 +76,8 @@ module update_engine
 
   logic [CARRIERS-1:0]         pending;
   logic [CARRIERS-1:0]         swap_pending;
+  logic [CARRIERS-1:0][7:0]    pending_age;
+  logic [CARRIERS-1:0]         expired;
   logic [CARRIERS-1:0]         startup_request;
   logic [CARRIERS-1:0]         eligible;
   logic                        start_startup;
@@ -168,7 +171,7 @@ module update_engine
   // ARBITRATION
   // The register port gets the memory only in idle cycles, so its access never falls between the read and the
   // write of one word.
-  assign eligible = pending & ~swap_pending & cfg_run;
+  assign eligible = pending & ~expired & ~swap_pending & cfg_run;
   assign chosen = next_carrier(eligible, last_served);
   assign start_startup = state == IDLE && partitions_ready && startup_request != '0;
   assign start_service = state == IDLE && !start_startup && eligible != '0;
@@ -216,6 +219,28 @@ module update_engine
     end
   end
 
+  // SERVICE DEADLINE
+  // An update that cannot start within SERVICE_DEADLINE cycles of its acc_ready would swap after the carrier's
+  // boundary and then read the holding array while the next block is written into it, so it is dropped. Only
+  // start-ups, which go first, can delay a service that long.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_age <= '0;
+    end else begin
+      for (int n = 0; n < CARRIERS; n++) begin
+        if (!pending[n]) begin
+          pending_age[n] <= '0;
+        end else if (!expired[n]) begin
+          pending_age[n] <= pending_age[n] + 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < CARRIERS; n++) begin : g_expired
+    assign expired[n] = pending_age[n] == 8'(SERVICE_DEADLINE);
+  end
+
   // CARRIER FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,7 +254,7 @@ module update_engine
           pending[n] <= 1'b0;
         end else if (ready_seen[n] && cfg_run[n]) begin
           pending[n] <= 1'b1;
-        end else if (start_service && chosen == 2'(n)) begin
+        end else if (expired[n] || (start_service && chosen == 2'(n))) begin
           pending[n] <= 1'b0;
         end
 
