@@ -51,7 +51,8 @@
       "+test=step",
       "+test=saturation",
       "+test=loads",
-      "+test=register_map"
+      "+test=register_map",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

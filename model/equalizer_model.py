@@ -197,6 +197,7 @@ def complex_coefficient(master_i, master_q):
 
 class EqualizerModel:
     def __init__(self):
+        self.starved = set()
         self.reset()
 
     def reset(self):
@@ -299,8 +300,17 @@ class EqualizerModel:
         self.transfers[n].append((block, step, transfer))
         self.serve(n, block, transfer)
 
+    def starve(self, n, block):
+        """Start-ups hold the engine from the end of block b until after the end of block b + 1, so the update of
+        block b is never served and the carrier overruns at symbol 32(b + 2)."""
+        self.starved.add((n, block))
+
     def serve(self, n, block, transfer):
         carrier = self.carriers[n]
+        if (n, block) in self.starved:
+            self.starved.remove((n, block))
+            self.overrun |= 1 << n
+            return
         control = self.control[n]
         adapt = (control >> 3) & 1
         leak = (control >> 8) & 15

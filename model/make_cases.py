@@ -14,12 +14,14 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "
 #   S MIN POLLS FIGURE           segment start, at least MIN edges after edge 1 of the last reset
 #   o E N I Q F K YI YQ DI DQ    sample offered at edge E, F as below, output of x(K) when F is 2
 #   r E LOW                      rst_n low from edge E for LOW edges
+#   t E LEVEL                    test_mode set to LEVEL from edge E
 #   w E A D LAST, x E A V LAST   write, or read expecting V, raised at edge E and done by edge LAST
 #   a E A V MODE                 read across rst_n, raised in the first reg_clk cycle after it (0) or during it (1)
 #   g E A1 W1 D1 K A2 D2         access to A1, reg_rst_n K reg_clk cycles later, then a write of A2 at once and its
 #                                read back
 #   E LAST                       segment end
 #   D CYCLES, W A D, R A V       hold: wait, write, read
+#   L A D CYCLES                 hold: write with reg_req kept high for CYCLES reg_clk cycles after reg_ack
 #   C N T RE IM, M N SUM         hold: master coefficient and MSE reads
 #   Q                            end of the vectors
 
@@ -32,6 +34,11 @@ OUTPUT = 2
 ENGINE_WAIT = 600
 SETTLE_WAIT = 60
 RESTART_WAIT = 420
+RESUME_LIMIT = 400
+
+# A write whose reg_req stays high this many reg_clk cycles after its acknowledge
+LONG_HOLD = 110
+LONG_HOLD_CYCLES = int(LONG_HOLD * 20.0 / 7.273)
 
 
 class Case:
@@ -56,6 +63,9 @@ class Case:
 
     def reset(self, edge, low):
         self.events.append((edge, 0, "reset", low))
+
+    def test_mode(self, edge, level):
+        self.events.append((edge, 0, "test", level))
 
     def offer(self, edge, n, x_i, x_q, expected=None):
         self.events.append((edge, 1, "offer", (n, x_i, x_q, expected)))
@@ -86,6 +96,8 @@ class Case:
                     port.reset(edge + low)
                 resets.append(edge)
                 lines.append("r %d %d" % (edge, low))
+            elif kind == "test":
+                lines.append("t %d %d" % (edge, payload))
             elif kind == "offer":
                 n, x_i, x_q, expected = payload
                 record = [edge, n, x_i, x_q, DISCARDED, -2, 0, 0, 0, 0]
@@ -143,6 +155,10 @@ class Case:
     def write(self, address, data):
         self.model.write(address, data)
         self.body.append("W %d %d" % (address, data & 0xFFFF))
+
+    def long_write(self, address, data, cycles):
+        self.model.write(address, data)
+        self.body.append("L %d %d %d" % (address, data & 0xFFFF, cycles))
 
     def read(self, address):
         self.body.append("R %d %d" % (address, self.model.read(address)))
@@ -404,7 +420,7 @@ def gaps():
     case.hold()
     for n in range(CARRIERS):
         case.read_mse(n)
-        case.read_coef(n, 0)
+    case.read_all_coefs()
     case.read(eq.STATUS)
     return case
 
@@ -487,6 +503,34 @@ def reset():
     case.read_all_coefs()
     for n in range(CARRIERS):
         case.read_mse(n)
+    case.read(eq.STATUS)
+
+    # Third reset in test mode, which rises one cycle before rst_n falls and falls again before rst_n rises.
+    # The pin then resets every flip-flop directly, so the outputs read 0 from the edge at which rst_n falls,
+    # and symbols in flight never come out. A coefficient read raised during the reset sees the start-up set.
+    case.wait(SETTLE_WAIT)
+    case.begin()
+    for stream in streams:
+        stream.resume()
+    edges = [5 + phase for phase in phases]
+    resumed = streams[1].index + 1
+    third_reset = edges[1] + SPACING * (118 - resumed) + 7
+    third_low = 12
+    for stream, edge in zip(streams, edges):
+        stream.run_edges(edge, third_reset - 1)
+    case.test_mode(third_reset - 1, 1)
+    case.reset(third_reset, third_low)
+    case.test_mode(third_reset + third_low - 3, 0)
+    case.reset_access(third_reset + 2, eq.coef_address(2, 3), 1)
+    for stream in streams:
+        stream.reset(third_reset + third_low)
+    configure(case, third_reset + third_low + 60, [eq.control_word(2, 1, 3, 0)] * CARRIERS, deadline=250)
+    after = [edge + SPACING * ((third_reset - edge) // SPACING + 1) for edge in edges]
+    last = run_all(streams, after, 2 * BLOCK + 10)
+    assert case.model.master[2][3][0] & 0xFFFF != 0, "the read must tell the start-up set from the value before"
+    case.end(last + 40)
+    case.hold()
+    case.read_all_coefs([2])
     case.read(eq.STATUS)
     return case
 
@@ -585,6 +629,29 @@ def transfer():
         resume_all(case, streams, [5 + p for p in phases], BLOCK * block + 12)
         case.hold()
         case.read_all_coefs()
+
+    # Every carrier restarts with bank 0 active and a swap pending. The host keeps reg_req high for about 300
+    # cycles after the acknowledge, which must not repeat the restart, so STATUS read 400 cycles after the
+    # acknowledge shows every carrier running. The first update after the restart must then reach the outputs.
+    resume_all(case, streams, [5 + p for p in phases], BLOCK * 7 + 12)
+    case.hold()
+    case.read(eq.STATUS)
+    for n in range(CARRIERS):
+        assert case.model.carriers[n].bank == 0 and case.model.carriers[n].pending
+    case.long_write(eq.RESTART, 0xF, LONG_HOLD)
+    case.wait(RESUME_LIMIT + 20 - LONG_HOLD_CYCLES)
+    for n in range(CARRIERS):
+        case.model.running[n] = True
+    case.read(eq.STATUS)
+    case.wait(SETTLE_WAIT)
+    case.begin()
+    for stream in streams:
+        stream.resume(restarted=True)
+    last = run_all(streams, [5 + p for p in phases], 2 * BLOCK + 12)
+    case.end(last + 40)
+    case.hold()
+    case.read_all_coefs()
+    case.read(eq.STATUS)
     return case
 
 
@@ -760,6 +827,69 @@ def loads():
     return case
 
 
+def restart_stream(case, carrier, accept, symbols):
+    """RESTART writes for one carrier, raised as the given symbols of another are accepted."""
+    for k in symbols:
+        case.timed_write(accept(k), eq.RESTART, 1 << carrier, accept(k) + 300)
+
+
+def overrun():
+    case = Case("overrun")
+    streams = streams_for(case, [channel_source(random.Random(1500 + n), 2, n) for n in range(CARRIERS)], 1600)
+    case.begin(minimum=0)
+    case.reset(0, 20)
+    first = 20
+    phases = [0, 1, 2, 3]
+    edges = start_edges(first, phases)
+
+    # Carrier 0 stops, and four RESTART writes for it follow 64 cycles apart. Each lands in the 78-cycle start-up
+    # that the previous one began, so the engine serves no update from the end of block 2 of carriers 1 to 3
+    # until the fourth start-up ends, after the end of their block 3. The timing of the writes keeps about 25
+    # cycles to both ends. Coefficients stay fixed with ADAPT at 0, so only OVERRUN and BANK show the lost update.
+    streams[0].run(edges[0], 80)
+    for n in (1, 2, 3):
+        case.model.starve(n, 2)
+    restart_stream(case, 0, lambda k: edges[1] + SPACING * (k + 1), range(94, 119, 8))
+    last = max(streams[n].run(edges[n], 5 * BLOCK + 10) for n in (1, 2, 3))
+    case.end(last + 40)
+    case.hold()
+    case.wait(RESTART_WAIT)
+    case.model.running[0] = True
+    case.read(eq.STATUS)
+    case.write(eq.STATUS, 1 << 6)
+    case.read(eq.STATUS)
+    case.write(eq.STATUS, 0xF0)
+    case.read(eq.STATUS)
+
+    # Carriers 1 to 3 restart and stay idle, and RESTART writes for carrier 1 hold the engine over the first
+    # block boundary of carrier 0.
+    case.restart(0xE)
+    case.begin()
+    streams[0].resume(restarted=True)
+    case.model.starve(0, 0)
+    restart_stream(case, 1, lambda k: 5 + SPACING * (k + 1), range(30, 55, 8))
+    last = streams[0].run(5, 3 * BLOCK + 10)
+    case.end(last + 40)
+    case.hold()
+    case.wait(RESTART_WAIT)
+    case.model.running[1] = True
+    case.read(eq.STATUS)
+    case.write(eq.STATUS, 0xF0)
+
+    # Without restarts every carrier swaps at each boundary again.
+    case.begin()
+    for stream in streams:
+        stream.resume(restarted=stream.n != 0)
+    last = max(streams[n].run(5 + phases[n], [5 * BLOCK + 10, 2 * BLOCK + 10, 2 * BLOCK + 10,
+                                              2 * BLOCK + 10][n]) for n in range(CARRIERS))
+    case.end(last + 40)
+    case.hold()
+    case.read(eq.STATUS)
+    for n in range(CARRIERS):
+        case.read_coef(n, eq.MAIN_TAP_RESET)
+    return case
+
+
 def register_map():
     case = Case("register_map")
     case.begin(minimum=0)
@@ -810,7 +940,7 @@ def register_map():
 
 
 CASES = [lambda: workload("workload", 0), lambda: workload("workload_shift", 8), gaps, reset, port_reset,
-         error_taps, transfer, step, saturation, loads, register_map]
+         error_taps, transfer, step, saturation, loads, register_map, overrun]
 
 
 def main():

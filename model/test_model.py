@@ -226,3 +226,18 @@ def test_bank_flips_before_symbol_64():
     assert model.read(eq.STATUS) >> 8 & 1 == 0
     run_constant(model, 0, (128, 128), 1)
     assert model.read(eq.STATUS) >> 8 & 1 == 1
+
+
+def test_starved_block_keeps_bank_and_raises_overrun():
+    model = eq.EqualizerModel()
+    model.write(eq.control_address(1), eq.control_word(2, 1, 0, 0))
+    model.starve(1, 1)
+    model.accept(1, 0, 0)
+    run_constant(model, 1, (128, 128), 96)
+    status = model.read(eq.STATUS)
+    assert status >> 9 & 1 == 1 and status >> 5 & 1 == 1
+    run_constant(model, 1, (128, 128), 32)
+    assert model.read(eq.STATUS) >> 9 & 1 == 0
+    assert len(model.coef_history[1][0]) == 4      # start-up set and blocks 0, 2 and 3
+    model.write(eq.STATUS, 0x0020)
+    assert model.read(eq.STATUS) >> 4 & 15 == 0

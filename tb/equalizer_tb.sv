@@ -42,7 +42,7 @@ module equalizer_tb;
   logic reg_ack;
   logic [15:0] reg_rdata;
 
-  // SCAN, HELD INACTIVE
+  // SCAN AND TEST MODE
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [17:0] scan_in = '0;
@@ -149,8 +149,23 @@ module equalizer_tb;
   endfunction
 
   // OUTPUT CHECKER
+  // While rst_n is low every output reads 0, and afterwards it keeps 0 until the first new symbol. The reset at
+  // the start is not checked, because rst_n is low from time 0 and gives no edge to the asynchronous resets.
+  bit reset_falling = 1'b0;
+
   always @(negedge clk) begin
-    if (checking) begin
+    if (checking && reset_falling && !rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (out_valid[c] !== 1'b0 || out_i[c] !== '0 || out_q[c] !== '0 || out_dec_i[c] !== '0 ||
+            out_dec_q[c] !== '0)
+          fail($sformatf("carrier %0d: outputs not at their reset values while rst_n is low", c));
+        held[c] = 1'b1;
+        held_i[c] = '0;
+        held_q[c] = '0;
+        held_dec_i[c] = '0;
+        held_dec_q[c] = '0;
+      end
+    end else if (checking) begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (out_valid[c]) begin
           if (expected[c].size() == 0) begin
@@ -221,6 +236,7 @@ module equalizer_tb;
     int offset;                             // reg_clk cycles from the request to reg_rst_n
     int next_address;                       // write raised as reg_rst_n ends
     int next_data;
+    int hold;                               // reg_clk cycles with reg_req high after reg_ack, -1 for random
   } op_t;
 
   op_t operations [$];
@@ -259,7 +275,8 @@ module equalizer_tb;
     end
   endtask
 
-  task automatic access(input bit write, input int address, input int data, output int rdata, output bit ok);
+  task automatic access(input bit write, input int address, input int data, output int rdata, output bit ok,
+                        input int hold = -1);
     string what;
     what = $sformatf("%s 0x%03h", write ? "write" : "read", address);
     reg_addr = address[9:0];
@@ -270,7 +287,7 @@ module equalizer_tb;
     wait_ack(1'b1, is_memory(address) ? MEMORY_TIMEOUT : REGISTER_TIMEOUT, what, ok);
     rdata = int'(reg_rdata);
     if (ok)
-      repeat ($urandom_range(0, 3)) @(negedge reg_clk);
+      repeat (hold >= 0 ? hold : $urandom_range(0, 3)) @(negedge reg_clk);
     reg_req = 1'b0;
     if (ok) begin
       @(negedge reg_clk);
@@ -324,7 +341,7 @@ module equalizer_tb;
     bit ok;
     case (op.kind)
       OP_WRITE: begin
-        access(1'b1, op.address, op.data, value, ok);
+        access(1'b1, op.address, op.data, value, ok, op.hold);
         check_deadline(op, $sformatf("write 0x%03h", op.address));
       end
       OP_READ: begin
@@ -372,7 +389,8 @@ module equalizer_tb;
         fail($sformatf("read 0x%03h acknowledged while rst_n is low", op.address));
       @(negedge reg_clk);
     end
-    wait_ack(1'b1, REGISTER_TIMEOUT + 8, $sformatf("read 0x%03h after rst_n", op.address), ok);
+    wait_ack(1'b1, is_memory(op.address) ? MEMORY_TIMEOUT : REGISTER_TIMEOUT + 8,
+             $sformatf("read 0x%03h after rst_n", op.address), ok);
     value = int'(reg_rdata);
     reg_req = 1'b0;
     if (ok && value != op.expect_a)
@@ -547,9 +565,8 @@ module equalizer_tb;
   endtask
 
   task automatic pulse_reset(int low);
+    reset_falling = rst_n;
     rst_n = 1'b0;
-    for (int c = 0; c < CARRIERS; c++)
-      held[c] = 1'b0;
     repeat (low) @(negedge clk);
     #0.1;
     rst_n = 1'b1;
@@ -580,6 +597,7 @@ module equalizer_tb;
       "o": count = 10;
       "r": count = 2;
       "w", "x", "a": count = 4;
+      "t": count = 2;
       "g": count = 7;
       "E": count = 1;
       default: begin
@@ -624,8 +642,10 @@ module equalizer_tb;
               pulse_reset(ev.values[1]);
             join_none
           end
+          "t": test_mode = ev.values[1][0];
           "w", "x": begin
             op.kind = ev.code == "w" ? OP_WRITE : OP_READ;
+            op.hold = -1;
             op.address = ev.values[1];
             op.data = ev.values[2];
             op.expect_a = ev.values[2];
@@ -751,6 +771,14 @@ module equalizer_tb;
           op.kind = OP_WRITE;
           op.address = next_value();
           op.data = next_value();
+          op.hold = -1;
+          run_hold_operation(op);
+        end
+        "L": begin
+          op.kind = OP_WRITE;
+          op.address = next_value();
+          op.data = next_value();
+          op.hold = next_value();
           run_hold_operation(op);
         end
         "R": begin

@@ -2,7 +2,7 @@
 set ::env(CI_SDC) [file join [file dirname [info script]] ci_bad.sdc]
 
 # MACROS
-# Lane 1 is shifted half a grid step onto lane 0 and turned upside down
+# Lane 1 lands 100 um into lane 0, 3 nm off the 5 nm grid, and upside down
 set block [ord::get_db_block]
 set lanes {}
 foreach inst [$block getInsts] {
