@@ -9,7 +9,8 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 orfs = cd $(BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
-.PHONY: technology check-cells-bad floorplan-check floorplan-check-bad
+.PHONY: technology check-cells-bad floorplan-check floorplan-check-equalizer floorplan-check-bad early-carrier_equalizer early-equalizer \
+	ci-flow ci-flow-bad
 
 # TECHNOLOGY
 technology: $(TECHNOLOGY)/technology.mk
@@ -42,14 +43,28 @@ floorplan-%: synth-%
 	$(call orfs,$*) floorplan
 
 place-%: floorplan-%
-	$(call orfs,$*) $(call results,$*)/3_place.odb
+	$(call orfs,$*) place
 	ODB_FILE=$(call results,$*)/3_place.odb VERILOG_FILE=$(call results,$*)/3_place.v \
 		openroad -exit -no_init -no_splash $(FLOW_HOME)/scripts/write_verilog.tcl
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk --clock reg_clk \
 		--block carrier_equalizer $(call results,$*)/3_place.v
 
+# PARTITION VIEWS
+# One session for each corner, so that no view takes another corner's delays. The views are written again
+# only after a new placement, because the top's flow follows their dates.
+abstract-%: place-%
+	if [ $(call results,$*)/3_place.odb -nt $(call results,$*)/$*_fast.lib ]; then \
+		for corner in slow typ fast; do $(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; done; \
+	fi
+
+# The top reads the partition as its abstract and timing views
+synth-equalizer: abstract-carrier_equalizer
+
 floorplan-check:
 	$(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_floorplan_check
+
+floorplan-check-equalizer:
+	$(call orfs,equalizer) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_floorplan_check
 
 # The floorplan check must reject its case for layers, fill cells, chains, keep-outs and utilization
 floorplan-check-bad:
@@ -62,3 +77,40 @@ floorplan-check-bad:
 	grep -q "FAIL  every scan flip-flop in a chain" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  .* has a placement blockage of 60 um" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  utilization" $(BUILD)/flow/floorplan_check_bad.log
+
+# EARLY SIGN-OFF
+early-carrier_equalizer: place-carrier_equalizer
+	signoff run signoff/carrier_equalizer.toml --early $(call results,carrier_equalizer)/3_place.odb \
+		--out $(BUILD)/signoff/carrier_equalizer.early | tee $(BUILD)/flow/early-carrier_equalizer.log
+	grep -q "^SIGNOFF PARTIAL" $(BUILD)/flow/early-carrier_equalizer.log
+
+early-equalizer: synth-equalizer
+	signoff run signoff/equalizer.toml --early $(call results,equalizer)/1_2_yosys.v \
+		--out $(BUILD)/signoff/equalizer.early | tee $(BUILD)/flow/early-equalizer.log
+	grep -q "^SIGNOFF PARTIAL" $(BUILD)/flow/early-equalizer.log
+
+# CI FLOW
+# The partition through global placement, then its constraints in every mode, its macros and its supply pins
+CI_SDC = carrier_equalizer carrier_equalizer.func carrier_equalizer.shift
+ci_log = $(BUILD)/carrier_equalizer/logs/ihp-sg13g2/carrier_equalizer/base/$(1).log
+ci_check = $(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/ci_check.tcl CI_STAGE=3_3_place_gp \
+	CI_SDC=$(PROJECT)/flow/constraints/$(1).sdc CI_LAYOUT=$(2) CI_CASE=$(3) RUN_LOG_NAME_STEM=$(4)
+
+ci-flow: floorplan-carrier_equalizer
+	$(call orfs,carrier_equalizer) $(call results,carrier_equalizer)/3_3_place_gp.odb
+	$(call ci_check,carrier_equalizer,1,,ci_carrier_equalizer)
+	$(call ci_check,carrier_equalizer.func,0,,ci_carrier_equalizer.func)
+	$(call ci_check,carrier_equalizer.shift,0,,ci_carrier_equalizer.shift)
+	grep -h "^pass\|^FAIL\|^ci check" $(foreach sdc,$(CI_SDC),$(call ci_log,ci_$(sdc)))
+	for sdc in $(CI_SDC); do grep -q "^ci check: .* passed, 0 failed" $(call ci_log,ci_$$sdc) || exit 1; done
+
+# The CI check must reject its case for an unmatched name, an unconstrained endpoint, the macros and a supply pin
+ci-flow-bad:
+	$(call ci_check,carrier_equalizer,1,$(PROJECT)/tests/cases/flow/ci_bad.tcl,ci_bad) > /dev/null; test $$? -ne 0
+	grep "^FAIL\|^ci check" $(call ci_log,ci_bad)
+	grep -q "^FAIL  ci_bad.sdc read with no warning" $(call ci_log,ci_bad)
+	grep -q "^FAIL  check_setup clean" $(call ci_log,ci_bad)
+	grep -q "^FAIL  .* on the manufacturing grid" $(call ci_log,ci_bad)
+	grep -q "^FAIL  .* clear of" $(call ci_log,ci_bad)
+	grep -q "^FAIL  .* oriented R0 (R180)" $(call ci_log,ci_bad)
+	grep -q "^FAIL  every supply pin on a supply net" $(call ci_log,ci_bad)

@@ -52,19 +52,25 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 physical = set(roles["fill"]) | set(roles["decap"]) | set(roles["antenna"])
 
 # UTILIZATION
+# The partitions have a utilization target; the top's cells fill only what the partitions leave free
+partitions = [inst for inst in macros if inst.getMaster().getName() == "carrier_equalizer"]
+memories = [inst for inst in macros if inst not in partitions]
 cells = sum(area(inst.getBBox()) for inst in block.getInsts()
             if not inst.getMaster().isBlock() and inst.getMaster().getName() not in physical)
 macro_area = sum(area(inst.getBBox()) for inst in macros)
-target = float(settings["FLOORPLAN_UTILIZATION"])
 utilization = cells / (area(core) - macro_area)
-check(target - TOLERANCE["below"] <= utilization <= target + TOLERANCE["above"],
-      f"utilization {utilization:.1%} of the core less macros, target {target:.0%} "
-      f"(-{TOLERANCE['below']:.0%} / +{TOLERANCE['above']:.0%} before the tree)")
+if "FLOORPLAN_UTILIZATION" in settings:
+    target = float(settings["FLOORPLAN_UTILIZATION"])
+    check(target - TOLERANCE["below"] <= utilization <= target + TOLERANCE["above"],
+          f"utilization {utilization:.1%} of the core less macros, target {target:.0%} "
+          f"(-{TOLERANCE['below']:.0%} / +{TOLERANCE['above']:.0%} before the tree)")
+else:
+    print(f"note  utilization {utilization:.1%} of the core less macros, no target at this level")
 
 # KEEP-OUTS
 halo = int(round(float(settings["MACRO_HALO"]) * dbu))
 blockages = [blockage.getBBox() for blockage in block.getBlockages()]
-for inst in macros:
+for inst in memories:
     box = inst.getBBox()
     covered = any(b.xMin() <= box.xMin() - halo and b.yMin() <= max(box.yMin() - halo, core.yMin())
                   and b.xMax() >= box.xMax() + halo and b.yMax() >= min(box.yMax() + halo, core.yMax())
@@ -89,6 +95,19 @@ if level == "carrier_equalizer":
     for inst in lanes[2:]:
         check(inst.getOrient() == "MX" and inst.getBBox().yMin() - core.yMin() < int(ROW_HEIGHT * dbu),
               f"{inst.getName()} along the south edge, flipped ({inst.getOrient()})")
+
+if level == "equalizer":
+    stack = sorted(partitions, key=lambda inst: inst.getName())
+    check(len(stack) == 4, f"four partitions ({len(stack)})")
+    check(all(inst.getOrient() == "R0" for inst in stack),
+          f"partitions in R0 ({', '.join(inst.getOrient() for inst in stack)})")
+    check(all(a.getBBox().yMin() > b.getBBox().yMax() for a, b in zip(stack, stack[1:])),
+          "partitions stacked north to south in carrier order")
+    gaps = [(a.getBBox().yMin() - b.getBBox().yMax()) / dbu for a, b in zip(stack, stack[1:])]
+    check(all(gap <= 20.0 for gap in gaps), f"channels at most 20 um ({', '.join(f'{gap:.2f}' for gap in gaps)})")
+    for inst in memories:
+        check(inst.getOrient() == "MX" and inst.getBBox().yMin() - core.yMin() < int(ROW_HEIGHT * dbu),
+              f"{inst.getName()} along the south edge, pins facing north ({inst.getOrient()})")
 
 # PIN SIDES AND ORDER
 names = [bterm.getName() for bterm in block.getBTerms() if not bterm.getNet().isSpecial()]

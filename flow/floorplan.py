@@ -1,3 +1,4 @@
+import filecmp
 import math
 import os
 import re
@@ -56,10 +57,6 @@ def cell_area():
 macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
                 key=lambda inst: natural(inst.getName()))
 measured = cell_area()
-given = os.environ.get("FLOORPLAN_CELL_AREA", "").strip()
-planned = float(given) if given else measured * float(os.environ["FLOORPLAN_GROWTH"])
-utilization = float(os.environ["FLOORPLAN_UTILIZATION"])
-print(f"floorplan: {measured:.0f} um2 of cells measured, {planned:.0f} um2 planned at {utilization:.0%}")
 
 
 def place_macro(inst, x, y, orient):
@@ -100,6 +97,10 @@ def ports(*patterns):
 
 # ============================================================================
 if level == "carrier_equalizer":
+    given = os.environ.get("FLOORPLAN_CELL_AREA", "").strip()
+    planned = float(given) if given else measured * float(os.environ["FLOORPLAN_GROWTH"])
+    utilization = float(os.environ["FLOORPLAN_UTILIZATION"])
+    print(f"floorplan: {measured:.0f} um2 of cells measured, {planned:.0f} um2 planned at {utilization:.0%}")
     lane_master = os.environ["LANE_SRAM"]
     lanes = [inst for inst in macros if inst.getMaster().getName() == lane_master]
     if len(lanes) not in (2, 3) or len(lanes) != len(macros):
@@ -154,11 +155,132 @@ if level == "carrier_equalizer":
     place_pins(list(reversed(west_north)), "west", middle + span / 2, high, "Metal3")
     place_pins(list(reversed(east)), "east", low, high, "Metal3")
 
+elif level == "equalizer":
+    partitions = [inst for inst in macros if inst.getMaster().getName() == "carrier_equalizer"]
+    masters = [inst for inst in macros if inst.getMaster().getName() == os.environ["MASTER_SRAM"]]
+    if len(partitions) != 4 or len(masters) != 1 or len(macros) != 5:
+        sys.exit(f"floorplan: expected four carrier_equalizer and one {os.environ['MASTER_SRAM']}, "
+                 f"found {len(partitions)} and {len(masters)} of {len(macros)} macros")
+    master = masters[0]
+    halo = float(os.environ["MACRO_HALO"])
+    margin = float(os.environ["DIE_MARGIN"])
+    channel = float(os.environ["CHANNEL_WIDTH"])
+    partition_width = partitions[0].getMaster().getWidth() / dbu
+    partition_height = partitions[0].getMaster().getHeight() / dbu
+
+    # SPINE
+    # Every net between the top's logic and a partition runs up the spine, except the samples and outputs,
+    # which cross straight from the west and east pins, and the clock, which has a trunk of its own.
+    clock_net = block.findBTerm("clk").getNet()
+    edge_port = re.compile(r"c\d_(in|out)_\w+(\[\d+\])?")
+    spine_nets = set()
+    for inst in partitions:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND") or net == clock_net:
+                continue
+            if any(edge_port.fullmatch(bterm.getName()) for bterm in net.getBTerms()):
+                continue
+            spine_nets.add(net.getName())
+    adjustment = dict(re.findall(r"set_global_routing_layer_adjustment (\S+) ([\d.]+)",
+                                 open(os.environ["FASTROUTE_TCL"]).read()))
+    tracks_per_um = 0.0
+    for name in ("Metal2", "Metal4"):
+        pitch = db.getTech().findLayer(name).getPitch() / dbu
+        tracks_per_um += (1 - float(adjustment.get(name, 0))) / pitch
+    fill = float(os.environ["SPINE_FILL"])
+    signal_width = len(spine_nets) / (fill * tracks_per_um)
+    spine_width = snap(signal_width + float(os.environ["SPINE_RESERVE"]), SITE_WIDTH)
+    print(f"floorplan: {len(spine_nets)} nets between the top's logic and the partitions; "
+          f"Metal2 and Metal4 give {tracks_per_um:.2f} tracks per um after adjustment, so {signal_width:.1f} um "
+          f"at {fill:.0%}; spine {spine_width:.2f} um with {os.environ['SPINE_RESERVE']} um for the clock trunk, "
+          f"repeaters and straps ({spine_width * tracks_per_um:.0f} tracks)")
+
+    # OUTLINE
+    # The height is 1.6 times the width; what the stacked partitions leave at the south is the band.
+    core_width = snap(spine_width + partition_width + channel, SITE_WIDTH)
+    die_width = core_width + 2 * margin
+    core_height = snap(float(os.environ["DIE_ASPECT"]) * die_width - 2 * margin, ROW_HEIGHT)
+    die_height = core_height + 2 * margin
+    tcl(f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+        f"-core_area {{{margin} {margin} {margin + core_width:.3f} {margin + core_height:.3f}}} -site CoreSite")
+    tcl(f"source $::env(MAKE_TRACKS)")
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um "
+          f"({die_height / die_width:.3f})")
+
+    # PARTITIONS
+    # Carrier 0 is northmost; every partition keeps R0, so its pins keep their sides. Each stands on the row
+    # grid, and the plain channels between them are kept free of cells.
+    partitions.sort(key=lambda inst: natural(inst.getName()))
+    partition_x = snap(margin + spine_width, SITE_WIDTH)
+    spans = []
+    top = margin + core_height
+    for inst in partitions:
+        y = margin + math.floor((top - partition_height - margin) / ROW_HEIGHT) * ROW_HEIGHT
+        place_macro(inst, partition_x, y, "R0")
+        spans.append((y, y + partition_height))
+        top = y - channel
+    channels = [low - high for (low, _), (_, high) in zip(spans, spans[1:])]
+    if max(channels) > 20.0:
+        sys.exit(f"floorplan: channel of {max(channels):.2f} um between partitions, over 20 um")
+    for (low, _), (_, high) in zip(spans, spans[1:]):
+        odb.dbBlockage_create(block, to_dbu(partition_x), to_dbu(high), to_dbu(partition_x + partition_width),
+                              to_dbu(low))
+    free = core_width * core_height - 4 * partition_width * partition_height - master_area(master.getMaster())
+    print(f"floorplan: partitions at x {partition_x:.2f}, channels {', '.join(f'{c:.2f}' for c in channels)} um, "
+          f"south band {spans[-1][0] - margin:.2f} um high; {measured:.0f} um2 of cells in {free:.0f} um2")
+
+    # MASTER MEMORY
+    # The memory lies in the band's south-west corner, flipped so that its pins face north to the engine,
+    # which sits between it, the spine's south end and partition 3. The middle of the south edge stays free
+    # for the clock root under the clk pin.
+    place_macro(master, snap(margin + halo, SITE_WIDTH), margin, "MX")
+    halo_blockage(master, halo)
+
+    # SPINE KEEP-OUT
+    # A soft blockage keeps global placement from filling the spine with the engine, monitors and register
+    # file, which belong in the south band, and leaves it to the repeaters that repair adds later. The
+    # spine's north end stays open for the register port.
+    front_end = float(os.environ["FRONT_END_HEIGHT"])
+    spine_blockage = odb.dbBlockage_create(block, to_dbu(margin), to_dbu(spans[-1][0]), to_dbu(partition_x),
+                                           to_dbu(margin + core_height - front_end))
+    spine_blockage.setSoft()
+
+    # PINS
+    # Samples and outputs face their own partition, the register port the spine's north end, and the clock,
+    # reset and test pins the middle of the south edge.
+    groups = {(side, part): ports(*patterns) for side, part, patterns in SIDES[level]}
+    placed = set(name for group in groups.values() for name in group)
+    missing = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName() not in placed)
+    if missing:
+        sys.exit(f"floorplan: ports with no side: {missing}")
+    for index, (low, high) in enumerate(spans):
+        carrier = re.compile(rf"c{index}_")
+        west = [name for name in groups["west", "samples"] if carrier.match(name)]
+        east = [name for name in groups["east", "outputs"] if carrier.match(name)]
+        place_pins(list(reversed(west)), "west", low + 10, high - 10, "Metal3")
+        place_pins(list(reversed(east)), "east", low + 10, high - 10, "Metal3")
+    place_pins(groups["north", "register port"], "north", margin + 5, margin + spine_width - 5, "Metal2")
+    south = groups["south", "middle"]
+    span = len(south) * 6.0
+    place_pins(south, "south", die_width / 2 - span / 2, die_width / 2 + span / 2, "Metal2")
+
 else:
     sys.exit(f"floorplan: no floorplan for {level}")
 
 # Tracks come again from the flow's own MAKE_TRACKS after the DEF is read
 for grid in list(block.getTrackGrids()):
     odb.dbTrackGrid.destroy(grid)
-design.writeDef(os.environ["FLOORPLAN_DEF"])
-print(f"floorplan: wrote {os.environ['FLOORPLAN_DEF']}")
+# The flow's floorplan step does not follow the DEF, so a changed DEF removes that step's result
+target = os.environ["FLOORPLAN_DEF"]
+fresh = target + ".new"
+design.writeDef(fresh)
+if os.path.exists(target) and filecmp.cmp(fresh, target, shallow=False):
+    os.remove(fresh)
+    print(f"floorplan: {target} unchanged")
+else:
+    os.replace(fresh, target)
+    stale = os.path.join(results, "2_1_floorplan.odb")
+    if os.path.exists(stale):
+        os.remove(stale)
+    print(f"floorplan: wrote {target}")

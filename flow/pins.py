@@ -11,6 +11,16 @@ SIDES = {
                            r"cfg_step\[\d+\]"]),
         ("east", "all", [r"out_i\[\d+\]", r"out_q\[\d+\]", r"out_dec_i\[\d+\]", r"out_dec_q\[\d+\]", "out_valid"]),
     ],
+    "equalizer": [
+        ("west", "samples", [pattern for n in range(4) for pattern in
+                             (rf"c{n}_in_i\[\d+\]", rf"c{n}_in_q\[\d+\]", f"c{n}_in_valid")]),
+        ("east", "outputs", [pattern for n in range(4) for pattern in
+                             (rf"c{n}_out_i\[\d+\]", rf"c{n}_out_q\[\d+\]", rf"c{n}_out_dec_i\[\d+\]",
+                              rf"c{n}_out_dec_q\[\d+\]", f"c{n}_out_valid")]),
+        ("north", "register port", ["reg_clk", "reg_rst_n", "reg_req", "reg_write", r"reg_addr\[\d+\]",
+                                    r"reg_wdata\[\d+\]", "reg_ack", r"reg_rdata\[\d+\]"]),
+        ("south", "middle", ["clk", "rst_n", "scan_en", "test_mode", r"scan_in\[\d+\]", r"scan_out\[\d+\]"]),
+    ],
 }
 
 

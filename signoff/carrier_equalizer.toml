@@ -1,5 +1,102 @@
 include = "signoff/carrier_equalizer.limits.toml"
 design = "designs/carrier_equalizer.json"
 
+[vars]
+results = "build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/3_place.odb"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/carrier_equalizer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/carrier_equalizer.shift.sdc"]
+
+# PORT BUDGETS
+# The partition's own budgets, shared out from the top's port delays and the spine's wire
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "acc_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "err_*"
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "swap_overrun"
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops at the floorplan and stitched into chains after global placement"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The bench builds the whole top around the partition, master memory included
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -8,13 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails join the TopMetal1 straps directly, and the TopMetal1 straps are the partition's supply pins.
-# Metal5 straps in the core, parallel to the rails, left pdngen unable to repair the rails' channels
-# (PDN-0179), so Metal5 carries only the macro grids.
+# Metal1 rails join the TopMetal1 straps directly, and the TopMetal1 straps are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# METAL5 STRAPS
+# The Metal5 straps stand in a grid of their own, joined only to TopMetal1. In the rails' grid pdngen takes
+# the lowest strap layer as the one every rail must reach, and Metal5 runs parallel to the Metal1 rails, so
+# each row between two straps was left as a channel that no repair could close (PDN-0179).
+define_pdn_grid -name core_straps -voltage_domains CORE
+add_pdn_stripe -grid core_straps -layer Metal5 -width 2.2 -pitch 75.6 -offset 32.5
+add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS
 # The memories' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, crossed here by Metal5 stripes

@@ -23,6 +23,10 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode] ;# func: reset through its register, clock gates by enable
 } else {
     set_case_analysis 0 [get_ports test_mode] ;# flow: the reset bypass is timed in shift at 40 ns only
+    # flow: scan_en changes only under the tester's 40 ns clock, so its paths get five periods (36.4 ns)
+    # for setup and keep their hold check at the launch edge
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # OPERATING CONDITIONS

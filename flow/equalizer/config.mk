@@ -10,7 +10,8 @@ RTL_FILES ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/to
 ifeq ($(strip $(RTL_FILES)),)
   $(error no top-level RTL in $(PROJECT)/rtl)
 endif
-export VERILOG_FILES = $(RTL_FILES) $(wildcard $(PROJECT)/rtl/carrier/carrier_equalizer.sv)
+# The partition's RTL is read whole, so that it elaborates, and kept as a black box (SYNTH_BLACKBOXES)
+export VERILOG_FILES = $(RTL_FILES) $(wildcard $(PROJECT)/rtl/carrier/*.sv)
 export SDC_FILE = $(PROJECT)/flow/constraints/equalizer.sdc
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS = $(PROJECT)/flow
@@ -23,9 +24,11 @@ PARTITION_LEF = $(PARTITION_RESULTS)/carrier_equalizer.lef
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_slow.lib)
 export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(MASTER_SRAM_FAST_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_fast.lib)
-export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(MASTER_SRAM_TYP_LIB)
-export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_LIBS = $(MASTER_SRAM_SLOW_LIB)
+export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(MASTER_SRAM_TYP_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_typ.lib)
+# Synthesis reads the partition's RTL as a black box, not its view. The lane memory's view only lets that
+# RTL elaborate; no lane memory stands at this level.
+export LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
+export ADDITIONAL_LIBS = $(MASTER_SRAM_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 export ADDITIONAL_LEFS = $(MASTER_SRAM_LEF) $(wildcard $(PARTITION_LEF))
 export ADDITIONAL_GDS = $(MASTER_SRAM_GDS) $(wildcard $(PARTITION_RESULTS)/6_final.gds)
 
@@ -40,12 +43,24 @@ export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_BLACKBOXES = carrier_equalizer
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/hooks/synth_blackbox.tcl
 export ABC_AREA = 1
 export SYNTH_SETUP_MARGIN = 0.50
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
 
 # FLOORPLAN
+# The Python floorplan sizes the spine from the netlist and stacks the partitions east of it
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/equalizer.def
+export DIE_ASPECT = 1.6
+export DIE_MARGIN = 10
+export CHANNEL_WIDTH = 10
+export SPINE_FILL = 0.70
+# The TopMetal1 clock trunk with its sg13g2_buf_16 stages, the bus repeaters and a pair of straps
+export SPINE_RESERVE = 30
+export MACRO_HALO = 25
+# The register port's front end at the spine's north end
+export FRONT_END_HEIGHT = 80
+export PDN_TCL = $(FLOW_SCRIPTS)/equalizer/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(KIT_TRACKS)
 export FASTROUTE_TCL = $(KIT_LAYERS_EQUALIZER)
@@ -61,6 +76,8 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
+# Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1700 1700}
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -44,11 +44,14 @@ proc ::scan_net_of {block iterm name} {
 
 # SCAN FLIP-FLOPS BY CLOCK
 set domains {}
+set domain_of {}
 set follower {}
 set followed {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    dict lappend domains [::scan_clock_of $inst] $inst
+    set clock [::scan_clock_of $inst]
+    dict lappend domains $clock $inst
+    dict set domain_of $inst $clock
 }
 foreach clock [dict keys $domains] {
     foreach inst [dict get $domains $clock] {
@@ -61,8 +64,9 @@ foreach clock [dict keys $domains] {
         if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
         set load [lindex $loads 0]
         set next [$load getInst]
+        # A first stage on another clock is a crossing, and stays out of this chain
         if {[[$load getMTerm] getName] eq "D" && [$next findITerm SCD] ne "NULL" && $next ne $inst
-            && ![dict exists $followed $next]} {
+            && [dict get $domain_of $next] eq $clock && ![dict exists $followed $next]} {
             dict set follower $inst $next
             dict set followed $next $inst
         }
