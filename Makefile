@@ -114,3 +114,34 @@ ci-flow-bad:
 	grep -q "^FAIL  .* clear of" $(call ci_log,ci_bad)
 	grep -q "^FAIL  .* oriented R0 (R180)" $(call ci_log,ci_bad)
 	grep -q "^FAIL  every supply pin on a supply net" $(call ci_log,ci_bad)
+
+# FUNCTION
+# The bench, coverage and mutants at both levels, the model's own checks and the four-state simulation
+SIGNOFF_CORES ?= 4
+function-%:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/$*.function | tee $(BUILD)/signoff/function-$*.log
+	grep -q "^SIGNOFF PARTIAL" $(BUILD)/signoff/function-$*.log
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+four-state:
+	$(PYTHON) tb/four_state/run_four_state.py
+
+# The four-state check must report the unknown outputs that a reset stage without its clear gives
+four-state-bad:
+	$(PYTHON) tb/four_state/run_four_state.py --replace tests/cases/four_state/reset_stage.sv \
+		> $(BUILD)/four_state_bad.log 2>&1; test $$? -eq 1
+	grep -q "c0_out_valid is .*x" $(BUILD)/four_state_bad.log
+
+# CI
+# Every step runs, and the summary line counts them
+ci:
+	bash tests/ci.sh
+
+# BACK END AND CHECKS
+-include flow/carrier_equalizer/backend.mk
+-include flow/equalizer/backend.mk
+-include flow/checks/checks.mk
