@@ -136,6 +136,14 @@ four-state-bad:
 		> $(BUILD)/four_state_bad.log 2>&1; test $$? -eq 1
 	grep -q "c0_out_valid is .*x" $(BUILD)/four_state_bad.log
 
+# LAYOUT PICTURES
+# The committed pictures in runs/ are written by this target from the current databases
+picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit $(PROJECT)/flow/layout_picture.tcl
+
+picture-place-carrier_equalizer: place-carrier_equalizer
+	$(call picture,$(call results,carrier_equalizer)/3_place.odb,$(PROJECT)/runs/carrier_equalizer_place.png)
+
 # CI
 # Every step runs, and the summary line counts them
 ci:

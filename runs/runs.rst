@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slacks are at the slow corner (1.08 V, 125 C) with 5% derates
+and 0.22 ns setup uncertainty, from the flow's own estimates unless the row says otherwise. A dash means the
+run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - carrier_equalizer
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 265,586 (+ 192,535 SRAM)
+     - `partition first synthesis <2026-12-20-partition-first-synthesis.rst>`_
+   * - P2
+     - carrier_equalizer
+     - placement
+     - -0.109
+     - -2.3
+     - not repaired
+     - -
+     - -
+     - 339,574 (+ 192,535 SRAM)
+     - `partition placement <2026-12-20-partition-placement.rst>`_
+   * - P3
+     - carrier_equalizer
+     - placement, Metal5 straps
+     - -0.09
+     - -7.87
+     - -0.42 (into an SRAM)
+     - -
+     - -
+     - 339,266 (+ 192,535 SRAM)
+     - `partition placement <2026-12-20-partition-placement.rst>`_
+   * - P4
+     - carrier_equalizer
+     - placement
+     - 0.00 (worst +0.15)
+     - 0.00
+     - not repaired
+     - -
+     - -
+     - 338,280 (+ 192,535 SRAM)
+     - `partition placement <2026-12-20-partition-placement.rst>`_
+   * - T1
+     - equalizer
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 186,036 with the master SRAM
+     - `top floorplan and global route <2026-12-20-top-global-route.rst>`_
+   * - T2
+     - equalizer
+     - trial global route
+     - 0.00 (worst +0.34)
+     - 0.00
+     - -
+     - 4,454
+     - -
+     - -
+     - `top floorplan and global route <2026-12-20-top-global-route.rst>`_
+   * - T3
+     - equalizer
+     - trial global route
+     - 0.00 (worst +0.38)
+     - 0.00
+     - -
+     - 0
+     - -
+     - -
+     - `top floorplan and global route <2026-12-20-top-global-route.rst>`_
+
+Top-level figures rest on placement-stage views of the partition and are estimates.
