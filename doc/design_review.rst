@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
+A second set of cases was found later by reading the plan and the requirements, with nothing run. Each finding
+below has its failing case, its severity, the fix that the specification now carries, and the test or run that
+covers it. The state column says what has been run so far.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - At 8 cycles per symbol the error e(k) is formed about 8 cycles after x(k). A correlator one symbol
+       behind updates 10 to 12 of 16 taps with e(k-1), so those taps adapt on their neighbour's gradient.
+     - high
+     - The correlator applies e(k) during the schedule of symbol k+2 from its own register, with 3-bit update
+       samples back to x(k-15) (18 entries, 26 with three lanes).
+     - bench run ``error_taps`` (one nonzero error, the taps that it reaches), the workload against the
+       model, and the RTL assertion on the error index
+     - bench passes, assertion in the RTL
+   * - DR-2
+     - The swap of carrier 1 moved by 4 symbols when carrier 0's phase moved by 8 cycles, because the engine's
+       service order decided it. An idle swap at 12-cycle spacing mixed two banks in one symbol.
+     - high
+     - Coefficients from block b are written during block b+1 and used from symbol 32(b+2). The partition
+       swaps only at its own block boundary once the shadow bank is marked complete.
+     - bench runs ``workload`` and ``workload_shift`` (carrier 0 moved by 8 cycles, carrier 1 unchanged),
+       ``gaps``, and the RTL assertion that the bank flips only at a block boundary
+     - bench passes, assertion in the RTL
+   * - DR-3
+     - At full rate the correlator writes a state entry every cycle, so a bulk copy at the block boundary
+       meets one tap's write and either counts its upper bits twice or loses its newest product.
+     - medium
+     - The split happens in the correlator's own read-modify-write for the block's last symbol.
+     - bench run ``transfer`` (constant error and sample pattern at full rate, every block against the model)
+     - bench passes
+   * - DR-4
+     - A 24-bit coefficient read as two halves about 40 cycles apart straddles an engine update in about 15%
+       of reads.
+     - medium
+     - A low-half read takes a snapshot of the whole value, and a write commits with its last half.
+     - the workload's polls of coefficients and MSE sums, each assembled value against the model
+     - bench passes
+   * - DR-5
+     - After ``rst_n`` in mid-traffic the lanes read memory while start-up writes it, unwritten words hold
+       the illegal Booth code 111, and the top's first write met a partition still in reset.
+     - high
+     - Lane memories are not read and outputs, correlators and block counter are held until start-up is
+       complete. The engine starts after the partitions leave reset. The wrapper asserts that the two ports
+       never meet on one word.
+     - bench run ``reset`` (rst_n in mid-traffic), repeated by gate-level simulation from random and all-ones
+       starts, and the lane memory assertion
+     - bench passes on RTL; gate-level runs not yet made
+   * - DR-6
+     - A read waits behind four block ends, ``reg_rst_n`` pulses, the host writes in the next cycle, and the
+       old read's acknowledge is taken for the write.
+     - high
+     - A tag echoed with the acknowledge, the ``clk`` side drops an access whose request falls, the front end
+       waits for a synchronized idle after reset, and held registers have no reset.
+     - bench run ``port_reset``
+     - bench passes
+   * - DR-7
+     - In ``shift`` the reset passed through the top's distribution register and the partition's reset
+       register, so the first 0 shifted into either cleared a partition.
+     - high
+     - In ``test_mode`` flip-flops take the reset straight from the pin at both levels.
+     - scan shift simulation through all 18 chains on the scan-inserted netlists
+     - scan simulation not yet run; the bench's reset run raises test_mode during a reset
+   * - DR-8
+     - With the split fixed at bit 8 and s = 12, a block sum of +100 gives no update and -100 gives -1, so a
+       zero-mean gradient walks the tap to negative saturation.
+     - medium
+     - The split follows the block's step size, latched at each block start, and the remainder keeps running.
+     - bench run ``step`` (s = 15 over 64 blocks, and a STEP write during a transfer)
+     - bench passes
+   * - DR-9
+     - About 470 wires had to pass a 130 um spine against about 405 usable tracks.
+     - high
+     - Shared broadcast fields, 16-bit halves for the wide buses, and a spine sized from the netlist's count.
+     - the floorplan script's wire count against the tracks, and a top-level global route without overflow
+     - spine sized at 146 um for 236 nets; trial global route of the placed top without overflow (run T3)
+   * - DR-10
+     - About 2,800 scan flops at 63.5 um2 make a partition of about 345,000 um2, and 54% read as
+       ``utilisation_pct`` (macros included) would need a larger die.
+     - medium
+     - Utilization is standard-cell area over the core less the macros' outlines, reported beside
+       ``utilisation_pct``, and the partition is sized from a scan-inserted trial synthesis.
+     - the trial synthesis's cell area and flop count, and the placed partition's figures in the floorplan
+       check
+     - trial synthesis 2,881 flip-flops (run P1); placed partition 53.2% (run P4)
+   * - DR-11
+     - With the kit's fanout limit of 8 and 50 to 200 um buffer spacing the stock tree needs about 4.7 ns with
+       derates, over the 4.6 ns cap.
+     - medium
+     - Scripted trunks (TopMetal1 up the spine, Metal5 in each partition) and leaf trees only.
+     - clock tree trials at both levels and the flat insertion delay and skew script
+     - open: the clock trees are not built yet
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-12
+     - The holding array kept both carry-save vectors at 15 bits per axis, 60 bits a complex tap, but the plan
+       moved 32 bits a tap. At small s the upper bits were lost, and four cycles a tap overran the engine's
+       window.
+     - high
+     - The correlator resolves the carry-save pair in the transfer cycle, so one 16-bit value per axis moves in
+       the engine's two cycles a tap.
+     - bench runs ``saturation`` and ``transfer``
+     - bench passes
+   * - DR-13
+     - With adaptation off, either ``acc_ready`` never rose and a load never took effect, or leakage kept
+       shrinking the frozen coefficients.
+     - medium
+     - ADAPT is the engine's alone. The partition raises ``acc_ready`` every block, and with ADAPT at 0 the
+       engine applies neither update nor leakage but still rewrites the shadow bank and swaps.
+     - bench run ``loads`` (ADAPT = 0 with leakage set, the loaded set stays constant)
+     - bench passes
+   * - DR-14
+     - Samples kept arriving through ``rst_n``. The first sample after start-up released an output whose
+       schedule had started before the lane memories could be read, so it lacked most taps.
+     - high
+     - The first accepted sample only starts a schedule, and outputs, errors, correlators and the block count
+       start with the second.
+     - bench run ``reset``
+     - bench passes
+   * - DR-15
+     - Transferring the upper bits of each carry-save vector made the master coefficient depend on how the
+       compressor was built (a total of 16 at s = 4 transferred 0 or 1).
+     - medium
+     - The transferred value is floor(A / 2^s) of the resolved sum, and the remainder stays.
+     - bench runs ``transfer`` and ``step`` against the model
+     - bench passes
+   * - DR-16
+     - Start-up ran on the MAIN_TAP reset value, and a write waiting through the reset changed the position
+       while start-up was writing, leaving no main tap or two.
+     - medium
+     - MAIN_TAP is latched as start-up begins, and RESTART runs one carrier's start-up again with the value
+       written since.
+     - bench runs ``loads`` (two restarts with new MAIN_TAP values) and ``transfer`` (restarts with a swap pending)
+     - bench passes
+   * - DR-17
+     - A request held high through ``reg_rst_n`` was issued again after the reset and written twice.
+     - medium
+     - The host lowers ``reg_req`` while ``reg_rst_n`` is low, and an unacknowledged access takes effect once
+       or not at all.
+     - bench run ``port_reset``
+     - bench passes
+
+Cases found in verification
+---------------------------
+
+These were found by directed simulation of the RTL and changed the specification, so they are kept with the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-18
+     - RESTART writes less than a start-up (78 cycles) apart kept the engine from a carrier's update past its
+       boundary. Served late, the update swapped a block late and then read the holding array while the next
+       block was written into it, so the carrier stayed a block behind with mixed gradients.
+     - medium
+     - The engine drops an update that it cannot start within 168 cycles of ``acc_ready``. The carrier raises
+       OVERRUN, keeps its bank, and takes the next block's update as usual.
+     - bench run ``overrun``
+     - bench passes
+   * - DR-19
+     - A write acknowledged just before ``rst_n`` fell was performed again after the reset while the host
+       still held ``reg_req``, because the front end kept its request to the ``clk`` side up until ``reg_req``
+       fell.
+     - medium
+     - The front end lowers its request as soon as the access is acknowledged.
+     - bench run ``transfer`` holds ``reg_req`` about 300 cycles after a RESTART's acknowledge, without a
+       reset
+     - fixed in the RTL; no bench run yet holds ``reg_req`` through an ``rst_n`` reset
