@@ -1,0 +1,70 @@
+# Four-carrier LMS equalizer
+
+This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
+modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
+equalizer in the hardened partition `carrier_equalizer`, placed four times. The top level `equalizer` holds the
+time-shared coefficient update engine with its master coefficient memory, the mean-square-error monitors and
+the register port. The design has about 80,000 placed cells and 9 SRAM macros.
+
+![Placed partition](runs/carrier_equalizer_place.png)
+
+The design is **not signed off**. The partition is placed and the top level is synthesized; clock trees,
+routing, GDS and the sign-off runs at both levels are the next work.
+
+## Targets and results
+
+Figures from the flow are estimates until the levels are routed and extracted. Each names the run that gave it
+(runs are listed in `runs/runs.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock `clk` | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | partition placed with WNS 0.00 ns; not routed | P4 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | top placed with worst slack +0.38 ns; not routed | T3 |
+| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | bench |
+| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | bench |
+| Partition size | about 17,500 cells | 16,945 after synthesis, `LANES` = 2 | P1, P4 |
+| Top size | about 10,000 cells | 7,965 after synthesis | T1 |
+| Utilization in partitions | 54% | 53.2% | P4 |
+| Channels between partitions | at most 20 um | 10.24 um | T3 |
+| Outline | height 1.6 times width | 1,676.96 x 2,684.90 um (1.601) | T3 |
+| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints; early sign-off passes at both levels | CI |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | not measured: no clock tree yet | |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | not measured | |
+| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | not measured | |
+| Stage margins | no stage optimistic by more than 0.15 ns | margins set (0.50, 0.30, 0.15, 0.00 ns); not measured | |
+| Bench, coverage and mutants | the signoff bars | 12 runs pass; lines 99.9%, branches 99.4%; mutants 26 of 30 and 20 of 20 at the top, passing at the partition | CI |
+| Sign-off | SIGNOFF PASS at both levels | not run yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes and the design review (reStructuredText) |
+| `rtl/` | SystemVerilog: `common/` (package and partition wrappers), `carrier/` (partition), `top/` (top level) |
+| `model/` | bit-exact reference model in Python and the generator of the test vectors |
+| `tb/` | the self-checking top-level testbench |
+| `tests/cases/` | generated vectors and the bad inputs that the project's own checks must reject |
+| `flow/` | technology set-up, constraints by level and mode, ORFS configuration, hooks and floorplan scripts |
+| `signoff/` | sign-off configuration of both levels, the specification's limits and the pending list |
+| `runs/` | the runs table, a record of each run that decided something, and layout pictures |
+
+## Tools
+
+The project needs the installed tools of this machine: `signoff` (the sign-off command, which alone decides
+whether a level is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 runs the model and the
+scripts.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off of function and constraints at both levels, the partition through global placement with its checks, and the early sign-off of both levels |
+| `make place-carrier_equalizer` | synthesis, floorplan and placement of the partition |
+| `make synth-equalizer` | synthesis of the top level with the partition as a hardened block |
+| `make early-carrier_equalizer`, `make early-equalizer` | `signoff run --early` on the placed partition and the top's netlist |
+| `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
+
+## Open items
+
+OPEN_ITEMS
