@@ -512,9 +512,11 @@ module update_engine
   end
 
   // ASSERTIONS
+  // Sampled on the falling edge. At the first rising edge the flip-flops still hold their power-up values,
+  // because the reset synchronizer only drives rst_n low at that edge.
   for (genvar n = 0; n < CARRIERS; n++) begin : g_check
     no_write_while_swap_pending : assert property (
-      @(posedge clk) disable iff (!rst_n) !(coef_write[n] && swap_pending[n])
+      @(negedge clk) disable iff (!rst_n) !(coef_write[n] && swap_pending[n])
     );
   end
 
