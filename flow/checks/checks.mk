@@ -1,0 +1,171 @@
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
+CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
+	check-rc check-rc-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics
+
+# KIT AND DATABASES
+# Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
+kit = $(shell sed -n 's/^export $(1) = //p' $(TECHNOLOGY)/technology.mk)
+corner_libs = $(call kit,KIT_$(1)_LIBS) $(call kit,LANE_SRAM_$(1)_LIB) $(call kit,MASTER_SRAM_$(1)_LIB)
+stage_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb)))
+routed_odb = $(firstword $(wildcard $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
+RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# FLAT TIMING
+# Each level's netlist and SPEF are written from its latest database: OpenRCX on a final database, else the
+# placement estimate. The clocks are propagated once both levels have their tree.
+level_parasitics = odb=$(call stage_odb,$(1)); test -n "$$odb" || { echo "FAIL  $(1) has no database"; exit 1; }; \
+	kind=placement; case $$odb in *6_final.odb) kind=extracted;; esac; \
+	echo "$(1): $$kind parasitics of $$odb"; \
+	if [ $(CHECKS)/flat/$(1).spef -nt $$odb ] && [ $(CHECKS)/flat/$(1).spef -nt flow/checks/parasitics.tcl ] \
+		&& [ "$$(cat $(CHECKS)/flat/$(1).source 2>/dev/null)" = "$$odb" ]; \
+	then echo "$(1): $(CHECKS)/flat/$(1).spef is up to date"; else \
+	CHECK_ODB=$$odb CHECK_SDC=$${odb%.odb}.sdc CHECK_SPEF=$(CHECKS)/flat/$(1).spef CHECK_NETLIST=$(CHECKS)/flat/$(1).v \
+	CHECK_LIBS="$(call corner_libs,SLOW) $(wildcard $(call results,carrier_equalizer)/carrier_equalizer_slow.lib)" \
+	CHECK_PARASITICS=$$kind CHECK_RC_TCL=$(RC_TCL) CHECK_RCX_RULES=$(RCX_RULES) \
+	$(CHECK_OPENROAD) flow/checks/parasitics.tcl > $(CHECKS)/flat/parasitics_$(1).log 2>&1 \
+	|| { tail -5 $(CHECKS)/flat/parasitics_$(1).log; rm -f $(CHECKS)/flat/$(1).source; exit 1; }; \
+	echo $$odb > $(CHECKS)/flat/$(1).source; fi
+flat_clocks = $(if $(filter 3_place.odb,$(notdir $(call stage_odb,carrier_equalizer) $(call stage_odb,equalizer))),ideal,propagated)
+flat_session = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(if $(filter fast,$(1)),FAST,SLOW))" \
+	FLAT_TOP_NETLIST=$(CHECKS)/flat/equalizer.v FLAT_PARTITION_NETLIST=$(CHECKS)/flat/carrier_equalizer.v \
+	FLAT_TOP_SPEF=$(CHECKS)/flat/equalizer.spef FLAT_PARTITION_SPEF=$(CHECKS)/flat/carrier_equalizer.spef \
+	FLAT_TOP_SDC=flow/constraints/equalizer.func.sdc FLAT_PARTITION_SDC=flow/constraints/carrier_equalizer.func.sdc \
+	FLAT_CLOCKS=$(flat_clocks) FLAT_REPORTS=$(CHECKS)/flat/$(2) FLAT_CASE=$(3) sta -no_splash -exit
+
+flat-parasitics: technology
+	mkdir -p $(CHECKS)/flat
+	$(call level_parasitics,carrier_equalizer)
+	$(call level_parasitics,equalizer)
+
+check-flat-timing: flat-parasitics
+	$(call flat_session,slow,reports) flow/checks/flat_timing.tcl > $(CHECKS)/flat/timing_slow.log 2>&1; \
+		slow=$$?; $(call flat_session,fast,reports) flow/checks/flat_timing.tcl > $(CHECKS)/flat/timing_fast.log 2>&1; \
+		fast=$$?; grep -h "^FIGURE\|^FAIL\|^pass\|^note\|^partition\|^flat" $(CHECKS)/flat/timing_slow.log \
+		$(CHECKS)/flat/timing_fast.log; test $$slow -eq 0 -a $$fast -eq 0
+
+# A gate in carrier 2 fifty times slower
+check-flat-timing-bad: flat-parasitics
+	$(call flat_session,slow,bad,tests/cases/checks/flat_timing_bad.tcl) flow/checks/flat_timing.tcl \
+		> $(CHECKS)/flat/timing_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^flat" $(CHECKS)/flat/timing_bad.log
+	grep -q "^FAIL  flat setup slack at slow" $(CHECKS)/flat/timing_bad.log
+
+# CLOCK INSERTION
+check-clock: flat-parasitics
+	$(call flat_session,slow,clock) flow/checks/clock_insertion.tcl > $(CHECKS)/flat/clock.log 2>&1; status=$$?; \
+		grep "^FIGURE\|^FAIL\|^pass\|^note" $(CHECKS)/flat/clock.log; exit $$status
+
+# A clock buffer in carrier 1 forty times slower
+check-clock-bad: flat-parasitics
+	$(call flat_session,slow,clock_bad,tests/cases/checks/clock_bad.tcl) flow/checks/clock_insertion.tcl \
+		> $(CHECKS)/flat/clock_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^clock" $(CHECKS)/flat/clock_bad.log
+	grep -q "^FAIL  insertion delay" $(CHECKS)/flat/clock_bad.log
+	grep -q "^FAIL  skew" $(CHECKS)/flat/clock_bad.log
+
+# OUTLINE, CHANNELS AND PINS
+check-outline:
+	mkdir -p $(CHECKS)
+	odb=$(call stage_odb,equalizer); test -n "$$odb" || { echo "FAIL  the top has no database"; exit 1; }; \
+		$(CHECK_PYTHON) flow/checks/outline.py --odb $$odb > $(CHECKS)/outline.log 2>&1; status=$$?; \
+		grep "^FIGURE\|^FAIL\|^pass\|^outline" $(CHECKS)/outline.log; exit $$status
+
+# A die 3% too tall, a 25 um channel, a sample pin out of carrier order and clk off the middle
+check-outline-bad:
+	mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) flow/checks/outline.py --odb $(call stage_odb,equalizer) --case tests/cases/checks/outline_bad.py \
+		> $(CHECKS)/outline_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^outline" $(CHECKS)/outline_bad.log
+	grep -q "^FAIL  height 1.6[0-9]* times the width" $(CHECKS)/outline_bad.log
+	grep -q "^FAIL  channel between carrier 2 and 3 is 25.24 um" $(CHECKS)/outline_bad.log
+	grep -q "^FAIL  samples in carrier order" $(CHECKS)/outline_bad.log
+	grep -q "^FAIL  clock, reset and scan pins in the middle third" $(CHECKS)/outline_bad.log
+
+# RC CORRELATION
+# Long nets of the routed database, extracted, against the same nets estimated from the global route
+RC_LEVELS ?= carrier_equalizer equalizer
+rc_grt_odb = $(or $(RC_GRT_ODB),$(call results,$(1))/5_1_grt.odb)
+rc_routed_odb = $(or $(RC_ROUTED_ODB),$(call routed_odb,$(1)))
+rc_libs = $(call corner_libs,SLOW) $(wildcard $(call results,carrier_equalizer)/carrier_equalizer_slow.lib)
+rc_session = RC_MODE=$(2) RC_ODB=$(3) RC_SDC=$(basename $(3)).sdc RC_LIBS="$(rc_libs)" RC_TCL=$(4) \
+	RC_RULES=$(RCX_RULES) RC_NETS=$(CHECKS)/rc/$(1)/lengths.txt RC_OUTPUT=$(CHECKS)/rc/$(1)/$(5).txt \
+	$(CHECK_OPENROAD) flow/checks/rc_nets.tcl > $(CHECKS)/rc/$(1)/$(5).log 2>&1 || { tail -3 $(CHECKS)/rc/$(1)/$(5).log; exit 1; }
+rc_compare = python3 flow/checks/rc_compare.py --level $(1) --extracted $(CHECKS)/rc/$(1)/extracted.txt \
+	--estimated $(CHECKS)/rc/$(1)/$(2).txt --extract-log $(CHECKS)/rc/$(1)/extracted.log \
+	--estimate-log $(CHECKS)/rc/$(1)/$(2).log
+
+check-rc: technology
+	status=0; for level in $(RC_LEVELS); do \
+		mkdir -p $(CHECKS)/rc/$$level; \
+		$(MAKE) --no-print-directory rc-$$level || status=1; \
+	done; exit $$status
+
+rc-%:
+	@test -f "$(call rc_routed_odb,$*)" || { echo "FAIL  $* has no routed database"; exit 1; }
+	@test -f "$(call rc_grt_odb,$*)" || { echo "FAIL  $* has no global-route database"; exit 1; }
+	$(CHECK_PYTHON) flow/checks/rc_lengths.py --odb $(call rc_routed_odb,$*) --out $(CHECKS)/rc/$*/lengths.txt \
+		> $(CHECKS)/rc/$*/lengths.log 2>&1 || { tail -3 $(CHECKS)/rc/$*/lengths.log; exit 1; }
+	$(call rc_session,$*,extract,$(call rc_routed_odb,$*),$(RC_TCL),extracted)
+	$(call rc_session,$*,estimate,$(call rc_grt_odb,$*),$(RC_TCL),estimated)
+	$(call rc_compare,$*,estimated)
+
+# Layer capacitance far too high in the estimate
+check-rc-bad:
+	mkdir -p $(CHECKS)/rc/carrier_equalizer
+	test -f $(CHECKS)/rc/carrier_equalizer/extracted.txt || $(MAKE) --no-print-directory rc-carrier_equalizer || true
+	$(call rc_session,carrier_equalizer,estimate,$(call rc_grt_odb,carrier_equalizer),tests/cases/checks/rc_bad.tcl,estimated_bad)
+	$(call rc_compare,carrier_equalizer,estimated_bad) > $(CHECKS)/rc/rc_bad.log; test $$? -eq 1
+	cat $(CHECKS)/rc/rc_bad.log
+	grep -q "^FAIL  .* nets over 100 um have a wire capacitance within" $(CHECKS)/rc/rc_bad.log
+
+# STAGE MARGINS
+# Each stage's slack less its margin against signoff's setup slack, or our own extracted one before a full run
+synthesis_slack = mkdir -p $(CHECKS)/margins; SYNTH_LEVEL=$(1) SYNTH_NETLIST=$(call results,$(1))/1_2_yosys.v \
+	SYNTH_LIBS="$(rc_libs)" SYNTH_SDC=flow/constraints/$(1).sdc sta -no_splash -exit flow/checks/synthesis_slack.tcl \
+	> $(CHECKS)/margins/synthesis_$(1).log 2>&1
+margins = python3 flow/checks/margins.py --level $(1) --config flow/$(1)/config.mk \
+	--logs $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base \
+	--synthesis $(CHECKS)/margins/synthesis_$(1).log --signoff $(2) --extracted $(CHECKS)/rc/$(1)/extracted.log
+
+check-margins:
+	status=0; for level in carrier_equalizer equalizer; do \
+		$(call synthesis_slack,$$level); \
+		$(call margins,$$level,$(BUILD)/signoff/$$level/report.json) || status=1; \
+	done; exit $$status
+
+# A sign-off report whose setup slack is 1 ns worse than every stage foresaw
+check-margins-bad:
+	$(call synthesis_slack,carrier_equalizer)
+	$(call margins,carrier_equalizer,tests/cases/checks/signoff_bad.json) > $(CHECKS)/margins/margins_bad.log; test $$? -eq 1
+	cat $(CHECKS)/margins/margins_bad.log
+	grep -q "^FAIL  placement: slack" $(CHECKS)/margins/margins_bad.log
+
+# SCAN SHIFT
+# Every chain of the latest netlists, or of those named, shifted in Icarus with the kit's cell and memory models
+SCAN_MEMORIES = $(foreach model,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+	RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_MODELS)/sg13g2_sram/verilog/$(model).v)
+SCAN_TOP_NETLIST ?= $(CHECKS)/flat/equalizer.v
+SCAN_PARTITION_NETLIST ?= $(CHECKS)/flat/carrier_equalizer.v
+scan_shift = python3 flow/checks/scan_shift.py --top-netlist $(SCAN_TOP_NETLIST) \
+	--partition-netlist $(SCAN_PARTITION_NETLIST) --cells $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	--primitives $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v --memories $(SCAN_MEMORIES)
+
+check-scan: flat-parasitics
+	$(scan_shift) --work $(CHECKS)/scan > $(CHECKS)/scan.log 2>&1; status=$$?; \
+		grep "^FIGURE\|^FAIL\|^pass\|^scan" $(CHECKS)/scan.log; exit $$status
+
+# The scan input of one flip-flop in the partition tied low
+check-scan-bad: flat-parasitics
+	$(scan_shift) --work $(CHECKS)/scan_bad --case tests/cases/checks/scan_broken.json > $(CHECKS)/scan_bad.log 2>&1; \
+		test $$? -eq 1
+	grep "^FAIL\|^scan\|^case" $(CHECKS)/scan_bad.log
+	grep -q "^scan shift: 14 of 18 chains intact" $(CHECKS)/scan_bad.log
+
+# ALL
+checks: check-outline check-flat-timing check-clock check-rc check-margins check-scan

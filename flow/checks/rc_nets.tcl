@@ -1,0 +1,76 @@
+foreach name {RC_MODE RC_ODB RC_SDC RC_LIBS RC_TCL RC_RULES RC_NETS RC_OUTPUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 1
+    }
+}
+foreach path [concat $::env(RC_ODB) $::env(RC_SDC) $::env(RC_LIBS) $::env(RC_TCL)] {
+    if {![file exists $path]} {
+        puts "FAIL  $path is missing"
+        exit 1
+    }
+}
+read_db $::env(RC_ODB)
+foreach library $::env(RC_LIBS) {
+    read_liberty $library
+}
+read_sdc $::env(RC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+
+# PARASITICS
+if {$::env(RC_MODE) eq "estimate"} {
+    if {![grt::have_routes]} {
+        puts "FAIL  $::env(RC_ODB) holds no global route"
+        exit 1
+    }
+    estimate_parasitics -global_routing
+} elseif {$::env(RC_MODE) eq "extract"} {
+    if {![file exists $::env(RC_RULES)]} {
+        puts "FAIL  $::env(RC_RULES) is missing"
+        exit 1
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef [file rootname $::env(RC_OUTPUT)].spef
+    read_spef [file rootname $::env(RC_OUTPUT)].spef
+} else {
+    puts "FAIL  unknown RC_MODE $::env(RC_MODE)"
+    exit 1
+}
+
+# NETS
+# The routed database's long nets, with their wire and pin capacitance at the slow corner in pF
+if {![file exists $::env(RC_NETS)]} {
+    puts "FAIL  $::env(RC_NETS) is missing"
+    exit 1
+}
+set wanted {}
+set handle [open $::env(RC_NETS)]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+) (.+)$} $line -> length name] || ![string is double -strict $length]} {
+        puts "FAIL  $::env(RC_NETS) has a line that can't be read: $line"
+        exit 1
+    }
+    dict set wanted $name $length
+}
+close $handle
+set scene [sta::cmd_scene]
+set output [open $::env(RC_OUTPUT) w]
+set count 0
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} continue
+    set name [$db_net getName]
+    if {![dict exists $wanted $name]} continue
+    puts $output "[dict get $wanted $name] [$net wire_capacitance $scene max] [$net pin_capacitance $scene max] $name"
+    incr count
+}
+close $output
+if {$count != [dict size $wanted]} {
+    puts "FAIL  [expr {[dict size $wanted] - $count}] of the [dict size $wanted] long nets are not in $::env(RC_ODB)"
+    exit 1
+}
+puts "FIGURE [set ::env(RC_MODE)]_nets $count"
+puts [format "FIGURE %s_setup_wns_ns %.3f" [expr {$::env(RC_MODE) eq "extract" ? "extracted" : "estimated"}] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
