@@ -120,20 +120,22 @@ module register_port (
   end
 
   // ASSERTIONS
+  // Sampled on the falling edge. At the first rising edge the flip-flops still hold their power-up values,
+  // because the reset synchronizer only drives port_rst_n low at that edge.
   ack_only_while_requested : assert property (
-    @(posedge reg_clk) disable iff (!port_rst_n) !$rose(reg_ack) || $past(reg_req)
+    @(negedge reg_clk) disable iff (!port_rst_n) !$rose(reg_ack) || $past(reg_req)
   );
 
   ack_held_until_request_falls : assert property (
-    @(posedge reg_clk) disable iff (!port_rst_n) !($past(reg_ack) && $past(reg_req)) || reg_ack
+    @(negedge reg_clk) disable iff (!port_rst_n) !($past(reg_ack) && $past(reg_req)) || reg_ack
   );
 
   read_data_stable_while_ack : assert property (
-    @(posedge reg_clk) disable iff (!port_rst_n) !(reg_ack && $past(reg_ack)) || $stable(reg_rdata)
+    @(negedge reg_clk) disable iff (!port_rst_n) !(reg_ack && $past(reg_ack)) || $stable(reg_rdata)
   );
 
   no_request_before_idle : assert property (
-    @(posedge reg_clk) disable iff (!port_rst_n) !$rose(outgoing_request) || $past(state) == READY
+    @(negedge reg_clk) disable iff (!port_rst_n) !$rose(outgoing_request) || $past(state) == READY
   );
 
 endmodule
