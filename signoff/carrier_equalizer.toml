@@ -6,7 +6,13 @@ results = "build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/3_place.odb"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# POWER
+# The partition is tested where it stands, so its activity is carrier 0's in the top bench's workload
+[power]
+workload = "test=workload"
 
 # MODES
 [[mode]]

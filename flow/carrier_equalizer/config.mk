@@ -69,14 +69,22 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_SETUP_MARGIN = 0.15
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/partition_clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/cts_repair.tcl
+# The memories' clock pins lead the registers by this much, which the read path uses
+export CLOCK_MEMORY_LEAD = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
 export GRT_SETUP_MARGIN = 0.00
+# The memories' read data pins drive wires of up to 300 um. Repaired to the estimate alone, sign-off's
+# extraction found up to 83 fF on them against the pins' 64 fF, so repair keeps a quarter of every limit in hand.
+export CAP_MARGIN = 25
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl
 
 # FINISH
-export USE_FILL = 1
+# Fill cells only, without decap, after detailed routing; no metal density fill
+export USE_FILL = 0
 export SKIP_REPORT_METRICS = 0

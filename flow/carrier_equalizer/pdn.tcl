@@ -18,8 +18,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The Metal5 straps stand in a grid of their own, joined only to TopMetal1. In the rails' grid pdngen takes
 # the lowest strap layer as the one every rail must reach, and Metal5 runs parallel to the Metal1 rails, so
 # each row between two straps was left as a channel that no repair could close (PDN-0179).
+# Each strap is centred on a row, half way between two rails. Centred 0.37 um higher, its edge came 0.11 um
+# from the Metal5 pad of the next rail's via stack, which breaks M5.b (0.21 um notch).
 define_pdn_grid -name core_straps -voltage_domains CORE
-add_pdn_stripe -grid core_straps -layer Metal5 -width 2.2 -pitch 75.6 -offset 32.5
+add_pdn_stripe -grid core_straps -layer Metal5 -width 2.2 -pitch 75.6 -offset 32.13
 add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS

@@ -37,7 +37,12 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the clock pin's driver out, because the timing model would add its delay to every arc
+if {$sdc_mode eq "views"} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.01 [all_outputs]
 
 # PORT BUDGETS

@@ -1,0 +1,56 @@
+# PARTITION BACK END
+# Each stage starts from the database of the one before, and ORFS repeats a stage only when its input is newer
+partition_results := $(call results,carrier_equalizer)
+partition_logs := $(BUILD)/carrier_equalizer/logs/ihp-sg13g2/carrier_equalizer/base
+
+.PHONY: cts-carrier_equalizer grt-carrier_equalizer route-carrier_equalizer final-carrier_equalizer \
+	clock-report-carrier_equalizer views-carrier_equalizer picture-carrier_equalizer \
+	signoff-carrier_equalizer
+
+cts-carrier_equalizer:
+	$(call orfs,carrier_equalizer) cts
+
+grt-carrier_equalizer: cts-carrier_equalizer
+	$(call orfs,carrier_equalizer) grt
+
+route-carrier_equalizer: grt-carrier_equalizer
+	$(call orfs,carrier_equalizer) route
+
+final-carrier_equalizer: route-carrier_equalizer
+	$(call orfs,carrier_equalizer) finish
+
+# CLOCK REPORT
+# One corner a session, so that no corner's latency mixes with another's
+CLOCK_REPORT_STAGE ?= 4_cts
+clock-report-carrier_equalizer:
+	for corner in slow fast; do \
+		$(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/hooks/partition_clock_report.tcl CORNERS=$$corner \
+			CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) RUN_LOG_NAME_STEM=clock_$(CLOCK_REPORT_STAGE)_$$corner || exit 1; \
+	done
+	grep -h "^clock report" $(partition_logs)/clock_$(CLOCK_REPORT_STAGE)_*.log
+
+# PARTITION VIEWS FROM THE ROUTED DATABASE
+# Each corner's timing view is written in a session of its own, so that no view takes another corner's
+# delays. The abstract and the views are copied beside the final GDS, where the top reads them.
+partition_views := $(BUILD)/carrier_equalizer/views
+views-carrier_equalizer: $(partition_results)/6_final.gds
+	mkdir -p $(partition_views)
+	for corner in slow typ fast; do \
+		$(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/hooks/partition_views.tcl CORNERS=$$corner \
+			VIEWS_SDC=$(PROJECT)/flow/constraints/carrier_equalizer.views.sdc VIEWS_DIR=$(partition_views) \
+			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(partition_views)/carrier_equalizer.lef $(partition_views)/carrier_equalizer_*.lib $(partition_results)/
+
+# LAYOUT PICTURE
+# At 0.4 um a pixel the 1,500 um wide partition comes to about 800 pixels
+picture-carrier_equalizer: $(partition_results)/6_final.gds
+	PICTURE_DB=$(partition_results)/6_final.odb PICTURE_FILE=$(BUILD)/carrier_equalizer/carrier_equalizer.png PICTURE_RESOLUTION=1.9 \
+		FLOW_SCRIPTS=$(PROJECT)/flow QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash $(PROJECT)/flow/hooks/partition_picture_session.tcl
+
+# SIGN-OFF
+signoff-carrier_equalizer: $(partition_results)/6_final.gds
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/carrier_equalizer.toml -j $(NUM_CORES) --out $(BUILD)/signoff/carrier_equalizer.full \
+		| tee $(BUILD)/signoff/carrier_equalizer.full.log

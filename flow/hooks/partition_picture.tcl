@@ -1,0 +1,2 @@
+gui::fit
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
