@@ -59,12 +59,17 @@ set results [get_ports {c*_out_i[*] c*_out_q[*] c*_out_dec_i[*] c*_out_dec_q[*] 
 set_output_delay {*}$clk_outside -max 3.6 $results
 set_output_delay {*}$clk_outside -min 0.0 $results
 
-# Test pins, held like the samples
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
+# Test pins, held like the samples. Chains 0 to 16 shift on clk; the top's chain 17 shifts on reg_clk.
+set clk_chains {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    lappend clk_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set test_in [get_ports [concat {scan_en test_mode} [lsearch -all -inline $clk_chains scan_in*]]]
 set_input_delay {*}$clk_outside -max 2.9 $test_in
 set_input_delay {*}$clk_outside -min 0.0 $test_in
-set_output_delay {*}$clk_outside -max 3.6 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
+set test_out [get_ports [lsearch -all -inline $clk_chains scan_out*]]
+set_output_delay {*}$clk_outside -max 3.6 $test_out
+set_output_delay {*}$clk_outside -min 0.0 $test_out
 
 # PORT BUDGETS, reg_clk
 set reg_outside [at_mean_arrival reg_clk]
@@ -74,6 +79,12 @@ set_input_delay {*}$reg_outside -min 0.0 $requests
 set answers [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -max 9.0 $answers
 set_output_delay {*}$reg_outside -min 0.0 $answers
+
+# The top's reg_clk scan chain, held like the other test pins
+set_input_delay {*}$reg_outside -max 2.9 [get_ports {scan_in[17]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$reg_outside -max 3.6 [get_ports {scan_out[17]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[17]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through two-flop synchronizers. Their delays only
@@ -106,3 +117,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 7.0
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# SCAN ENABLE IN THE FLOW
+# flow: scan_en is held by the tester in both signed-off modes, and the bound between clk and reg_clk above
+# would otherwise time it onto the register port's flip-flops at one clk period
+if {$sdc_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
+}

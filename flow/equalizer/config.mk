@@ -76,20 +76,29 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
-# Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1700 1700}
+# Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row. Later
+# stages legalize their repairs with the same reach.
+export LEGALIZE_DISPLACEMENT = 1700 1700
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_DISPLACEMENT)}
 
 # CLOCK TREE
+# A scripted trunk reaches the partitions; the tree step builds only the top's own leaves and reg_clk
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_SETUP_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/cts_repair.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The partition's insertion comes from its view's clock_tree_path arcs. A placement-stage view has no tree,
+# and a run with one gives the partition's planned insertion, least and most, as PARTITION_CLOCK_INSERTION.
 
 # GLOBAL ROUTE
 export GRT_SETUP_MARGIN = 0.00
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
+# Sign-off extraction found slew and load over their limits on long spine nets that passed on the router's estimate
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/top_grt.tcl
 
 # FINISH
 export USE_FILL = 1

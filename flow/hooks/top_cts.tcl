@@ -1,0 +1,61 @@
+source $::env(FLOW_SCRIPTS)/hooks/top_clock_report.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# The trunk and the upper levels of the trees are routed on Metal5 and TopMetal1 (set_routing_layers
+# -clock), so clock wires are estimated on Metal5 rather than on the platform's middle layer
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+
+# BALANCE THE TOP WITH THE PARTITIONS
+# Each group of the top's own sinks must be reached when the partitions' flip-flops are, at the partition
+# pins' mean arrival plus the partitions' mean insertion. Buffers go in front of the group's root, first
+# one to measure a buffer's delay and then as many as the remainder needs, until the group's mean arrival
+# is within half a buffer's delay of the target.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set arrivals [::top_clock_arrivals]
+set pins [dict values [dict get $arrivals partitions]]
+set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [tcl::mathop::+ {*}[dict get $arrivals inside]] / 2.0}]
+set names {}
+foreach inst [$block getInsts] {
+    if {[string match clock_group_u_* [$inst getName]]} { lappend names [$inst getName] }
+}
+set names [concat clock_group_band clock_group_memory [lsort $names]]
+foreach name $names {
+    set root [$block findInst $name]
+    set sinks [::top_group_sinks $root]
+    lassign [$root getLocation] x y
+    set padding 0
+    set step 0.0
+    for {set round 0} {$round < 6} {incr round} {
+        set mean [::top_group_mean $arrivals $sinks]
+        if {$target - $mean < max($step / 2.0, 0.02)} break
+        set count [expr {$step > 0 ? max(1, round(($target - $mean) / $step)) : 1}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/A] \
+                -buffer_name ${name}_padding -net_name ${name}_delayed \
+                -location [list [expr {$x / double($dbu) - 4.0 * ($padding + 1)}] [expr {$y / double($dbu)}]]
+            incr padding
+        }
+        estimate_parasitics -placement
+        set arrivals [::top_clock_arrivals]
+        set step [expr {([::top_group_mean $arrivals $sinks] - $mean) / $count}]
+    }
+    puts [format "clock: %-24s %4d sinks, %2d padding buffers, mean %.3f ns, target %.3f ns" \
+        $name [llength $sinks] $padding [::top_group_mean $arrivals $sinks] $target]
+}
+detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+estimate_parasitics -placement
+::top_clock_report [::top_clock_arrivals] cts
+
+# REPAIR
+# Port budgets follow the built tree, so the constraints are read again before repair
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+repair_timing_helper
+detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+check_placement -verbose
+estimate_parasitics -placement
+::top_clock_report [::top_clock_arrivals] cts_repaired
