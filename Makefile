@@ -144,6 +144,12 @@ picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=off
 picture-place-carrier_equalizer: place-carrier_equalizer
 	$(call picture,$(call results,carrier_equalizer)/3_place.odb,$(PROJECT)/runs/carrier_equalizer_place.png)
 
+picture-routed-carrier_equalizer:
+	$(call picture,$(call results,carrier_equalizer)/6_final.odb,$(PROJECT)/runs/carrier_equalizer_routed.png)
+
+picture-routed-equalizer:
+	$(call picture,$(call results,equalizer)/6_final.odb,$(PROJECT)/runs/equalizer_routed.png)
+
 # CI
 # Every step runs, and the summary line counts them
 ci:

@@ -58,6 +58,26 @@ run did not reach the stage that gives the figure.
      - -
      - 338,280 (+ 192,535 SRAM)
      - `partition placement <2026-12-20-partition-placement.rst>`_
+   * - P5
+     - carrier_equalizer
+     - sign-off
+     - +0.222 (extracted)
+     - 0.00
+     - +0.035 (fast)
+     - 0
+     - 209
+     - 386,634 (+ 192,535 SRAM)
+     - `partition back end <2026-12-20-partition-back-end.rst>`_
+   * - P6
+     - carrier_equalizer
+     - sign-off, SIGNOFF PASS
+     - +0.199 (extracted)
+     - 0.00
+     - +0.011 (fast)
+     - 0
+     - 0
+     - 387,108 (+ 192,535 SRAM)
+     - `partition back end <2026-12-20-partition-back-end.rst>`_
    * - T1
      - equalizer
      - synthesis
