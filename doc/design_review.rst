@@ -60,7 +60,7 @@ Review of the plan
        never meet on one word.
      - bench run ``reset`` (rst_n in mid-traffic), repeated by gate-level simulation from random and all-ones
        starts, and the lane memory assertion
-     - bench passes on RTL; gate-level runs not yet made
+     - bench passes on RTL, and on the partition's netlists from random and all-ones starts (run P6)
    * - DR-6
      - A read waits behind four block ends, ``reg_rst_n`` pulses, the host writes in the next cycle, and the
        old read's acknowledge is taken for the write.
@@ -75,7 +75,7 @@ Review of the plan
      - high
      - In ``test_mode`` flip-flops take the reset straight from the pin at both levels.
      - scan shift simulation through all 18 chains on the scan-inserted netlists
-     - scan simulation not yet run; the bench's reset run raises test_mode during a reset
+     - all 18 chains shift intact on the placed netlists; the bench's reset run raises test_mode during a reset
    * - DR-8
      - With the split fixed at bit 8 and s = 12, a block sum of +100 gives no update and -100 gives -1, so a
        zero-mean gradient walks the tap to negative saturation.
@@ -104,7 +104,7 @@ Review of the plan
      - medium
      - Scripted trunks (TopMetal1 up the spine, Metal5 in each partition) and leaf trees only.
      - clock tree trials at both levels and the flat insertion delay and skew script
-     - open: the clock trees are not built yet
+     - partition tree 1.18 to 1.55 ns (run P6); the flat figure waits for the top rebuilt on the routed partition
 
 Second set of cases
 -------------------
