@@ -159,3 +159,15 @@ ci:
 -include flow/carrier_equalizer/backend.mk
 -include flow/equalizer/backend.mk
 -include flow/checks/checks.mk
+
+# FULL BUILD AND SIGN-OFF
+# Every level from the checkout to GDS, the partition's routed views before the top reads them, then the
+# signoff command at both levels and the project's own checks. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) final-carrier_equalizer
+	$(MAKE) views-carrier_equalizer
+	$(MAKE) signoff-carrier_equalizer
+	$(MAKE) final-equalizer
+	$(MAKE) signoff-equalizer
+	$(MAKE) -k checks; echo "own checks exit status $$?"
+	grep -h "^SIGNOFF" $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log
