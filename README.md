@@ -6,10 +6,10 @@ equalizer in the hardened partition `carrier_equalizer`, placed four times. The 
 time-shared coefficient update engine with its master coefficient memory, the mean-square-error monitors and
 the register port. The design has about 80,000 placed cells and 9 SRAM macros.
 
-![Placed partition](runs/carrier_equalizer_place.png)
+![Routed partition](runs/carrier_equalizer_routed.png)
 
-The design is **not signed off**. The partition is placed and the top level is synthesized; clock trees,
-routing, GDS and the sign-off runs at both levels are the next work.
+The design is **not signed off**. The partition `carrier_equalizer` gives SIGNOFF PASS on its routed layout
+(run P6). The top level is routed, and its sign-off misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,22 +18,22 @@ Figures from the flow are estimates until the levels are routed and extracted. E
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | partition placed with WNS 0.00 ns; not routed | P4 |
+| Clock `clk` | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | partition signed off: setup +0.199 ns, hold +0.011 ns (fast), extracted | P6 |
 | Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | top placed with worst slack +0.38 ns; not routed | T3 |
 | Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | bench |
 | Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | bench |
 | Partition size | about 17,500 cells | 16,945 after synthesis, `LANES` = 2 | P1, P4 |
 | Top size | about 10,000 cells | 7,965 after synthesis | T1 |
-| Utilization in partitions | 54% | 53.2% | P4 |
+| Utilization in partitions | 54% | 53.2% placed, 60.9% after the clock tree and repairs (missed) | P4, P6 |
 | Channels between partitions | at most 20 um | 10.24 um | T3 |
 | Outline | height 1.6 times width | 1,676.96 x 2,684.90 um (1.601) | T3 |
 | Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints; early sign-off passes at both levels | CI |
-| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | not measured: no clock tree yet | |
-| Static IR drop | 36 mV (3%) per rail, 1.5% per level | not measured | |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | inside the partition 1.375 ns, skew 0.238 ns; flat figure pending | P6 |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.27 mV (0.106%); top pending | P6 |
 | RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | not measured | |
 | Stage margins | no stage optimistic by more than 0.15 ns | margins set (0.50, 0.30, 0.15, 0.00 ns); not measured | |
 | Bench, coverage and mutants | the signoff bars | 12 runs pass; lines 99.9%, branches 99.4%; mutants 26 of 30 and 20 of 20 at the top, passing at the partition | CI |
-| Sign-off | SIGNOFF PASS at both levels | not run yet | |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not yet | P6 |
 
 ## Layout of the repository
 
@@ -63,6 +63,8 @@ scripts.
 | `make place-carrier_equalizer` | synthesis, floorplan and placement of the partition |
 | `make synth-equalizer` | synthesis of the top level with the partition as a hardened block |
 | `make early-carrier_equalizer`, `make early-equalizer` | `signoff run --early` on the placed partition and the top's netlist |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` at each level, then the project's own checks (hours) |
+| `make checks` | the project's own checks on the current databases: flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
 | `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
 
 ## Open items
