@@ -89,15 +89,17 @@ export CTS_SETUP_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
 # The partition's insertion comes from its view's clock_tree_path arcs. A placement-stage view has no tree,
 # and a run with one gives the partition's planned insertion, least and most, as PARTITION_CLOCK_INSERTION.
 
 # GLOBAL ROUTE
-export GRT_SETUP_MARGIN = 0.00
+# The router's estimate reads the register file's read path 0.4 to 0.5 ns better than extraction, so
+# global route repairs with a margin
+export GRT_SETUP_MARGIN = 0.30
 # Sign-off extraction found slew and load over their limits on long spine nets that passed on the router's estimate
 export SLEW_MARGIN = 30
-export CAP_MARGIN = 30
+export CAP_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/top_grt.tcl
 
 # FINISH

@@ -141,6 +141,21 @@ foreach half {north south} first {0 2} {
     }
 }
 
+# REGISTER PORT CLOCK
+# reg_clk gets a root of its own beside its pin, so that its tree starts from a strong driver rather than
+# from the port. The port's driver alone gave 178 ps of slew at typical on the far pins of the tree.
+set reg_clk_net [[$block findBTerm reg_clk] getNet]
+set reg_clk_sinks [$reg_clk_net getITerms]
+set pin_box [[$block findBTerm reg_clk] getBBox]
+set reg_root [::trunk_buffer $block $trunk_master clock_register_root \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - 6.0}] [expr {[$pin_box yMin] / double($dbu) - 12.0}]]
+foreach iterm $reg_clk_sinks { $iterm disconnect }
+[$reg_root findITerm A] connect $reg_clk_net
+set reg_root_net [::trunk_drive $block $reg_root]
+foreach iterm $reg_clk_sinks { $iterm connect $reg_root_net }
+lappend trunk_buffers $reg_root
+puts "clock trunk: reg_clk root drives [llength $reg_clk_sinks] sinks"
+
 # PORT BUFFERS
 # Scan stitching, after the ports were buffered, joined scan_in[16] straight to its chain's first flip-flop.
 # Every input port other than the clocks that still meets a gate directly gets a buffer beside its pin.
@@ -171,7 +186,7 @@ foreach inst $trunk_buffers {
 # LEAVES
 # Only the groups' nets and reg_clk get a tree; the trunk is not buffered again. The flags repeat the
 # flow's settings, since CTS_ARGS replaces them.
-lappend leaf_nets [[$block findBTerm reg_clk] getNet]
+lappend leaf_nets $reg_root_net
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets { $net getName }] \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
