@@ -109,4 +109,25 @@ run did not reach the stage that gives the figure.
      - -
      - `top floorplan and global route <2026-12-20-top-global-route.rst>`_
 
-Top-level figures rest on placement-stage views of the partition and are estimates.
+   * - T4
+     - equalizer
+     - sign-off (no DRC verdict)
+     - -0.651 (extracted)
+     - 
+     - -0.139 (fast)
+     - 0
+     - not finished
+     - 
+     - `top back end <2026-12-20-top-back-end.rst>`_
+   * - T5
+     - equalizer
+     - sign-off, SIGNOFF FAIL
+     - -0.113 (extracted)
+     - -0.129
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 165,750 (+ partitions and SRAM)
+     - `top back end <2026-12-20-top-back-end.rst>`_
+
+Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.

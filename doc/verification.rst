@@ -1,0 +1,90 @@
+Verification notes
+==================
+
+The design is verified against the *Four-carrier LMS equalizer specification* by a bit-exact reference model in
+Python and a self-checking testbench of the top level. The model (``model/equalizer_model.py``) decides sample
+acceptance per clock edge and everything else per symbol, and ``model/make_cases.py`` writes the vectors of
+each bench run under ``tests/cases/``. The partition is tested where it stands, inside the top.
+
+Bench runs
+----------
+
+Every run compares each output with the model, its exact 9-cycle latency and the values held between valid
+outputs, checks the ``reg_ack`` handshake at every ``reg_clk`` edge, and compares register reads. Coefficient
+and MSE values polled during traffic must each equal one of the model's values for that word, never a mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - four carriers at full rate through a multipath channel with shifted phases, adaptation on, polls of the
+       wide registers; prints ``FIGURE symbol_cycles`` and ``FIGURE latency_cycles``
+   * - ``workload_shift``
+     - the workload with carrier 0 moved by 8 cycles; carrier 1's vectors equal the workload's
+   * - ``gaps``
+     - random sample spacing, offers inside 8 cycles, QAM 1 to 5 and the fields that act as them, MSE windows,
+       configuration changes in a hold, every master coefficient read at the end
+   * - ``reset``
+     - ``rst_n`` in mid-traffic with samples continuing, a read in the first ``reg_clk`` cycle after, a reset
+       taken in test mode with every output checked at its reset value
+   * - ``port_reset``
+     - sixteen ``reg_rst_n`` pulses at different points of an access, including master reads waiting behind
+       four block ends, each followed by a write in the first cycle and its read-back
+   * - ``error_taps``
+     - outputs on decision levels except one symbol per carrier, and the taps that its error reaches
+   * - ``transfer``
+     - a constant 32-symbol pattern at full rate with every tap read after each block, and restarts of all
+       carriers with a swap pending while ``reg_req`` stays high long after the acknowledge
+   * - ``step``
+     - step size 15 with a small constant correlation over 66 blocks, and STEP written during a transfer
+   * - ``saturation``
+     - leakage with L of 1, 3 and 15, and saturation of outputs, errors, master and filter coefficients
+   * - ``loads``
+     - coefficient writes after an update and back to back, ADAPT 0 with leakage set, restarts with new
+       MAIN_TAP values
+   * - ``register_map``
+     - every reset value, field masks, write-1-to-clear, write-only and unlisted addresses
+   * - ``overrun``
+     - back-to-back restarts that hold off other carriers' updates, OVERRUN and its clearing, and recovery
+
+The twelve runs take about 8 s of RTL simulation together. Coverage is 99.9% of lines and 99.4% of branches at
+the top. The model has 22 unit tests of its own against values worked from the specification
+(``model/test_model.py``).
+
+Mutants
+-------
+
+At the top 26 of 30 mutants are caught in most runs, and 20 of 20 in control logic. The partition's draw
+passes. Four survivors change no output that the specification defines:
+
+* the lost reset of a partition's lane-memory write enable only lets a write already under way finish, and the
+  start-up then rewrites every word before anything reads it;
+* an inverted clock at one correlator state gate writes the state half a cycle early, and the state is next
+  read six cycles later, so only a simulation with delays could show it;
+* the request tag of the register port is redundant with the wait for the ``clk`` side's idle after
+  ``reg_rst_n``, and the ``port_reset`` run passes with the tag stuck;
+* a start-up that begins four cycles earlier still reaches every partition after it has left reset.
+
+A fifth, the lost reset of ``partial_start`` in a MAC lane, reaches no output either. signoff sets it aside once
+its analysis finishes, which it did in every run but one that shared the machine with a DRC run.
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - four-state simulation of the top RTL in Icarus, no unknown control output after reset
+     - ``make four-state``
+     - passes, and ``make four-state-bad`` shows it failing on a reset stage without its clear
+   * - scan shift through all 18 chains on the final netlists with ``rst_n`` high
+     - ``make check-scan``
+     - 18 of 18 chains intact (run T5)
+   * - netlist cells by role
+     - ``flow/check_cells.py`` in every synthesis and placement target
+     - passes, and ``make check-cells-bad`` shows it failing
