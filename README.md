@@ -21,7 +21,7 @@ figures of earlier stages are the flow's estimates.
 |---|---|---|---|
 | Clock `clk` | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | partition signed off: setup +0.199 ns, hold +0.011 ns (fast), extracted | P6 |
 | Clock `clk` at the top | as above | setup -0.113 ns on 2 endpoints (missed), hold +0.082 ns, extracted | T5 |
-| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met within the top's sign-off timing | T5 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | every reg_clk endpoint meets setup and hold; the two failing endpoints are clk paths | T5 |
 | Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | bench |
 | Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | bench |
 | Partition size | about 17,500 cells | 16,945 after synthesis, `LANES` = 2 | P1, P4 |
