@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -256,12 +257,30 @@ def main():
             text.append(f"set_global_routing_layer_adjustment {name} {value}")
         (out / f"layers_{level}.tcl").write_text("\n".join(text) + "\n")
 
+    # PLATFORM WITH THE PROJECT'S LAYER RC
+    # The flow sources its platform's setRC.tcl at every stage. A run-time platform links every other file of
+    # the kit's and replaces that one with the layer RC fitted to extraction on the level being built.
+    platform = out / "platform"
+    if platform.exists():
+        shutil.rmtree(platform)
+    platform.mkdir(parents=True)
+    for entry in PLATFORM.iterdir():
+        if entry.name != "setRC.tcl":
+            (platform / entry.name).symlink_to(entry)
+    for level in LEVELS:
+        layer_rc = Path(__file__).resolve().parent / f"layer_rc_{level}.tcl"
+        if not layer_rc.is_file():
+            sys.exit(f"technology: missing {layer_rc}")
+    flow = Path(__file__).resolve().parent
+    (platform / "setRC.tcl").write_text(f"source {flow}/layer_rc_$::env(DESIGN_NAME).tcl\n")
+
     # MAKE FRAGMENT
     def listed(values):
         return " \\\n  ".join(values)
 
     make = [
         f"export TECHNOLOGY_DIR = {out.resolve()}",
+        f"export KIT_PLATFORM_DIR = {platform.resolve()}",
         f"export KIT_TECH_LEF = {tech_lef}",
         f"export KIT_CELL_LEF = {cell_lef}",
         f"export KIT_CELL_GDS = {cell_gds}",

@@ -10,9 +10,11 @@ CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
 kit = $(shell sed -n 's/^export $(1) = //p' $(TECHNOLOGY)/technology.mk)
 corner_libs = $(call kit,KIT_$(1)_LIBS) $(call kit,LANE_SRAM_$(1)_LIB) $(call kit,MASTER_SRAM_$(1)_LIB)
-stage_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb)))
-routed_odb = $(firstword $(wildcard $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
-RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+stage_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb) \
+	$(call eco_results,$(1))/6_final.odb))
+routed_odb = $(firstword $(wildcard $(call eco_results,$(1))/6_final.odb $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
+partition_slow_lib = $(wildcard $(BUILD)/carrier_equalizer/views/carrier_equalizer_slow.lib)
+rc_tcl = $(or $(RC_TCL),$(PROJECT)/flow/layer_rc_$(1).tcl)
 RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -26,8 +28,8 @@ level_parasitics = odb=$(call stage_odb,$(1)); test -n "$$odb" || { echo "FAIL  
 		&& [ "$$(cat $(CHECKS)/flat/$(1).source 2>/dev/null)" = "$$odb" ]; \
 	then echo "$(1): $(CHECKS)/flat/$(1).spef is up to date"; else \
 	CHECK_ODB=$$odb CHECK_SDC=$${odb%.odb}.sdc CHECK_SPEF=$(CHECKS)/flat/$(1).spef CHECK_NETLIST=$(CHECKS)/flat/$(1).v \
-	CHECK_LIBS="$(call corner_libs,SLOW) $(wildcard $(call results,carrier_equalizer)/carrier_equalizer_slow.lib)" \
-	CHECK_PARASITICS=$$kind CHECK_RC_TCL=$(RC_TCL) CHECK_RCX_RULES=$(RCX_RULES) \
+	CHECK_LIBS="$(call corner_libs,SLOW) $(partition_slow_lib)" \
+	CHECK_PARASITICS=$$kind CHECK_RC_TCL=$(call rc_tcl,$(1)) CHECK_RCX_RULES=$(RCX_RULES) CHECK_TECH_LEF=$(call kit,KIT_TECH_LEF) \
 	$(CHECK_OPENROAD) flow/checks/parasitics.tcl > $(CHECKS)/flat/parasitics_$(1).log 2>&1 \
 	|| { tail -5 $(CHECKS)/flat/parasitics_$(1).log; rm -f $(CHECKS)/flat/$(1).source; exit 1; }; \
 	echo $$odb > $(CHECKS)/flat/$(1).source; fi
@@ -92,9 +94,9 @@ check-outline-bad:
 RC_LEVELS ?= carrier_equalizer equalizer
 rc_grt_odb = $(or $(RC_GRT_ODB),$(call results,$(1))/5_1_grt.odb)
 rc_routed_odb = $(or $(RC_ROUTED_ODB),$(call routed_odb,$(1)))
-rc_libs = $(call corner_libs,SLOW) $(wildcard $(call results,carrier_equalizer)/carrier_equalizer_slow.lib)
+rc_libs = $(call corner_libs,SLOW) $(partition_slow_lib)
 rc_session = RC_MODE=$(2) RC_ODB=$(3) RC_SDC=$(basename $(3)).sdc RC_LIBS="$(rc_libs)" RC_TCL=$(4) \
-	RC_RULES=$(RCX_RULES) RC_NETS=$(CHECKS)/rc/$(1)/lengths.txt RC_OUTPUT=$(CHECKS)/rc/$(1)/$(5).txt \
+	RC_RULES=$(RCX_RULES) RC_TECH_LEF=$(call kit,KIT_TECH_LEF) RC_NETS=$(CHECKS)/rc/$(1)/lengths.txt RC_OUTPUT=$(CHECKS)/rc/$(1)/$(5).txt \
 	$(CHECK_OPENROAD) flow/checks/rc_nets.tcl > $(CHECKS)/rc/$(1)/$(5).log 2>&1 || { tail -3 $(CHECKS)/rc/$(1)/$(5).log; exit 1; }
 rc_compare = python3 flow/checks/rc_compare.py --level $(1) --extracted $(CHECKS)/rc/$(1)/extracted.txt \
 	--estimated $(CHECKS)/rc/$(1)/$(2).txt --extract-log $(CHECKS)/rc/$(1)/extracted.log \
@@ -111,8 +113,8 @@ rc-%:
 	@test -f "$(call rc_grt_odb,$*)" || { echo "FAIL  $* has no global-route database"; exit 1; }
 	$(CHECK_PYTHON) flow/checks/rc_lengths.py --odb $(call rc_routed_odb,$*) --out $(CHECKS)/rc/$*/lengths.txt \
 		> $(CHECKS)/rc/$*/lengths.log 2>&1 || { tail -3 $(CHECKS)/rc/$*/lengths.log; exit 1; }
-	$(call rc_session,$*,extract,$(call rc_routed_odb,$*),$(RC_TCL),extracted)
-	$(call rc_session,$*,estimate,$(call rc_grt_odb,$*),$(RC_TCL),estimated)
+	$(call rc_session,$*,extract,$(call rc_routed_odb,$*),$(call rc_tcl,$*),extracted)
+	$(call rc_session,$*,estimate,$(call rc_grt_odb,$*),$(call rc_tcl,$*),estimated)
 	$(call rc_compare,$*,estimated)
 
 # Layer capacitance far too high in the estimate
@@ -136,7 +138,7 @@ margins = python3 flow/checks/margins.py --level $(1) --config flow/$(1)/config.
 check-margins:
 	status=0; for level in carrier_equalizer equalizer; do \
 		$(call synthesis_slack,$$level); \
-		$(call margins,$$level,$(BUILD)/signoff/$$level/report.json) || status=1; \
+		$(call margins,$$level,$(BUILD)/signoff/$$level.full/report.json) || status=1; \
 	done; exit $$status
 
 # A sign-off report whose setup slack is 1 ns worse than every stage foresaw

@@ -1,4 +1,4 @@
-foreach name {CHECK_ODB CHECK_SDC CHECK_LIBS CHECK_SPEF CHECK_NETLIST CHECK_PARASITICS CHECK_RC_TCL CHECK_RCX_RULES} {
+foreach name {CHECK_ODB CHECK_SDC CHECK_LIBS CHECK_SPEF CHECK_NETLIST CHECK_PARASITICS CHECK_RC_TCL CHECK_RCX_RULES CHECK_TECH_LEF} {
     if {![info exists ::env($name)]} {
         puts "FAIL  $name is not set"
         exit 1
@@ -33,6 +33,8 @@ switch $::env(CHECK_PARASITICS) {
         estimate_parasitics -global_routing -spef_file $::env(CHECK_SPEF)
     }
     extracted {
+        source [file join [file dirname [info script]] .. via_resistance.tcl]
+        ::kit_via_resistance $::env(CHECK_TECH_LEF)
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
         write_spef $::env(CHECK_SPEF)

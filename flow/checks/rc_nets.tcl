@@ -1,4 +1,4 @@
-foreach name {RC_MODE RC_ODB RC_SDC RC_LIBS RC_TCL RC_RULES RC_NETS RC_OUTPUT} {
+foreach name {RC_MODE RC_ODB RC_SDC RC_LIBS RC_TCL RC_RULES RC_TECH_LEF RC_NETS RC_OUTPUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL  $name is not set"
         exit 1
@@ -30,6 +30,8 @@ if {$::env(RC_MODE) eq "estimate"} {
         puts "FAIL  $::env(RC_RULES) is missing"
         exit 1
     }
+    source [file join [file dirname [info script]] .. via_resistance.tcl]
+    ::kit_via_resistance $::env(RC_TECH_LEF)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RC_RULES)
     write_spef [file rootname $::env(RC_OUTPUT)].spef
