@@ -51,10 +51,12 @@ place-%: floorplan-%
 
 # PARTITION VIEWS
 # One session for each corner, so that no view takes another corner's delays. The views are written again
-# only after a new placement, because the top's flow follows their dates.
+# only after a new placement, because the top's flow follows their dates. The routed partition's views
+# take their place later (views-carrier_equalizer) and stand until the next placement.
 abstract-%: place-%
-	if [ $(call results,$*)/3_place.odb -nt $(call results,$*)/$*_fast.lib ]; then \
+	if [ $(call results,$*)/3_place.odb -nt $(BUILD)/$*/views/$*_fast.lib ]; then \
 		for corner in slow typ fast; do $(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; done; \
+		mkdir -p $(BUILD)/$*/views; cp $(call results,$*)/$*.lef $(call results,$*)/$*_*.lib $(BUILD)/$*/views/; \
 	fi
 
 # The top reads the partition as its abstract and timing views
@@ -145,29 +147,56 @@ picture-place-carrier_equalizer: place-carrier_equalizer
 	$(call picture,$(call results,carrier_equalizer)/3_place.odb,$(PROJECT)/runs/carrier_equalizer_place.png)
 
 picture-routed-carrier_equalizer:
-	$(call picture,$(call results,carrier_equalizer)/6_final.odb,$(PROJECT)/runs/carrier_equalizer_routed.png)
+	$(call picture,$(call eco_results,carrier_equalizer)/6_final.odb,$(PROJECT)/runs/carrier_equalizer_routed.png)
 
 picture-routed-equalizer:
-	$(call picture,$(call results,equalizer)/6_final.odb,$(PROJECT)/runs/equalizer_routed.png)
+	$(call picture,$(call eco_results,equalizer)/6_final.odb,$(PROJECT)/runs/equalizer_routed.png)
 
 # CI
 # Every step runs, and the summary line counts them
 ci:
 	bash tests/ci.sh
 
+# ECO
+# The routed database repaired against extracted parasitics at the sign-off corners' capacitance scale, then
+# filled, reported and streamed as the flow variant "eco", which sign-off reads
+eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
+ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
+
+eco-%:
+	mkdir -p $(call eco_results,$*)
+	cp $(call results,$*)/5_route.odb $(call eco_results,$*)/5_route_input.odb
+	cp $(call results,$*)/5_route.sdc $(call eco_results,$*)/5_route_input.sdc
+	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_before ECO_DATABASE=5_route_input $(ECO_SETTINGS)
+	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco $(ECO_SETTINGS)
+	$(call orfs,$*) FLOW_VARIANT=eco do-finish do-gds
+	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl \
+		RUN_LOG_NAME_STEM=6_eco_after ECO_DATABASE=6_final $(ECO_SETTINGS)
+	grep -h "^eco" $(BUILD)/$*/logs/ihp-sg13g2/$*/eco/5_4_eco_before.log $(BUILD)/$*/logs/ihp-sg13g2/$*/eco/5_5_eco.log \
+		$(BUILD)/$*/logs/ihp-sg13g2/$*/eco/6_eco_after.log
+
 # BACK END AND CHECKS
 -include flow/carrier_equalizer/backend.mk
 -include flow/equalizer/backend.mk
 -include flow/checks/checks.mk
+-include flow/checks/layer_rc.mk
+-include flow/views.mk
 
 # FULL BUILD AND SIGN-OFF
-# Every level from the checkout to GDS, the partition's routed views before the top reads them, then the
-# signoff command at both levels and the project's own checks. It takes hours and runs outside CI.
+# Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
+# then the signoff command at both levels, the hand-off views and the project's own checks. It takes hours and
+# runs outside CI.
 signoff:
 	$(MAKE) final-carrier_equalizer
+	$(MAKE) eco-carrier_equalizer
 	$(MAKE) views-carrier_equalizer
 	$(MAKE) signoff-carrier_equalizer
 	$(MAKE) final-equalizer
+	$(MAKE) eco-equalizer
 	$(MAKE) signoff-equalizer
+	$(MAKE) views
 	$(MAKE) -k checks; echo "own checks exit status $$?"
 	grep -h "^SIGNOFF" $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log

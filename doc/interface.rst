@@ -78,7 +78,9 @@ In the table n is the carrier number, 0 to 3.
      - clk
      - scan chains, 4n + c for chain c of carrier n, 16 and 17 at the top
 
-Outputs are registered, and every input is registered before it reaches logic.
+Outputs are registered, and every input is registered before it reaches logic. The tester changes ``scan_en``
+only while its shift clock is stopped, and ``scan_en`` settles four ``clk`` periods before the budget of the other
+test pins, so the implementation times it from that earlier arrival.
 
 Sample ports
 ------------

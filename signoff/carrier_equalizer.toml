@@ -2,12 +2,14 @@ include = "signoff/carrier_equalizer.limits.toml"
 design = "designs/carrier_equalizer.json"
 
 [vars]
+# The flow variant "eco" is the routed database after its last repair
 results = "build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base"
+final = "build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # POWER
 # The partition is tested where it stands, so its activity is carrier 0's in the top bench's workload

@@ -4,13 +4,15 @@ design = "design.json"
 patience = 3
 
 [vars]
+# The flow variant "eco" is the routed database after its last repair
 results = "build/equalizer/results/ihp-sg13g2/equalizer/base"
-partition = "build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base"
+final = "build/equalizer/results/ihp-sg13g2/equalizer/eco"
+partition = "build/carrier_equalizer/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # MODES
 [[mode]]
@@ -100,7 +102,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "carrier_equalizer"
 lef = "$partition/carrier_equalizer.lef"
-gds = "$partition/6_final.gds"
+gds = "$partition/carrier_equalizer.gds"
 lib = { slow = "$partition/carrier_equalizer_slow.lib", typical = "$partition/carrier_equalizer_typ.lib", fast = "$partition/carrier_equalizer_fast.lib" }
 
 # POWER

@@ -30,27 +30,26 @@ clock-report-carrier_equalizer:
 	grep -h "^clock report" $(partition_logs)/clock_$(CLOCK_REPORT_STAGE)_*.log
 
 # PARTITION VIEWS FROM THE ROUTED DATABASE
-# Each corner's timing view is written in a session of its own, so that no view takes another corner's
-# delays. The abstract and the views are copied beside the final GDS, where the top reads them.
-partition_views := $(BUILD)/carrier_equalizer/views
-views-carrier_equalizer: $(partition_results)/6_final.gds
-	mkdir -p $(partition_views)
-	for corner in slow typ fast; do \
-		$(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/hooks/partition_views.tcl CORNERS=$$corner \
-			VIEWS_SDC=$(PROJECT)/flow/constraints/carrier_equalizer.views.sdc VIEWS_DIR=$(partition_views) \
-			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
-	cp $(partition_views)/carrier_equalizer.lef $(partition_views)/carrier_equalizer_*.lib $(partition_results)/
+# The hand-off views of the repaired database. The top reads its abstract, timing views and GDS.
+partition_final := $(BUILD)/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/eco
+views-carrier_equalizer: $(partition_final)/6_final.gds
+	$(MAKE) handoff-views-carrier_equalizer
+	mkdir -p $(BUILD)/carrier_equalizer/views
+	cd $(BUILD)/views/carrier_equalizer && cp carrier_equalizer.lef carrier_equalizer_*.lib carrier_equalizer.gds \
+		$(BUILD)/carrier_equalizer/views/
+
+$(partition_final)/6_final.gds:
+	$(MAKE) eco-carrier_equalizer
 
 # LAYOUT PICTURE
 # At 0.4 um a pixel the 1,500 um wide partition comes to about 800 pixels
-picture-carrier_equalizer: $(partition_results)/6_final.gds
-	PICTURE_DB=$(partition_results)/6_final.odb PICTURE_FILE=$(BUILD)/carrier_equalizer/carrier_equalizer.png PICTURE_RESOLUTION=1.9 \
+picture-carrier_equalizer: $(partition_final)/6_final.gds
+	PICTURE_DB=$(partition_final)/6_final.odb PICTURE_FILE=$(BUILD)/carrier_equalizer/carrier_equalizer.png PICTURE_RESOLUTION=1.9 \
 		FLOW_SCRIPTS=$(PROJECT)/flow QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash $(PROJECT)/flow/hooks/partition_picture_session.tcl
 
 # SIGN-OFF
-signoff-carrier_equalizer: $(partition_results)/6_final.gds
+signoff-carrier_equalizer: $(partition_final)/6_final.gds
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/carrier_equalizer.toml -j $(NUM_CORES) --out $(BUILD)/signoff/carrier_equalizer.full \
 		| tee $(BUILD)/signoff/carrier_equalizer.full.log

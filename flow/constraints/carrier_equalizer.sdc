@@ -23,10 +23,6 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode] ;# func: reset through its register, clock gates by enable
 } else {
     set_case_analysis 0 [get_ports test_mode] ;# flow: the reset bypass is timed in shift at 40 ns only
-    # flow: scan_en changes only under the tester's 40 ns clock, so its paths get five periods (36.4 ns)
-    # for setup and keep their hold check at the launch edge
-    set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # OPERATING CONDITIONS
@@ -72,5 +68,12 @@ set_output_delay {*}$outside -min 0.0 $engine_out
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 4.8 $test_in
 set_input_delay {*}$outside -min 0.0 $test_in
+
+# The tester changes scan_en only with its 40 ns shift clock stopped, and settles it four clk periods ahead of
+# the budget of the other test pins (interface, test pins). The flow times it from that arrival, a port budget
+# like the others; the signed-off modes hold it by case analysis.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$outside -max [expr {4.8 - 4 * $clk_period}] [get_ports scan_en]
+}
 set_output_delay {*}$outside -max 4.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

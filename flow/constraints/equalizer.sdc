@@ -30,10 +30,6 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode] ;# func: resets through their synchronizers, clock gates by enable
 } else {
     set_case_analysis 0 [get_ports test_mode] ;# flow: the reset bypass is timed in shift at 40 ns only
-    # flow: scan_en changes only under the tester's 40 ns clock, so its paths get five periods (36.4 ns)
-    # for setup and keep their hold check at the launch edge
-    set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # OPERATING CONDITIONS
@@ -44,7 +40,12 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the clock pins' driver out, because the timing model would add its delay to every arc
+if {$sdc_mode eq "views"} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.01 [all_outputs]
 
 # PORT BUDGETS, clk
@@ -67,6 +68,13 @@ for {set chain 0} {$chain < 17} {incr chain} {
 set test_in [get_ports [concat {scan_en test_mode} [lsearch -all -inline $clk_chains scan_in*]]]
 set_input_delay {*}$clk_outside -max 2.9 $test_in
 set_input_delay {*}$clk_outside -min 0.0 $test_in
+
+# The tester changes scan_en only with its 40 ns shift clock stopped, and settles it four clk periods ahead of
+# the budget of the other test pins (interface, test pins). The flow times it from that arrival, a port budget
+# like the others; the signed-off modes hold it by case analysis.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$clk_outside -max [expr {2.9 - 4 * $clk_period}] [get_ports scan_en]
+}
 set test_out [get_ports [lsearch -all -inline $clk_chains scan_out*]]
 set_output_delay {*}$clk_outside -max 3.6 $test_out
 set_output_delay {*}$clk_outside -min 0.0 $test_out

@@ -33,13 +33,18 @@ final-equalizer: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds:
 	$(MAKE) final-equalizer
 
+TOP_FINAL = $(call eco_results,equalizer)
+
+$(TOP_FINAL)/6_final.gds:
+	$(MAKE) eco-equalizer
+
 # LAYOUT PICTURE
-picture-equalizer: $(TOP_RESULTS)/6_final.gds
-	cd $(BUILD)/equalizer && QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/equalizer/equalizer.png PICTURE_DB=$(TOP_RESULTS)/6_final.odb \
+picture-equalizer: $(TOP_FINAL)/6_final.gds
+	cd $(BUILD)/equalizer && QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/equalizer/equalizer.png PICTURE_DB=$(TOP_FINAL)/6_final.odb \
 		openroad -no_init -no_splash -exit $(PROJECT)/flow/equalizer/picture.tcl
 	test -s $(BUILD)/equalizer/equalizer.png
 
 # SIGN-OFF
-signoff-equalizer: $(TOP_RESULTS)/6_final.gds
+signoff-equalizer: $(TOP_FINAL)/6_final.gds
 	signoff run signoff/equalizer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/equalizer.full \
 		| tee $(BUILD)/signoff/equalizer.full.log

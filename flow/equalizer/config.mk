@@ -5,6 +5,8 @@ include $(TECHNOLOGY)/technology.mk
 export DESIGN_NAME = equalizer
 export DESIGN_NICKNAME = equalizer
 export PLATFORM = ihp-sg13g2
+# The kit's platform with the layer RC fitted to this design's extraction
+export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
 
 RTL_FILES ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/top/*.sv)
 ifeq ($(strip $(RTL_FILES)),)
@@ -17,20 +19,20 @@ export FLOW_SDC = $(SDC_FILE)
 export FLOW_SCRIPTS = $(PROJECT)/flow
 
 # The partition enters as a hard block, from the views of its own run
-PARTITION_RESULTS ?= $(PROJECT)/build/carrier_equalizer/results/ihp-sg13g2/carrier_equalizer/base
-PARTITION_LEF = $(PARTITION_RESULTS)/carrier_equalizer.lef
+PARTITION_VIEWS ?= $(PROJECT)/build/carrier_equalizer/views
+PARTITION_LEF = $(PARTITION_VIEWS)/carrier_equalizer.lef
 
 # CORNERS AND VIEWS
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_slow.lib)
-export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(MASTER_SRAM_FAST_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_fast.lib)
-export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(MASTER_SRAM_TYP_LIB) $(wildcard $(PARTITION_RESULTS)/carrier_equalizer_typ.lib)
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(wildcard $(PARTITION_VIEWS)/carrier_equalizer_slow.lib)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS) $(MASTER_SRAM_FAST_LIB) $(wildcard $(PARTITION_VIEWS)/carrier_equalizer_fast.lib)
+export TYP_LIB_FILES = $(KIT_TYP_LIBS) $(MASTER_SRAM_TYP_LIB) $(wildcard $(PARTITION_VIEWS)/carrier_equalizer_typ.lib)
 # Synthesis reads the partition's RTL as a black box, not its view. The lane memory's view only lets that
 # RTL elaborate; no lane memory stands at this level.
 export LIB_FILES = $(KIT_SLOW_LIBS) $(MASTER_SRAM_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 export ADDITIONAL_LIBS = $(MASTER_SRAM_SLOW_LIB) $(LANE_SRAM_SLOW_LIB)
 export ADDITIONAL_LEFS = $(MASTER_SRAM_LEF) $(wildcard $(PARTITION_LEF))
-export ADDITIONAL_GDS = $(MASTER_SRAM_GDS) $(wildcard $(PARTITION_RESULTS)/6_final.gds)
+export ADDITIONAL_GDS = $(MASTER_SRAM_GDS) $(wildcard $(PARTITION_VIEWS)/carrier_equalizer.gds)
 
 # CELLS
 export DONT_USE_CELLS = $(KIT_DONT_USE)
@@ -45,7 +47,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_BLACKBOXES = carrier_equalizer
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/hooks/synth_blackbox.tcl
 export ABC_AREA = 1
-export SYNTH_SETUP_MARGIN = 0.50
+# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep
+export SYNTH_SETUP_MARGIN = 1.10
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
 
 # FLOORPLAN

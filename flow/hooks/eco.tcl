@@ -1,0 +1,98 @@
+# Repair of the routed database against its extracted parasitics. Only new and resized cells move, and only
+# the nets that the repair touches are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_input.odb 5_route_input.sdc
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# As extracted from the same database in the session before, at each corner's scale
+foreach {corner scale} $::env(ECO_CAPACITANCE_SCALE) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_input_$corner.spef
+}
+
+# STATE BEFORE
+# Each net's pins and each cell's master and place, so that the nets that the repair touches can be found
+proc ::eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    return [lsort $pins]
+}
+
+proc ::eco_cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set nets_before [$net getName] [::eco_net_pins $net] }
+}
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [::eco_cell_state $inst] }
+
+# REPAIR
+# The global router follows the edits from here, so that the new and changed nets get guides. No move takes
+# a buffer out or swaps pins, so every change shows as a new cell, a new master or a new net.
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+
+# LEGALIZATION
+# The cells that were there before stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [::eco_cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# CHANGED NETS
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [::eco_cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [::eco_net_pins $net]} {
+        dict set changed_nets $name $net
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [dict size $changed_nets] nets to route again"
+
+# ROUTING
+# The touched nets lose their wires and are routed again around the others
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+if {[repair_antennas]} { detailed_route {*}$route_args }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
