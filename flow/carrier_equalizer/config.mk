@@ -5,6 +5,8 @@ include $(TECHNOLOGY)/technology.mk
 export DESIGN_NAME = carrier_equalizer
 export DESIGN_NICKNAME = carrier_equalizer
 export PLATFORM = ihp-sg13g2
+# The kit's platform with the layer RC fitted to this design's extraction
+export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
 
 RTL_FILES ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/carrier/*.sv)
 ifeq ($(strip $(RTL_FILES)),)
@@ -36,7 +38,9 @@ export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-export SYNTH_SETUP_MARGIN = 0.50
+# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep.
+# Run P6 signed off 1.13 ns below the synthesized netlist's slack.
+export SYNTH_SETUP_MARGIN = 1.10
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
 
 # FLOORPLAN
@@ -44,8 +48,8 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETU
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/carrier_equalizer.def
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_CELL_AREA ?=
-# The tree and the repairs add about 15% to the synthesized cells
-export FLOORPLAN_GROWTH = 1.15
+# The tree and the repairs add about 18% to the synthesized cells (run P7's clock tree trial)
+export FLOORPLAN_GROWTH = 1.19
 export MACRO_HALO = 25
 export DIE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
@@ -67,7 +71,9 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+# sg13g2_buf_4 through the leaves, where the tree builder's own choice of sg13g2_buf_16 took 47,000 um2
+export CLOCK_LEAF_ARGS = -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 export CTS_SETUP_MARGIN = 0.15
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/partition_clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -58,7 +58,7 @@ for stage, name in MARGINS.items():
 
 # STAGE SLACK
 # Synthesis: the netlist timed with ideal clocks and no wires. Placement and global route: the flow's metrics at
-# the end of the stage. Clock tree: the last setup repair of the hook after the tree, because the flow's own
+# the end of the stage. Clock tree: the line that the hook after the tree prints, because the flow's own
 # report of that stage is written before the hook.
 slack = {"synthesis": figure(arguments.synthesis, "synthesis_setup_slack_ns"),
          "placement": metric(os.path.join(arguments.logs, "3_5_place_dp.json"), "detailedplace__timing__setup__ws"),
@@ -66,18 +66,13 @@ slack = {"synthesis": figure(arguments.synthesis, "synthesis_setup_slack_ns"),
 cts_log = os.path.join(arguments.logs, "4_1_cts.log")
 if not os.path.isfile(cts_log):
     fail(f"{cts_log} is missing")
-text = open(cts_log).read()
-tables = text.split("| Removed |")
-if len(tables) < 2:
-    fail(f"{cts_log} has no setup repair table")
-final = re.search(r"^\s*final\s*\|(.*)$", tables[-1], re.M)
-if not final:
-    fail(f"{cts_log}: the last setup repair table has no final row")
-columns = [column.strip() for column in final.group(1).split("|")]
+lines = re.findall(r"^stage slack: cts setup (\S+) ns$", open(cts_log).read(), re.M)
+if not lines:
+    fail(f"{cts_log} has no line 'stage slack: cts setup'")
 try:
-    slack["cts"] = float(columns[6])
-except (IndexError, ValueError):
-    fail(f"{cts_log}: the final row's WNS can't be read ({final.group(0).strip()})")
+    slack["cts"] = float(lines[-1])
+except ValueError:
+    fail(f"{cts_log}: the stage slack can't be read ({lines[-1]})")
 
 # SIGN-OFF SLACK
 source = None

@@ -11,3 +11,8 @@ set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# STAGE SLACK
+# The flow's own report of this stage comes before the hook, so the margins check reads this line
+estimate_parasitics -placement
+puts [format "stage slack: cts setup %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

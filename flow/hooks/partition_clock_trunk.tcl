@@ -176,5 +176,5 @@ foreach iterm $gates { lappend gated_nets [[[$iterm getInst] findITerm GCLK] get
 foreach net $gated_nets { lappend leaf_nets [$net getName] }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $fanout -sink_clustering_max_diameter 60 \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none \
-    -clk_nets [join $leaf_nets " "]]
+    {*}$::env(CLOCK_LEAF_ARGS) -clk_nets [join $leaf_nets " "]]
 puts "clock trunk: [llength $trunk_nets] trunk nets, [llength $leaf_nets] leaf nets for the tree builder"

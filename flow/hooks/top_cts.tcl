@@ -59,3 +59,7 @@ detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement
 ::top_clock_report [::top_clock_arrivals] cts_repaired
+
+# STAGE SLACK
+# The flow's own report of this stage comes before the hook, so the margins check reads this line
+puts [format "stage slack: cts setup %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
