@@ -198,6 +198,26 @@ review's findings.
        fell.
      - medium
      - The front end lowers its request as soon as the access is acknowledged.
-     - bench run ``transfer`` holds ``reg_req`` about 300 cycles after a RESTART's acknowledge, without a
-       reset
-     - fixed in the RTL; no bench run yet holds ``reg_req`` through an ``rst_n`` reset
+     - bench run ``reset``: a MAIN_TAP write acknowledged just before a 10-cycle ``rst_n`` pulse, with
+       ``reg_req`` held 30 ``reg_clk`` cycles after the reset; the register must read its reset value and the
+       outputs follow the model
+     - bench passes; the run fails with 44 errors on a copy of the RTL with the earlier front end
+   * - DR-20
+     - Under random stimulus within the specification (8 seeds of a comparison run outside the bench),
+       ``reg_ack`` rose while ``rst_n`` was low 21 times, up to about 40 ns after it fell. Each time the access
+       had been performed just before the reset and its acknowledge was still crossing into ``reg_clk``. The
+       interface says that no request is acknowledged while ``rst_n`` is low.
+     - low
+     - open: either the interface allows an acknowledge that is already crossing, or the front end withholds
+       it; the RTL is unchanged
+     - none in the bench; its deterministic runs do not reach the window
+     - open
+   * - DR-21
+     - A MAIN_TAP write that waits through ``rst_n`` is performed one cycle before the first start-up latches
+       MAIN_TAP, so that start-up uses the new value. The specification does not say which start-up such a
+       write serves, and a mutant that starts the first start-up four cycles early (``release_count``) uses the
+       old value and survives the bench.
+     - low
+     - open: the specification is to decide; the design meets the earlier reading with one cycle of margin
+     - none
+     - open

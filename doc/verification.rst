@@ -27,8 +27,10 @@ and MSE values polled during traffic must each equal one of the model's values f
      - random sample spacing, offers inside 8 cycles, QAM 1 to 5 and the fields that act as them, MSE windows,
        configuration changes in a hold, every master coefficient read at the end
    * - ``reset``
-     - ``rst_n`` in mid-traffic with samples continuing, a read in the first ``reg_clk`` cycle after, a reset
-       taken in test mode with every output checked at its reset value
+     - ``rst_n`` in mid-traffic with samples continuing and lane-memory writes and MAC sums in flight, a read in
+       the first ``reg_clk`` cycle after, a reset taken in test mode with every output checked at its reset
+       value, and a MAIN_TAP write acknowledged just before ``rst_n`` falls with ``reg_req`` held through the
+       reset, which must not be performed again
    * - ``port_reset``
      - sixteen ``reg_rst_n`` pulses at different points of an access, including master reads waiting behind
        four block ends, each followed by a write in the first cycle and its read-back
@@ -56,19 +58,29 @@ the top. The model has 22 unit tests of its own against values worked from the s
 Mutants
 -------
 
-At the top 26 of 30 mutants are caught in most runs, and 20 of 20 in control logic. The partition's draw
-passes. Four survivors change no output that the specification defines:
+At the top 26 of 30 mutants are caught, and 20 of 20 in control logic. The 26 include a redrawn mutant in place
+of the lost reset of ``partial_start`` in a MAC lane, which signoff sets aside once its analysis finishes. On a
+loaded machine that analysis can time out, and the score is then 25 of 30, below the bar of 26. The partition's
+draw passes with 30 of 30 and 17 of 20.
 
-* the lost reset of a partition's lane-memory write enable only lets a write already under way finish, and the
-  start-up then rewrites every word before anything reads it;
-* an inverted clock at one correlator state gate writes the state half a cycle early, and the state is next
-  read six cycles later, so only a simulation with delays could show it;
-* the request tag of the register port is redundant with the wait for the ``clk`` side's idle after
-  ``reg_rst_n``, and the ``port_reset`` run passes with the tag stuck;
-* a start-up that begins four cycles earlier still reaches every partition after it has left reset.
+Four survivors, and the set-aside one, change no output that the specification defines:
 
-A fifth, the lost reset of ``partial_start`` in a MAC lane, reaches no output either. signoff sets it aside once
-its analysis finishes, which it did in every run but one that shared the machine with a DRC run.
+* The lost reset of ``partial_start`` changes the flip-flop only between the fall of the reset and the next
+  clock edge. The lane's accumulator is gated off in that time, and the first sum after the reset starts afresh.
+* The lost reset of a partition's lane-memory write enable lets a write that is under way when ``rst_n`` falls
+  finish at the next edge. The start-up then writes every word of both banks before any read.
+* An inverted clock at one correlator state gate writes the tap's state at the falling edge, half a cycle
+  early, with the same enable and data. The state is next read at least seven cycles later, because the
+  schedule never serves one tap in two cycles in a row.
+* The request tag of the register port is redundant at the specified clocks. The front end raises a new request
+  only after the ``clk`` side reports idle, the ``clk`` side drops an access whose request falls, and its
+  acknowledge falls a cycle before idle rises. An acknowledge of an old request therefore never meets a new
+  one, also in test mode, where the front end leaves reset without its synchronizer.
+* A release count with bit 3 inverted starts the start-up after ``rst_n`` four cycles early. Its first
+  lane-memory write still reaches every partition after the partition has left reset. Only a MAIN_TAP write
+  that waits through ``rst_n`` tells the two apart. The RTL performs that write one cycle before the start-up
+  latches MAIN_TAP, so the start-up uses the new value, while the mutant latches the old one. The specification
+  does not say which start-up such a write serves, so no run checks it.
 
 Other checks
 ------------

@@ -22,6 +22,8 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "
 #   E LAST                       segment end
 #   D CYCLES, W A D, R A V       hold: wait, write, read
 #   L A D CYCLES                 hold: write with reg_req kept high for CYCLES reg_clk cycles after reg_ack
+#   Z A D LOW CYCLES             hold: write, rst_n low for LOW clk cycles just after reg_ack, and reg_req kept
+#                                high until CYCLES reg_clk cycles after rst_n rises
 #   C N T RE IM, M N SUM         hold: master coefficient and MSE reads
 #   Q                            end of the vectors
 
@@ -159,6 +161,14 @@ class Case:
     def long_write(self, address, data, cycles):
         self.model.write(address, data)
         self.body.append("L %d %d %d" % (address, data & 0xFFFF, cycles))
+
+    def held_write_reset(self, address, data, low, cycles):
+        """A write acknowledged just before rst_n falls, with reg_req held through the reset."""
+        self.model.write(address, data)
+        self.model.reset()
+        for port in self.ports:
+            port.reset(0)
+        self.body.append("Z %d %d %d %d" % (address, data & 0xFFFF, low, cycles))
 
     def read(self, address):
         self.body.append("R %d %d" % (address, self.model.read(address)))
@@ -531,6 +541,21 @@ def reset():
     case.end(last + 40)
     case.hold()
     case.read_all_coefs([2])
+    case.read(eq.STATUS)
+
+    # A MAIN_TAP write is acknowledged just before rst_n falls and reg_req stays high through the reset. Performed
+    # again after the reset, it would move carrier 1's main tap from position 4 to 9.
+    case.wait(SETTLE_WAIT)
+    case.held_write_reset(eq.main_tap_address(1), 9, 10, 30)
+    case.read(eq.main_tap_address(1))
+    case.begin()
+    for stream in streams:
+        stream.resume(restarted=True)
+    last = run_all(streams, [5 + p for p in phases], BLOCK + 10)
+    case.end(last + 40)
+    case.hold()
+    case.read_all_coefs([1])
+    case.read(eq.main_tap_address(1))
     case.read(eq.STATUS)
     return case
 

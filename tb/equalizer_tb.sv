@@ -219,7 +219,8 @@ module equalizer_tb;
     OP_COEF,
     OP_MSE,
     OP_RESET_ACCESS,
-    OP_PORT_RESET
+    OP_PORT_RESET,
+    OP_HELD_RESET
   } op_kind_t;
 
   typedef struct {
@@ -237,6 +238,7 @@ module equalizer_tb;
     int next_address;                       // write raised as reg_rst_n ends
     int next_data;
     int hold;                               // reg_clk cycles with reg_req high after reg_ack, -1 for random
+    int low;                                // clk cycles of an rst_n pulse
   } op_t;
 
   op_t operations [$];
@@ -363,6 +365,7 @@ module equalizer_tb;
       end
       OP_RESET_ACCESS: reset_access(op);
       OP_PORT_RESET: port_reset(op);
+      OP_HELD_RESET: held_reset_write(op);
       default: fail("unknown register operation");
     endcase
   endtask
@@ -443,6 +446,39 @@ module equalizer_tb;
                      op.next_address, value, op.next_data));
   endtask
 
+  // A write whose reg_req stays high while rst_n pulses just after its acknowledge. The front end must not
+  // offer it to the clk side again, so the write is not performed a second time after the reset, and reg_ack
+  // stays high until reg_req falls.
+  task automatic held_reset_write(op_t op);
+    bit ok;
+    string what;
+    what = $sformatf("write 0x%03h held through rst_n", op.address);
+    if (!rst_n)
+      fail({what, ": rst_n is already low"});
+    reg_addr = op.address[9:0];
+    reg_write = 1'b1;
+    reg_wdata = op.data[15:0];
+    reg_req = 1'b1;
+    @(negedge reg_clk);
+    wait_ack(1'b1, REGISTER_TIMEOUT, what, ok);
+    if (ok) begin
+      @(negedge clk);
+      #0.1;
+      first_edge = edge_count + 1 + op.low;
+      fork
+        pulse_reset(op.low);
+      join_none
+      wait (rst_n == 1'b0);
+      wait (rst_n == 1'b1);
+      repeat (op.hold) @(negedge reg_clk);
+    end
+    reg_req = 1'b0;
+    if (ok) begin
+      @(negedge reg_clk);
+      wait_ack(1'b0, REGISTER_TIMEOUT, what, ok);
+    end
+  endtask
+
   // POLLS OF WIDE REGISTERS
   int poll_carrier = 0;
   int poll_tap = 0;
@@ -510,8 +546,10 @@ module equalizer_tb;
   endfunction
 
   // REGISTER PORT PROTOCOL
-  // Sampled at the rising edge, where the host's signals are stable and reg_ack still holds its old value.
+  // Sampled at the rising edge, where the host's signals are stable and reg_ack still holds its old value, so a
+  // change of reg_ack is seen one edge after it and judged against rst_n as it was at that edge.
   logic ack_before = 1'b0;
+  logic rst_before = 1'b0;
   logic req_before = 1'b0;
   logic write_before = 1'b0;
   logic [15:0] rdata_before = '0;
@@ -524,7 +562,7 @@ module equalizer_tb;
       end else begin
         if (reg_ack && !ack_before && !req_before)
           fail("reg_ack rose with no request");
-        if (reg_ack && !ack_before && !rst_n)
+        if (reg_ack && !ack_before && !rst_before)
           fail("reg_ack rose while rst_n is low");
         if (!reg_ack && ack_before && req_before)
           fail("reg_ack fell while the request is high");
@@ -533,6 +571,7 @@ module equalizer_tb;
       end
     end
     ack_before = reg_ack;
+    rst_before = rst_n;
     req_before = reg_req;
     write_before = reg_write;
     rdata_before = reg_rdata;
@@ -778,6 +817,14 @@ module equalizer_tb;
           op.kind = OP_WRITE;
           op.address = next_value();
           op.data = next_value();
+          op.hold = next_value();
+          run_hold_operation(op);
+        end
+        "Z": begin
+          op.kind = OP_HELD_RESET;
+          op.address = next_value();
+          op.data = next_value();
+          op.low = next_value();
           op.hold = next_value();
           run_hold_operation(op);
         end
