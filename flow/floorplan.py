@@ -165,6 +165,7 @@ elif level == "equalizer":
     halo = float(os.environ["MACRO_HALO"])
     margin = float(os.environ["DIE_MARGIN"])
     channel = float(os.environ["CHANNEL_WIDTH"])
+    east_strip = float(os.environ["EAST_STRIP_WIDTH"])
     partition_width = partitions[0].getMaster().getWidth() / dbu
     partition_height = partitions[0].getMaster().getHeight() / dbu
 
@@ -197,8 +198,9 @@ elif level == "equalizer":
           f"repeaters and straps ({spine_width * tracks_per_um:.0f} tracks)")
 
     # OUTLINE
-    # The height is 1.6 times the width; what the stacked partitions leave at the south is the band.
-    core_width = snap(spine_width + partition_width + channel, SITE_WIDTH)
+    # The height is 1.6 times the width; what the stacked partitions leave at the south is the band. A strip
+    # east of the partitions holds the output pins' buffers and the repeaters that repair legalizes there.
+    core_width = snap(spine_width + partition_width + east_strip, SITE_WIDTH)
     die_width = core_width + 2 * margin
     core_height = snap(float(os.environ["DIE_ASPECT"]) * die_width - 2 * margin, ROW_HEIGHT)
     die_height = core_height + 2 * margin

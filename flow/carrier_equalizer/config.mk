@@ -48,8 +48,8 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETU
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/carrier_equalizer.def
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_CELL_AREA ?=
-# The tree and the repairs add about 18% to the synthesized cells (run P7's clock tree trial)
-export FLOORPLAN_GROWTH = 1.19
+# The tree and the repairs add about 19% to the synthesized cells (runs P7 and P8)
+export FLOORPLAN_GROWTH = 1.20
 export MACRO_HALO = 25
 export DIE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
@@ -71,7 +71,8 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+# At 300 um the root of a leaf tree drove 16 buffers, over the kit's fanout limit of 8 (run P8)
+export CTS_BUF_DISTANCE = 150
 # sg13g2_buf_4 through the leaves, where the tree builder's own choice of sg13g2_buf_16 took 47,000 um2
 export CLOCK_LEAF_ARGS = -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 export CTS_SETUP_MARGIN = 0.15

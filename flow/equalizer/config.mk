@@ -57,6 +57,9 @@ export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/equalizer.def
 export DIE_ASPECT = 1.6
 export DIE_MARGIN = 10
 export CHANNEL_WIDTH = 10
+# A 10 um strip east of the partitions filled with output buffers, and a repeater that repair put there at
+# global route found no free site within the placer's reach (DPL-0036, run T7)
+export EAST_STRIP_WIDTH = 20
 export SPINE_FILL = 0.70
 # The TopMetal1 clock trunk with its sg13g2_buf_16 stages, the bus repeaters and a pair of straps
 export SPINE_RESERVE = 30

@@ -158,15 +158,14 @@ set trunk_top [[lindex $level_loads 0] getInst]
 [$trunk_top findITerm A] connect [[$root findITerm X] getNet]
 
 # TRUNK WIRES
-# Double width and spacing on the trunk, which the detailed router keeps to Metal5 by its guides
+# The trunk keeps the default width and spacing, and the detailed router keeps it to Metal5 by its guides.
+# An incremental detailed route after a repair broke the wires of nets with a non-default rule (run P8).
 set trunk_nets {}
 foreach net [$block getNets] {
     if {[string match clock_root* [$net getName]] || [string match clock_trunk_* [$net getName]]} {
         lappend trunk_nets [$net getName]
     }
 }
-create_ndr -name clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
-foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 
 # LEAVES
 # The tree builder buffers only the listed nets: the free registers' columns and every gate's branch. It
