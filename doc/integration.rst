@@ -62,6 +62,46 @@ for instance with a new MAIN_TAP.
 Hand-off views
 --------------
 
-The hand-off views of both levels (GDS, LEF, Liberty at slow, typical and fast corners, netlist, SPEF and SDC)
-come from the routed databases, which do not exist yet. The partition's abstract and timing views are written
-from its placed database for the top level's floorplan.
+``make views`` writes the views of both levels from their final databases (the flow variant ``eco``) into
+``build/views/carrier_equalizer`` and ``build/views/equalizer``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - layout
+     - ``LEVEL.gds``
+     - the final GDS, with the SRAMs and, at the top, the partitions merged in
+   * - abstract
+     - ``LEVEL.lef``
+     - outline, pins and obstructions, from ``write_abstract_lef``
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - each written in a session with only its corner loaded, from that corner's SPEF
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the second with supply pins and every cell, for LVS
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - OpenRCX with the flow's rules and the kit's cut resistance; slow and fast scale capacitance by 1.12 and
+       0.88, as sign-off does
+   * - constraints
+     - ``LEVEL.sdc`` and its ``func``, ``shift`` and ``views`` modes, ``LEVEL.func.resolved.sdc``,
+       ``LEVEL.shift.resolved.sdc``
+     - the committed files, and each mode as read, standing alone
+   * - manifest
+     - ``views.txt``
+     - size, source database and run of every file
+
+The timing models include the constraints' 5% derates, so a reader should not apply OCV to them again.
+Their clock pin has no driver, and the level above adds the source latency up to the pin. The top's model
+gives ``clock_tree_path`` arcs whose minimum exceeds the maximum at the typical and fast corners; they do not
+describe the insertion delay to the top's flip-flops, and the modem top should balance its clock to the
+figures in the runs' records instead. ``test_mode`` has no arcs, because every mode holds it by case
+analysis.
+
+The partition's own views, which the top's flow and sign-off read, are copies of its hand-off abstract, timing
+views and GDS in ``build/carrier_equalizer/views``. Until the partition is routed, that folder holds views
+written from its placed database for the top's floorplan.

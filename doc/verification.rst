@@ -63,7 +63,10 @@ of the lost reset of ``partial_start`` in a MAC lane, which signoff sets aside o
 loaded machine that analysis can time out, and the score is then 25 of 30, below the bar of 26. The partition's
 draw passes with 30 of 30 and 17 of 20.
 
-Four survivors, and the set-aside one, change no output that the specification defines:
+Four survivors, and the set-aside one, change no output that the specification defines, for the reasons below.
+Copies of the RTL with each mutant were compared with the design outside the bench on random stimulus within
+the specification, both resets at random times included, for 40 seeds of 300 us each; the first four showed no
+difference at any port. These comparisons are not part of the project's checks.
 
 * The lost reset of ``partial_start`` changes the flip-flop only between the fall of the reset and the next
   clock edge. The lane's accumulator is gated off in that time, and the first sum after the reset starts afresh.

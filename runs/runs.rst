@@ -108,16 +108,15 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - `top floorplan and global route <2026-12-20-top-global-route.rst>`_
-
    * - T4
      - equalizer
      - sign-off (no DRC verdict)
      - -0.651 (extracted)
-     - 
+     - not read
      - -0.139 (fast)
      - 0
      - not finished
-     - 
+     - not read
      - `top back end <2026-12-20-top-back-end.rst>`_
    * - T5
      - equalizer

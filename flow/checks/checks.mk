@@ -36,14 +36,22 @@ level_parasitics = odb=$(call stage_odb,$(1)); test -n "$$odb" || { echo "FAIL  
 flat_clocks = $(if $(filter 3_place.odb,$(notdir $(call stage_odb,carrier_equalizer) $(call stage_odb,equalizer))),ideal,propagated)
 flat_session = FLAT_CORNER=$(1) FLAT_LIBS="$(call corner_libs,$(if $(filter fast,$(1)),FAST,SLOW))" \
 	FLAT_TOP_NETLIST=$(CHECKS)/flat/equalizer.v FLAT_PARTITION_NETLIST=$(CHECKS)/flat/carrier_equalizer.v \
-	FLAT_TOP_SPEF=$(CHECKS)/flat/equalizer.spef FLAT_PARTITION_SPEF=$(CHECKS)/flat/carrier_equalizer.spef \
+	FLAT_TOP_SPEF=$(CHECKS)/flat/equalizer_$(1).spef FLAT_PARTITION_SPEF=$(CHECKS)/flat/carrier_equalizer_$(1).spef \
 	FLAT_TOP_SDC=flow/constraints/equalizer.func.sdc FLAT_PARTITION_SDC=flow/constraints/carrier_equalizer.func.sdc \
 	FLAT_CLOCKS=$(flat_clocks) FLAT_REPORTS=$(CHECKS)/flat/$(2) FLAT_CASE=$(3) sta -no_splash -exit
 
+# Each corner's copy carries sign-off's capacitance scale in its unit, 1.12 at slow and 0.88 at fast
 flat-parasitics: technology
 	mkdir -p $(CHECKS)/flat
 	$(call level_parasitics,carrier_equalizer)
 	$(call level_parasitics,equalizer)
+	for level in carrier_equalizer equalizer; do \
+		for corner in slow:1.12 fast:0.88; do \
+			sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$${corner#*:}' PF/' $(CHECKS)/flat/$$level.spef > $(CHECKS)/flat/$${level}_$${corner%:*}.spef; \
+			grep -q "^\*C_UNIT $${corner#*:} PF$$" $(CHECKS)/flat/$${level}_$${corner%:*}.spef \
+				|| { echo "FAIL  $$level.spef has no capacitance unit of 1 PF"; exit 1; }; \
+		done; \
+	done
 
 check-flat-timing: flat-parasitics
 	$(call flat_session,slow,reports) flow/checks/flat_timing.tcl > $(CHECKS)/flat/timing_slow.log 2>&1; \
