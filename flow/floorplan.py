@@ -248,6 +248,13 @@ elif level == "equalizer":
                                            to_dbu(margin + core_height - front_end))
     spine_blockage.setSoft()
 
+    # EAST STRIP KEEP-OUT
+    # The strip east of the partitions is kept from global placement in the same way, for the output pins'
+    # buffers and later repeaters. Open, it drew the MSE monitors' logic towards the partitions' east pins.
+    strip_blockage = odb.dbBlockage_create(block, to_dbu(partition_x + partition_width), to_dbu(spans[-1][0]),
+                                           to_dbu(margin + core_width), to_dbu(margin + core_height))
+    strip_blockage.setSoft()
+
     # PINS
     # Samples and outputs face their own partition, the register port the spine's north end, and the clock,
     # reset and test pins the middle of the south edge.

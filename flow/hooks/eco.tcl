@@ -37,6 +37,44 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [::eco_ce
 # a buffer out or swaps pins, so every change shows as a new cell, a new master or a new net.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# FANOUT
+# repair_design leaves a net whose loads are pins of one macro, such as a memory's tied mask pins, over the
+# fanout limit. Each such net gets one buffer for every group of up to eight loads, placed among them.
+set fanout_limit 8
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$split]
+        set output [odb::dbNet_create $block eco_fanout_net_$split]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found px py
+            set x [expr {$x + $px / [llength $group]}]
+            set y [expr {$y + $py / [llength $group]}]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+global_connect
+puts "eco: $split buffers split nets over a fanout of $fanout_limit"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 

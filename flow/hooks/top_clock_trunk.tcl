@@ -191,3 +191,15 @@ set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets { $net getName }] \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
 puts "clock trunk: CTS_ARGS $::env(CTS_ARGS)"
+
+# LEGALIZATION REACH
+# The flow's tree step legalizes the tree's buffers with the placer's default reach of 240 um, and a branch
+# point between sinks on both sides of a partition lies farther than that from a free row (DPL-0036, run T8).
+# Its detailed_placement takes the flow's own limit, as at global route.
+if {[info commands ::detailed_placement_stock] eq ""} {
+    rename ::detailed_placement ::detailed_placement_stock
+    proc ::detailed_placement {args} {
+        if {"-max_displacement" ni $args} { lappend args -max_displacement $::env(LEGALIZE_DISPLACEMENT) }
+        ::detailed_placement_stock {*}$args
+    }
+}
