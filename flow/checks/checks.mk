@@ -12,7 +12,9 @@ kit = $(shell sed -n 's/^export $(1) = //p' $(TECHNOLOGY)/technology.mk)
 corner_libs = $(call kit,KIT_$(1)_LIBS) $(call kit,LANE_SRAM_$(1)_LIB) $(call kit,MASTER_SRAM_$(1)_LIB)
 stage_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb) \
 	$(call eco_results,$(1))/6_final.odb))
-routed_odb = $(firstword $(wildcard $(call eco_results,$(1))/6_final.odb $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
+# The correlation and the layer RC fit take the routed database before the repair stage, whose netlist is
+# the global route's
+routed_odb = $(firstword $(wildcard $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
 partition_slow_lib = $(wildcard $(BUILD)/carrier_equalizer/views/carrier_equalizer_slow.lib)
 rc_tcl = $(or $(RC_TCL),$(PROJECT)/flow/layer_rc_$(1).tcl)
 RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
