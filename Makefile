@@ -165,18 +165,26 @@ ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rule
 	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
 	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
 
+# Two rounds: the second sees the first one's new nets extracted, and only resizes
+ECO_ROUNDS = 1 2
+eco_logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/eco
 eco-%:
 	mkdir -p $(call eco_results,$*)
 	cp $(call results,$*)/5_route.odb $(call eco_results,$*)/5_route_input.odb
 	cp $(call results,$*)/5_route.sdc $(call eco_results,$*)/5_route_input.sdc
-	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_before ECO_DATABASE=5_route_input $(ECO_SETTINGS)
-	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco $(ECO_SETTINGS)
+	for round in $(ECO_ROUNDS); do \
+		$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_before_$$round ECO_DATABASE=5_route_input $(ECO_SETTINGS) || exit 1; \
+		$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$round \
+			ECO_ROUND=$$round $(ECO_SETTINGS) || exit 1; \
+		cp $(call eco_results,$*)/5_route.odb $(call eco_results,$*)/5_route_input.odb; \
+		cp $(call eco_results,$*)/5_route.sdc $(call eco_results,$*)/5_route_input.sdc; \
+	done
 	$(call orfs,$*) FLOW_VARIANT=eco do-finish do-gds
 	$(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl \
 		RUN_LOG_NAME_STEM=6_eco_after ECO_DATABASE=6_final $(ECO_SETTINGS)
-	grep -h "^eco" $(BUILD)/$*/logs/ihp-sg13g2/$*/eco/5_4_eco_before.log $(BUILD)/$*/logs/ihp-sg13g2/$*/eco/5_5_eco.log \
-		$(BUILD)/$*/logs/ihp-sg13g2/$*/eco/6_eco_after.log
+	grep -h "^eco" $(foreach round,$(ECO_ROUNDS),$(call eco_logs,$*)/5_4_eco_before_$(round).log \
+		$(call eco_logs,$*)/5_5_eco_$(round).log) $(call eco_logs,$*)/6_eco_after.log
 
 # BACK END AND CHECKS
 -include flow/carrier_equalizer/backend.mk

@@ -36,21 +36,29 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [::eco_ce
 # The global router follows the edits from here, so that the new and changed nets get guides. No move takes
 # a buffer out or swaps pins, so every change shows as a new cell, a new master or a new net.
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # FANOUT
-# repair_design leaves a net whose loads are pins of one macro, such as a memory's tied mask pins, over the
-# fanout limit. Each such net gets one buffer for every group of up to eight loads, placed among them.
+# In the first round only. Each net over the fanout limit gets one sg13g2_buf_4 for every group of up to eight neighbouring loads,
+# placed among them. repair_design leaves a net whose loads are pins of one macro, such as a memory's tied mask pins, over
+# the limit, and elsewhere it split such nets with sg13g2_buf_1 cells that a long wire then slowed by 0.9 ns
+# (run T9).
+set round $::env(ECO_ROUND)
 set fanout_limit 8
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_4]
 set split 0
-foreach net [$block getNets] {
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     if {[llength $loads] <= $fanout_limit} continue
+    set keyed {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found px py
+        lappend keyed [list $px $py $iterm]
+    }
+    set loads [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
     set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
@@ -75,7 +83,13 @@ foreach net [$block getNets] {
 }
 global_connect
 puts "eco: $split buffers split nets over a fanout of $fanout_limit"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# The first round's new nets were judged on estimates, so the second round sees their extraction and only
+# resizes, which adds no net
+set sizing [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal {*}$sizing -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 
 # LEGALIZATION
@@ -113,17 +127,20 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [dict size $changed_nets] nets to route again"
 
 # ROUTING
-# The touched nets lose their wires and are routed again around the others
+# The touched nets lose their wires and are routed again around the others. A round that changed nothing
+# routes nothing.
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
-if {[repair_antennas]} { detailed_route {*}$route_args }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+if {[dict size $changed_nets]} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
+    if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+    detailed_route {*}$route_args
+    if {[repair_antennas]} { detailed_route {*}$route_args }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
