@@ -163,7 +163,7 @@ ci:
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
+	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_CLOCK_REACH=400
 
 # Two rounds: the second sees the first one's new nets extracted, and only resizes
 ECO_ROUNDS = 1 2

@@ -84,6 +84,65 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
 global_connect
 puts "eco: $split buffers split nets over a fanout of $fanout_limit"
 
+# CLOCK REACH
+# In the first round only. A leaf of the tree builder can gather registers far apart, and the clock pin slew at
+# the distant ones broke sign-off's limit at typical (run T9: one sg13g2_buf_16 clocked five reg_clk registers
+# over 1.1 mm). The registers farther than ECO_CLOCK_REACH from their driver get a buffer among them.
+set reach [expr {int($::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
+set clock_master [[ord::get_db] findMaster sg13g2_buf_8]
+set reached 0
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { set leaf 0 }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend loads $iterm
+            continue
+        }
+        # A buffer or gate that drives a net continues the tree; antenna cells and the tree builder's dummy
+        # loads do not
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set leaf 0 }
+        }
+    }
+    if {$driver eq "" || !$leaf} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > $reach} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set buffer [odb::dbInst_create $block $clock_master eco_clock_$reached]
+    set output [odb::dbNet_create $block eco_clock_net_$reached]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px / [llength $far]}]
+        set y [expr {$y + $py / [llength $far]}]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr reached
+}
+global_connect
+puts "eco: $reached clock buffers for registers beyond $::env(ECO_CLOCK_REACH) um of their leaf driver"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # The first round's new nets were judged on estimates, so the second round sees their extraction and only
