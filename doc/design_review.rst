@@ -104,7 +104,7 @@ Review of the plan
      - medium
      - Scripted trunks (TopMetal1 up the spine, Metal5 in each partition) and leaf trees only.
      - clock tree trials at both levels and the flat insertion delay and skew script
-     - partition tree 1.18 to 1.55 ns (run P6); the flat figure waits for the top rebuilt on the routed partition
+     - flat over both levels, slow corner with derates: 2.485 to 2.808 ns, skew 0.323 ns (run T9)
 
 Second set of cases
 -------------------

@@ -32,3 +32,35 @@ P9
 Fixes: the buffer distance is 150 um, at which a CTS trial on P8's placement put no clock net over a fanout
 of 8 and built 15,718 um2 of tree (53.98% after the tree in P8's outline); the trunk keeps the default
 width and spacing; and the outline grows to 1.20 times the synthesized cells, 1,480.80 x 582.12 um.
+
+After the tree the cells took 53.98% of the core less the lane memories; no clock net drove more than 8 loads.
+Global route read -0.053 ns after its repair, with no overflow. Extracted as sign-off extracts it, the routed
+database read -0.665 ns, and the repair stage's first round upsized
+gates and split two nets of tied memory mask pins, which ``repair_design`` had left at ten loads each; the second
+round found nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P9
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, slow, extracted
+     - +0.018 ns
+   * - hold slack, fast
+     - +0.052 ns
+   * - clock latency and skew (sign-off)
+     - 1.600 ns, 0.184 ns
+   * - worst clock pin slew at typical
+     - 84.8 ps
+   * - IR drop
+     - 1.35 mV (0.113%)
+   * - power at typical
+     - 25.95 mW
+   * - cell area
+     - 355,475 um2, 53.56% of the core less the lane memories
+   * - RC correlation (own check)
+     - 47.0% of 2,006 nets within 10%, global-route WNS +0.315 ns against -0.141 ns extracted (both missed)
+   * - stage margins (own check)
+     - synthesis +0.115, placement +0.102, tree +0.058, global route -0.072 ns

@@ -128,5 +128,85 @@ run did not reach the stage that gives the figure.
      - 0
      - 165,750 (+ partitions and SRAM)
      - `top back end <2026-12-20-top-back-end.rst>`_
+   * - P7
+     - carrier_equalizer
+     - clock tree trial on P6's placement (three variants)
+     - +0.137 (variant c, after the tree)
+     - 0.00
+     - -
+     - -
+     - -
+     - 352,182 (+ 192,533 SRAM), variant c
+     - `partition clock tree <2026-12-20-partition-clock-tree.rst>`_
+   * - P8
+     - carrier_equalizer
+     - sign-off, SIGNOFF FAIL (fanout, trunk opens)
+     - +0.042 (own extraction after repair)
+     - 0.00
+     - +0.052 (fast)
+     - 0
+     - 12 (minimum area)
+     - 351,424 (+ 192,533 SRAM)
+     - `partition rebuild <2026-12-20-partition-rebuild.rst>`_
+   * - P9
+     - carrier_equalizer
+     - sign-off, SIGNOFF PASS
+     - +0.018 (extracted)
+     - 0.00
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 355,475 (+ 192,533 SRAM)
+     - `partition rebuild <2026-12-20-partition-rebuild.rst>`_
+   * - R1
+     - both
+     - layer RC fit on P6 and T5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `layer RC <2026-12-20-layer-rc.rst>`_
+   * - T6
+     - equalizer
+     - repair stage trial on T5
+     - +0.247 (own extraction)
+     - 0.00
+     - +0.074 (fast)
+     - 0
+     - not run
+     - -
+     - `repair on the routed database <2026-12-20-eco.rst>`_
+   * - T7
+     - equalizer
+     - global route, stopped (DPL-0036)
+     - -0.074 (placement)
+     - -
+     - -
+     - -
+     - -
+     - 146,259 placed
+     - `top rebuild <2026-12-21-top-rebuild.rst>`_
+   * - T8
+     - equalizer
+     - tree step, stopped (DPL-0036)
+     - +0.473 (placement)
+     - -
+     - -
+     - -
+     - -
+     - 147,464 placed
+     - `top rebuild <2026-12-21-top-rebuild.rst>`_
+   * - T9
+     - equalizer
+     - sign-off, SIGNOFF PASS
+     - +0.038 (extracted)
+     - 0.00
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 166,938 (+ partitions and SRAM)
+     - `top rebuild <2026-12-21-top-rebuild.rst>`_
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.

@@ -13,3 +13,18 @@ carrier_equalizer,setup_slack_ns,0.018441
 carrier_equalizer,synth_cells,16943
 carrier_equalizer,timed_endpoints,12318
 carrier_equalizer,wire_length_um,900097
+equalizer,bench_latency_cycles,9
+equalizer,bench_symbol_cycles,8
+equalizer,cell_area_um2,166938
+equalizer,core_area_um2,4.46011e+06
+equalizer,die_area_um2,4.55504e+06
+equalizer,excepted_endpoints,1704
+equalizer,exceptions,12
+equalizer,hold_slack_ns,0.046683
+equalizer,max_delays_ns,27
+equalizer,period_ns,7.273
+equalizer,power_mw,120.394
+equalizer,setup_slack_ns,0.038046
+equalizer,synth_cells,7960
+equalizer,timed_endpoints,6906
+equalizer,wire_length_um,1.22346e+06

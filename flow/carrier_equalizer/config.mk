@@ -38,9 +38,9 @@ export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep.
-# Run P6 signed off 1.13 ns below the synthesized netlist's slack.
-export SYNTH_SETUP_MARGIN = 1.10
+# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep;
+# the netlist is the same at 1.10 and 1.20. Runs P9 and T9 signed off about 1.3 ns below the synthesized slack.
+export SYNTH_SETUP_MARGIN = 1.20
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
 
 # FLOORPLAN

@@ -47,8 +47,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_BLACKBOXES = carrier_equalizer
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/hooks/synth_blackbox.tcl
 export ABC_AREA = 1
-# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep
-export SYNTH_SETUP_MARGIN = 1.10
+# ABC's area script does not read its delay target, so the margin is what synthesis's own timing must keep;
+# the netlist is the same at 1.10 and 1.20. Runs P9 and T9 signed off about 1.3 ns below the synthesized slack.
+export SYNTH_SETUP_MARGIN = 1.20
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETUP_MARGIN)) * 1000 }")
 
 # FLOORPLAN

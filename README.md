@@ -8,9 +8,9 @@ the register port. The design has about 80,000 placed cells and 9 SRAM macros.
 
 ![Routed top level](runs/equalizer_routed.png)
 
-The design is **not signed off**. The partition `carrier_equalizer` gives SIGNOFF PASS on its routed layout
-(run P6). The top level is routed and streamed to GDS on the routed partition (run T5), and its sign-off misses
-setup by 0.113 ns and one slew limit. Every open item is listed in `signoff/pending`.
+Both levels are routed, repaired on their routed databases and streamed to GDS. The partition
+`carrier_equalizer` gives SIGNOFF PASS on its layout (run P9). The top level `equalizer`, built on the routed
+partition, gives SIGNOFF PASS on its layout (run T9), so both levels are signed off. The project's own checks that stay open are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,45 +19,47 @@ figures of earlier stages are the flow's estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | partition signed off: setup +0.199 ns, hold +0.011 ns (fast), extracted | P6 |
-| Clock `clk` at the top | as above | setup -0.113 ns on 2 endpoints (missed), hold +0.082 ns, extracted | T5 |
-| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | every reg_clk endpoint meets setup and hold; the two failing endpoints are clk paths | T5 |
+| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.018 ns, hold +0.052 ns (fast), extracted | P9 |
+| Clock `clk`, top | as above | setup +0.038 ns, hold +0.047 ns (fast), extracted | T9 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T9 |
 | Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | bench |
 | Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | bench |
-| Partition size | about 17,500 cells | 16,945 after synthesis, `LANES` = 2 | P1, P4 |
-| Top size | about 10,000 cells | 7,965 after synthesis | T1 |
-| Utilization in partitions | 54% | 53.2% placed, 60.9% after the clock tree and repairs (missed) | P4, P6 |
-| Channels between partitions | at most 20 um | 10.24 um | T3 |
-| Outline | height 1.6 times width | 1,676.96 x 2,684.90 um (1.601) | T3 |
-| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints; early sign-off passes at both levels | CI |
-| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | 2.056 to 2.507 ns over both levels, skew 0.451 ns (flat, slow with derates) | T5 |
-| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.27 mV (0.106%), top 0.23% | P6, T5 |
-| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | partition 12.7% and 0.432 ns, top 35.2% and 0.095 ns (missed: layer RC not fitted yet) | P6, T5 |
-| Stage margins | no stage optimistic by more than 0.15 ns | partition synthesis 0.458 ns optimistic (missed), placement, CTS and global route pass | P6 |
-| Bench, coverage and mutants | the signoff bars | 12 runs pass; lines 99.9%, branches 99.4%; mutants 26 of 30 and 20 of 20 at the top, passing at the partition | CI |
-| Flat timing over both levels | setup and hold met | setup +0.375 ns (slow), hold +0.029 ns (fast), own extraction at nominal RC | T5 |
-| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T5 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on setup, one slew and its record | P6, T5 |
+| Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2 | P9 |
+| Top size | about 10,000 cells | 7,960 after synthesis | T9 |
+| Utilization in partitions | 54% | 53.56% of the core less the lane memories, routed (50.9% placed) | P9 |
+| Channels between partitions | at most 20 um | 10.24 um | T9 |
+| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600) | T9 |
+| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T9 |
+| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode; early sign-off passes at both levels | CI |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | 2.485 to 2.808 ns over both levels, skew 0.323 ns (own flat timing, slow with derates); sign-off at the top: latency 2.407 ns, skew 0.284 ns, worst clock pin slew 72.5 ps at typical | T9 |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.35 mV (0.113%), top 3.45 mV (0.288%) | P9, T9 |
+| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | partition 47.0% and 0.456 ns, top 37.7% and 0.047 ns, with layer RC fitted to extraction (missed) | P9, T9 |
+| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | every stage within +0.115 ns at both levels, with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0 or 0.30 ns (global route, partition or top) | P9, T9 |
+| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.4%, mutants 26 of 30; partition lines 100%, branches 99.1%, mutants 30 of 30 | P9, T9 |
+| Flat timing over both levels | setup and hold met | setup +0.018 ns (slow), hold +0.047 ns (fast), own extraction at sign-off's capacitance scale | T9 |
+| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T9 |
+| Power | none set | partition 25.95 mW, top with four partitions 120.4 mW (sign-off's typical corner) | P9, T9 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS | P9, T9 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes and the design review (reStructuredText) |
+| `doc/` | specification, interface, integration notes, verification notes and the design review (reStructuredText) |
 | `rtl/` | SystemVerilog: `common/` (package and partition wrappers), `carrier/` (partition), `top/` (top level) |
 | `model/` | bit-exact reference model in Python and the generator of the test vectors |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the four-state simulation |
 | `tests/cases/` | generated vectors and the bad inputs that the project's own checks must reject |
-| `flow/` | technology set-up, constraints by level and mode, ORFS configuration, hooks and floorplan scripts |
+| `flow/` | technology set-up, fitted layer RC, constraints by level and mode, ORFS configuration, hooks, floorplan scripts, the repair stage, the hand-off views and the project's own checks |
 | `signoff/` | sign-off configuration of both levels, the specification's limits and the pending list |
-| `runs/` | the runs table, a record of each run that decided something, and layout pictures |
+| `runs/` | the runs table, a record of each run that decided something, sign-off's recorded figures and layout pictures |
 
 ## Tools
 
 The project needs the installed tools of this machine: `signoff` (the sign-off command, which alone decides
 whether a level is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 runs the model and the
-scripts.
+scripts, with NumPy for the layer RC fit.
 
 ## Commands
 
@@ -67,24 +69,36 @@ scripts.
 | `make place-carrier_equalizer` | synthesis, floorplan and placement of the partition |
 | `make synth-equalizer` | synthesis of the top level with the partition as a hardened block |
 | `make early-carrier_equalizer`, `make early-equalizer` | `signoff run --early` on the placed partition and the top's netlist |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` at each level, then the project's own checks (hours) |
+| `make final-LEVEL`, `make eco-LEVEL` | a level to GDS, then the repair stage on its routed database (flow variant `eco`, which sign-off reads) |
+| `make views` | the hand-off views of both levels in `build/views/` (see `doc/integration.rst`) |
+| `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, then the project's own checks (hours) |
 | `make checks` | the project's own checks on the current databases: flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
+| `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl` to OpenRCX on the current routed databases |
 | `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
+
+A full `make signoff` starts with an empty `build/`. Runs use 8 threads (`NUM_CORES`), at which they repeat
+exactly.
 
 ## Open items
 
-The open items, with their figures, are the rows of `signoff/pending`. In short:
+The RTL is frozen at commit 6ae9347; runs P9 and T9 are built from it. The items below stay open.
 
-- The top misses setup by 0.113 ns on the register file's read path and one slew limit on an unbuffered
-  1.3 mm error net, and has no `runs/signoff.csv` row yet.
-- The partition's utilization is 60.9% after its clock tree (53.2% placed) against 54%, because the tree has
-  1,104 buffers, mostly `sg13g2_buf_16`.
-- Layer RC is still the platform's estimate, so the RC correlation target is missed, and the partition's
-  synthesis margin of 0.50 ns is 0.458 ns optimistic against sign-off.
-- The top's mutants check caught 25 of 30 in one run that shared the machine with DRC, because the analysis
-  that sets aside a mutant reaching no output did not finish; the other runs caught 26.
-- The hand-off views of the top (LEF, Liberty) and a `make views` target do not exist yet. RTL freeze is not
-  declared.
-- Flat timing uses our own extraction at nominal RC for both corners, not the sign-off's max and min RC.
-- The flow's SDC gives `scan_en` a multicycle of 5 for setup and 4 for hold, because it changes only while the
-  chains shift at 25 MHz; the signed-off modes do not read that SDC.
+- RC correlation (`signoff/pending`): with layer RC fitted to extraction, 47.0% of the partition's and 37.7% of
+  the top's nets over 100 um are within 10% of extracted capacitance, against 90%. Per-layer constants cannot
+  reach it, because coupling is 16% to 59% of a net's capacitance (record R1). The partition's global-route WNS
+  reads 0.456 ns better than extraction, so closure at both levels rests on the repair stage on the routed
+  database: P9 went from -0.665 to +0.018 ns and T9 from -0.033 to +0.038 ns there.
+- The top's mutant score is 26 of 30 against a bar of 26. It rests on the tool setting one mutant aside, which
+  its analysis can fail to do on a loaded machine; four survivors change no port that the specification defines
+  (`doc/verification.rst`).
+- Two questions for the specification, found by random comparison outside the bench (`doc/design_review.rst`):
+  `reg_ack` can rise up to about 40 ns after `rst_n` falls for an access performed just before (DR-20), and which
+  start-up a MAIN_TAP write waiting through `rst_n` serves (DR-21). The same runs fired the RTL assertion
+  `ack_held_until_request_falls` on a `reg_rst_n` pulse shorter than one `reg_clk` cycle in test mode.
+- The top's timing models give `clock_tree_path` arcs whose minimum exceeds the maximum at typical and fast;
+  integrators should take the clock figures from the runs' records (`doc/integration.rst`).
+- `make signoff` has not run end to end from a clean checkout in one go. P9 and T9 come from the same targets
+  run stage by stage; T9's repair stage ran in a copy of the top's build folder while an earlier sign-off read the
+  original, and its results were copied in before the recorded sign-off run.
+- The constraints and two flow hooks source the signoff command's `sdc.tcl` for port budgets that follow the
+  built tree and for clock arrivals.
