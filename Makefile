@@ -65,6 +65,11 @@ synth-equalizer: abstract-carrier_equalizer
 floorplan-check:
 	$(call orfs,carrier_equalizer) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_floorplan_check
 
+# The same check on the partition's final database, for its utilization after the tree and repairs
+floorplan-check-final:
+	$(call orfs,carrier_equalizer) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py \
+		RUN_LOG_NAME_STEM=final_floorplan_check FLOORPLAN_CHECK_STAGE=6_final
+
 floorplan-check-equalizer:
 	$(call orfs,equalizer) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_floorplan_check
 

@@ -180,4 +180,4 @@ check-scan-bad: flat-parasitics
 	grep -q "^scan shift: 14 of 18 chains intact" $(CHECKS)/scan_bad.log
 
 # ALL
-checks: check-outline check-flat-timing check-clock check-rc check-margins check-scan
+checks: floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan

@@ -26,7 +26,7 @@ figures of earlier stages are the flow's estimates.
 | Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | bench |
 | Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2 | P9 |
 | Top size | about 10,000 cells | 7,960 after synthesis | T9 |
-| Utilization in partitions | 54% | 53.56% of the core less the lane memories, routed (50.9% placed) | P9 |
+| Utilization in partitions | 54% | 53.6% of the core less the lane memories on the final database, 50.9% placed (own floorplan check; sign-off's `utilisation_pct`, macros included, 64.0%) | P9 |
 | Channels between partitions | at most 20 um | 10.24 um | T9 |
 | Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600) | T9 |
 | Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T9 |
@@ -72,7 +72,7 @@ scripts, with NumPy for the layer RC fit.
 | `make final-LEVEL`, `make eco-LEVEL` | a level to GDS, then the repair stage on its routed database (flow variant `eco`, which sign-off reads) |
 | `make views` | the hand-off views of both levels in `build/views/` (see `doc/integration.rst`) |
 | `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, then the project's own checks (hours) |
-| `make checks` | the project's own checks on the current databases: flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
+| `make checks` | the project's own checks on the current databases: the partition's final utilization, flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
 | `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl` to OpenRCX on the current routed databases |
 | `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
 
