@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# OUTLINE AT RTL FREEZE
+# 1,500.80 x 602.12 um gives 54% in the partition (53.6% measured, run P9); about 1% is left for closure
+[[goal]]
+figure = "die_area_um2"
+max = 912000

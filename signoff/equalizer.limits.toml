@@ -89,3 +89,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# OUTLINE AT RTL FREEZE
+# 1,687.04 x 2,700.02 um on four partitions at 54% (run T9); about 2% is left, for partitions 1% taller
+[[goal]]
+figure = "die_area_um2"
+max = 4640000
