@@ -9,7 +9,7 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 orfs = cd $(BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
-.PHONY: technology check-cells-bad floorplan-check floorplan-check-equalizer floorplan-check-bad early-carrier_equalizer early-equalizer \
+.PHONY: technology check-cells-bad floorplan-check floorplan-check-equalizer floorplan-check-bad floorplan-check-final floorplan-check-final-bad early-carrier_equalizer early-equalizer \
 	ci-flow ci-flow-bad
 
 # TECHNOLOGY
@@ -21,10 +21,10 @@ $(TECHNOLOGY)/technology.mk: flow/technology.py
 # The role check must reject this netlist for each of its three faults, and for nothing else
 check-cells-bad: technology
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk \
-		--fill-cells "sg13g2_fill_1 sg13g2_decap_4" tests/cases/flow/cell_roles_bad.v \
+		--fill-cells "sg13g2_decap_4 sg13g2_fill_1 sg13g2_buf_1" tests/cases/flow/cell_roles_bad.v \
 		> $(BUILD)/flow/check_cells_bad.log; test $$? -eq 1
 	cat $(BUILD)/flow/check_cells_bad.log
-	grep -q "FILL_CELLS: sg13g2_decap_4 is not in the fill role" $(BUILD)/flow/check_cells_bad.log
+	grep -q "FILL_CELLS: sg13g2_buf_1 is in neither the decap nor the fill role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "bus_driver: sg13g2_ebufn_2 is in no role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "gate_by_logic: clock reaches sg13g2_and2_1" $(BUILD)/flow/check_cells_bad.log
 	test $$(grep -c "^FAIL" $(BUILD)/flow/check_cells_bad.log) -eq 3
@@ -70,6 +70,15 @@ floorplan-check-final:
 	$(call orfs,carrier_equalizer) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py \
 		RUN_LOG_NAME_STEM=final_floorplan_check FLOORPLAN_CHECK_STAGE=6_final
 
+# The final database's fill against a fill list without decap
+floorplan-check-final-bad:
+	$(call orfs,carrier_equalizer) FLOW_VARIANT=$(or $(FINAL_CHECK_VARIANT),eco) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py \
+		RUN_LOG_NAME_STEM=final_floorplan_check_bad FLOORPLAN_CHECK_STAGE=6_final \
+		FLOORPLAN_CASE=$(PROJECT)/tests/cases/flow/final_fill_bad.env > $(BUILD)/flow/final_check_bad.log 2>&1; test $$? -ne 0
+	grep "FAIL" $(BUILD)/flow/final_check_bad.log
+	grep -q "FAIL  FILL_CELLS are decap first, then fill cells" $(BUILD)/flow/final_check_bad.log
+	grep -q "FAIL  decap and fill from FILL_CELLS only" $(BUILD)/flow/final_check_bad.log
+
 floorplan-check-equalizer:
 	$(call orfs,equalizer) run RUN_SCRIPT=$(PROJECT)/flow/check_floorplan.py RUN_LOG_NAME_STEM=3_floorplan_check
 
@@ -80,7 +89,7 @@ floorplan-check-bad:
 	grep "FAIL\|passed" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  signal layers Metal2 to TopMetal2" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  global router limited" $(BUILD)/flow/floorplan_check_bad.log
-	grep -q "FAIL  FILL_CELLS are fill cells only" $(BUILD)/flow/floorplan_check_bad.log
+	grep -q "FAIL  FILL_CELLS are decap first, then fill cells" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  every scan flip-flop in a chain" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  .* has a placement blockage of 60 um" $(BUILD)/flow/floorplan_check_bad.log
 	grep -q "FAIL  utilization" $(BUILD)/flow/floorplan_check_bad.log
@@ -201,15 +210,23 @@ eco-%:
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
 # then the signoff command at both levels, the hand-off views and the project's own checks. It takes hours and
-# runs outside CI.
+# runs outside CI. The partition's sign-off runs beside the top's flow, which reads only its views.
+kit_sums = find $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 -type f -print0 | sort -z | xargs -0 sha256sum > $(1)
+
 signoff:
+	mkdir -p $(BUILD)
+	$(call kit_sums,$(BUILD)/kit_before.sha256)
 	$(MAKE) final-carrier_equalizer
 	$(MAKE) eco-carrier_equalizer
 	$(MAKE) views-carrier_equalizer
-	$(MAKE) signoff-carrier_equalizer
-	$(MAKE) final-equalizer
-	$(MAKE) eco-equalizer
-	$(MAKE) signoff-equalizer
-	$(MAKE) views
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) signoff-carrier_equalizer > $(BUILD)/signoff/carrier_equalizer.make.log 2>&1 & partition=$$!; \
+		$(MAKE) final-equalizer && $(MAKE) eco-equalizer; top=$$?; wait $$partition; exit $$top
+	$(MAKE) signoff-equalizer SIGNOFF_CORES=$(NUM_CORES)
+	$(MAKE) views; echo "views exit status $$?"
 	$(MAKE) -k checks; echo "own checks exit status $$?"
+	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"
+	$(call kit_sums,$(BUILD)/kit_after.sha256)
+	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
+		|| echo "FAIL  kit files changed during the run"
 	grep -h "^SIGNOFF" $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log

@@ -207,8 +207,8 @@ def main():
 
     if args.fill_cells is not None:
         for cell in args.fill_cells.split():
-            if cell not in library["roles"]["fill"]:
-                problems.append(f"FILL_CELLS: {cell} is not in the fill role")
+            if cell not in library["roles"]["decap"] + library["roles"]["fill"]:
+                problems.append(f"FILL_CELLS: {cell} is in neither the decap nor the fill role")
 
     for path in args.netlists:
         try:

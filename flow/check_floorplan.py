@@ -239,8 +239,31 @@ supply_pins = {box.getTechLayer().getName() for net in block.getNets() if net.is
 check(supply_pins == {supply}, f"supply pins on {', '.join(sorted(supply_pins)) or 'no layer'}, wanted {supply}")
 
 # FILL CELLS
+# Decap takes every gap that it fits, plain fill the narrower rest
 fill = settings.get("FILL_CELLS", "").split()
-check(fill and all(name in roles["fill"] for name in fill), f"FILL_CELLS are fill cells only ({' '.join(fill)})")
+check(fill and all(name in roles["decap"] + roles["fill"] for name in fill)
+      and any(name in roles["decap"] for name in fill) and fill[0] in roles["decap"],
+      f"FILL_CELLS are decap first, then fill cells ({' '.join(fill)})")
+
+# CELL ROLES IN THE FINAL DATABASE
+if stage == "6_final":
+    listed = {name for names in roles.values() for name in names}
+    counts = {}
+    unlisted = set()
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if inst.getMaster().isBlock():
+            continue
+        if name not in listed:
+            unlisted.add(name)
+        role = next((role for role in ("decap", "fill", "antenna") if name in roles[role]), "logic")
+        counts[role] = counts.get(role, 0) + 1
+    check(not unlisted, f"every placed cell is in a role of the technology set-up"
+          f"{' (not: ' + ', '.join(sorted(unlisted)) + ')' if unlisted else ''}")
+    check(counts.get("decap", 0) > 0 and all(
+        inst.getMaster().getName() in fill for inst in block.getInsts()
+        if inst.getMaster().getName() in roles["fill"] + roles["decap"]),
+        f"decap and fill from FILL_CELLS only: {counts.get('decap', 0)} decap, {counts.get('fill', 0)} fill cells")
 
 for message in passes:
     print(f"pass  {message}")

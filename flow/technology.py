@@ -146,6 +146,11 @@ def read_lef_classes(path):
     return classes
 
 
+def read_lef_widths(path):
+    return {match.group(1): float(match.group(2)) for match in
+            re.finditer(r"MACRO (\S+)\s*\n(?:[^\n]*\n)*?\s*SIZE ([\d.]+) BY", Path(path).read_text())}
+
+
 def matches(name, patterns):
     return any(re.fullmatch(pattern, name) for pattern in patterns)
 
@@ -182,6 +187,7 @@ def main():
     # CELL LISTS
     cells = read_liberty(cell_libs["slow"])
     classes = read_lef_classes(cell_lef)
+    widths = read_lef_widths(cell_lef)
     for corner in ("typ", "fast"):
         missing = set(cells) ^ set(read_liberty(cell_libs[corner]))
         if missing:
@@ -275,6 +281,11 @@ def main():
     (platform / "setRC.tcl").write_text(f"source {flow}/layer_rc_$::env(DESIGN_NAME).tcl\n")
 
     # MAKE FRAGMENT
+    # Decap in every gap that takes one, plain fill only in gaps narrower than the smallest decap
+    decaps = sorted(roles["decap"], key=lambda name: -widths[name])
+    fillers = decaps + sorted((name for name in roles["fill"] if widths[name] < widths[decaps[-1]]),
+                              key=lambda name: -widths[name])
+
     def listed(values):
         return " \\\n  ".join(values)
 
@@ -298,6 +309,7 @@ def main():
         f"export KIT_DONT_USE = \\\n  {listed(dont_use)}",
         f"export KIT_FILL_CELLS = {' '.join(roles['fill'])}",
         f"export KIT_DECAP_CELLS = {' '.join(roles['decap'])}",
+        f"export KIT_FILLER_CELLS = {' '.join(fillers)}",
         f"export KIT_CLOCK_BUFFERS = {' '.join(n for n in roles['clock'] if n.startswith('sg13g2_buf'))}",
         f"export KIT_HOLD_CELLS = {' '.join(roles['hold'])}",
         f"export KIT_ANTENNA_CELL = {roles['antenna'][0]}",

@@ -210,3 +210,35 @@ run did not reach the stage that gives the figure.
      - `top rebuild <2026-12-21-top-rebuild.rst>`_
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
+
+Correlation and margins
+-----------------------
+
+Every full run gives the figures of the specification's correlation targets and the setup slack on each side of
+the repair stage. Long nets are the signal nets over 100 um, compared by the RC correlation check between the
+global-route estimate and OpenRCX on the routed database (90% within 10% wanted). The WNS difference is between
+the same two timings (at most 0.22 ns). The stage margin is the worst stage's slack less its margin, against
+sign-off's setup slack (at most +0.15 ns). Slack before repair is the repair stage's first extraction of the
+routed database, after repair it is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Long nets within 10%
+     - Global-route WNS difference (ns)
+     - Worst stage margin (ns)
+     - Setup slack before repair (ns)
+     - Setup slack after repair (ns)
+   * - P9
+     - 47.0% of 2,006
+     - 0.456
+     - +0.115 (synthesis)
+     - -0.665
+     - +0.018
+   * - T9
+     - 37.7% of 1,855
+     - 0.047
+     - +0.092 (synthesis)
+     - -0.033
+     - +0.038

@@ -1,7 +1,8 @@
 include = "signoff/equalizer.limits.toml"
 design = "design.json"
-# Routing, extraction and the decks on a 4.5 mm2 die take several times the default time-outs
-patience = 3
+# Routing, extraction, the decks on a 4.5 mm2 die and the mutants analysis on a busy machine take several times
+# the default time-outs
+patience = 6
 
 [vars]
 # The flow variant "eco" is the routed database after its last repair

@@ -51,5 +51,5 @@ picture-carrier_equalizer: $(partition_final)/6_final.gds
 # SIGN-OFF
 signoff-carrier_equalizer: $(partition_final)/6_final.gds
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/carrier_equalizer.toml -j $(NUM_CORES) --out $(BUILD)/signoff/carrier_equalizer.full \
+	signoff run signoff/carrier_equalizer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/carrier_equalizer.full \
 		| tee $(BUILD)/signoff/carrier_equalizer.full.log

@@ -29,7 +29,7 @@ export ADDITIONAL_GDS = $(LANE_SRAM_GDS)
 
 # CELLS
 export DONT_USE_CELLS = $(KIT_DONT_USE)
-export FILL_CELLS = $(KIT_FILL_CELLS)
+export FILL_CELLS = $(KIT_FILLER_CELLS)
 export TIEHI_CELL_AND_PORT = $(KIT_TIEHI)
 export TIELO_CELL_AND_PORT = $(KIT_TIELO)
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
@@ -92,6 +92,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl
 
 # FINISH
-# Fill cells only, without decap, after detailed routing; no metal density fill
+# Decap and fill cells after detailed routing, no metal density fill
 export USE_FILL = 0
 export SKIP_REPORT_METRICS = 0

@@ -4,7 +4,7 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
-	check-rc check-rc-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics
+	check-rc check-rc-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad checks-bad
 
 # KIT AND DATABASES
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
@@ -179,5 +179,24 @@ check-scan-bad: flat-parasitics
 	grep "^FAIL\|^scan\|^case" $(CHECKS)/scan_bad.log
 	grep -q "^scan shift: 14 of 18 chains intact" $(CHECKS)/scan_bad.log
 
+# PLACED CELLS
+# Standard cells of both final databases beside the synthesized ones, with decap, fill and antenna cells apart
+cell_count = $(CHECK_PYTHON) flow/checks/cell_count.py --roles $(TECHNOLOGY)/cells.json \
+	--partition-odb $(1) --partition-netlist $(call results,carrier_equalizer)/1_2_yosys.v \
+	--top-odb $(call eco_results,equalizer)/6_final.odb --top-netlist $(call results,equalizer)/1_2_yosys.v
+
+cell-count: technology
+	$(call cell_count,$(call eco_results,carrier_equalizer)/6_final.odb) > $(CHECKS)/cell_count.log 2>&1; status=$$?; \
+		grep -v "^\[\|^$$" $(CHECKS)/cell_count.log; exit $$status
+
+# A partition database that does not exist
+cell-count-bad: technology
+	$(call cell_count,$(CHECKS)/missing.odb) > $(CHECKS)/cell_count_bad.log 2>&1; test $$? -ne 0
+	grep -q "Failed to open" $(CHECKS)/cell_count_bad.log
+
 # ALL
-checks: floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan
+checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan
+
+# Each check's bad input, which it must reject
+checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
+	check-margins-bad check-scan-bad views-bad
