@@ -2,53 +2,295 @@ Integration notes
 =================
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
-interface*, function and timing in the *Four-carrier LMS equalizer specification*.
+interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
+floorplan* derives the sizes and budgets used here. The figures come from the signed-off runs, P9 for the
+partition ``carrier_equalizer`` and T9 for the top, and each names its run.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle 1.6 times as high as it is wide. Samples enter on the west edge and equalized outputs
-leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and the
-demapper to the east. The register port is on the north edge. ``clk``, ``rst_n`` and the scan pins are in the
-middle of the south edge, where the clock root of the block sits.
+The block is a rectangle of 1,687.04 x 2,700.02 um (T9). Samples enter on the west edge and equalized outputs
+leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and
+the demapper to the east.
 
-Signals are routed up to TopMetal1 inside the block. TopMetal2 carries only the block's power straps, and the
-modem top feeds them at their ends on the east and west edges.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
+     - west, beside carrier N's partition
+     - Metal3
+   * - ``cN_out_*``
+     - east, beside carrier N's partition
+     - Metal3
+   * - ``reg_clk``, ``reg_rst_n`` and the register port
+     - north, at the west end above the spine
+     - Metal2
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - the middle of the south edge, where the block's clock root sits
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - straps across the full width, fed at the east and west edges
+     - TopMetal2
+
+Routing
+-------
+
+The block uses every signal layer up to TopMetal1. The partitions route signals on Metal2 to Metal5, the top on
+Metal2 to TopMetal1, and TopMetal2 carries only the block's own power straps. The abstract obstructs Metal1 to
+TopMetal2 over the whole outline, so the modem top routes nothing across the block and reaches it only at its
+pins and at the ends of the TopMetal2 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed wire in one partition (P9)
+     - Routed wire at the top (T9)
+   * - Metal2
+     - 277,827 um
+     - 463,602 um
+   * - Metal3
+     - 373,898 um
+     - 330,619 um
+   * - Metal4
+     - 119,005 um
+     - 252,729 um
+   * - Metal5
+     - 129,367 um
+     - 149,765 um
+   * - TopMetal1
+     - none
+     - 26,746 um
+   * - TopMetal2
+     - none
+     - none, power straps only
+
+Supply
+------
+
+The supply pins are the top's TopMetal2 straps, 6 um wide at a 75.6 um pitch, which run from the west edge to
+the east edge. There are 35 VDD straps, centred from y = 69.14 um to 2,639.54 um, and 36 VSS straps, from
+y = 31.34 um to 2,677.34 um. The modem top feeds each strap at both ends. Inside the block the straps join
+TopMetal1 straps in the spine and the south band, and the partitions' TopMetal1 supply pins, by vias.
+
+The specification limits static IR drop to 36 mV (3% of 1.2 V) per rail. The block holds it from the ends of
+the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - partition, from its TopMetal1 pins
+     - 18 mV
+     - 1.10 mV
+     - 1.35 mV
+     - P9
+   * - top, from the strap ends, with each partition a 25.95 mW load
+     - 18 mV
+     - 3.19 mV
+     - 3.45 mV
+     - T9
+
+The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
+strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
+most 4.80 mV (0.40%), which leaves 31.2 mV. Both analyses are static and take ideal supplies at their pins. Sign-off
+fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the northmost VSS strap at
+y = 2,677.34 um was not a feed point in that analysis.
+
+Power
+-----
+
+Sign-off computes power at the typical corner (1.2 V, 25 C) from the testbench's sustained workload, 87.66 us
+with every carrier at one symbol per 8 cycles, ``clk`` at 137.5 MHz and ``reg_clk`` at 50 MHz. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Total
+     - Clock network
+     - Memories
+     - Leakage
+     - Run
+   * - one partition
+     - 25.95 mW
+     - 4.38 mW
+     - 7.09 mW, two lane memories
+     - 4.75 uW
+     - P9
+   * - the top's own cells
+     - 16.57 mW
+     - 7.83 mW
+     - 1.18 mW, master memory
+     - 2.51 uW
+     - T9
+   * - the block, four partitions and the top
+     - 120.4 mW
+     -
+     -
+     - 21.5 uW, four partitions and the top's cells added
+     - P9, T9
+
+The top counts each partition with the 25.95 mW of the partition's own run, whose activity is carrier 0's in the
+same workload. Leakage has been analysed at the typical corner only, and no run reports it at the slow corner
+(125 C), where it is far higher. The kit's model of one lane memory alone gives 953 nW at slow against 159 nW
+at typical.
 
 Clocks
 ------
 
-``clk`` and ``reg_clk`` are asynchronous to each other. The block's ``clk`` tree is built to an insertion delay
-of at most 4.6 ns from the pin to every flip-flop and memory clock pin, so that the modem top can balance it with
-the front-end and demapper neighbours. The measured figure for each run is in the runs table.
+``clk`` and ``reg_clk`` are asynchronous to each other. The ``clk`` tree is built so that the insertion delay
+from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at most 0.6 ns of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, corner
+     - Least
+     - Most
+     - Mean (sign-off)
+     - Skew
+   * - slow, 1.08 V, 125 C
+     - 2.485 ns
+     - 2.808 ns
+     - 2.407 ns
+     - 0.323 ns flat, 0.284 ns (sign-off)
+   * - typical, 1.2 V, 25 C
+     - not reported
+     - not reported
+     - 1.526 ns
+     - not reported
+   * - fast, 1.32 V, -40 C
+     - not reported
+     - not reported
+     - 1.050 ns
+     - not reported
+
+The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
+extracted, with the 5% derates (T9). Between the earliest early arrival and the latest late one the same check
+reads 0.560 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
+pins, among them the partitions' (T9). Flat figures at the typical and fast corners have not been run.
+
+Inside a partition its timing view gives 1.357 to 1.644 ns at slow, 0.863 to 1.040 ns at typical and 0.591 to
+0.706 ns at fast from the partition's clock pin (P9), and the top's trunk adds 0.965 to 0.970 ns at slow (T9,
+global route estimate). ``reg_clk`` reaches its registers at a mean of 1.641 ns at slow, 1.055 ns at typical
+and 0.738 ns at fast, with 0.155 ns of skew at its port registers (T9). The worst clock pin slew at typical is
+72.5 ps at the top (T9) and 84.8 ps in a partition (P9).
+
+The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
+To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
+a sink with the mean insertion above and delays the block's branch by the neighbours' insertion less that mean,
+or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.323 ns
+over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
+2.808 ns of the 4.6 ns that the specification allows.
+
+The top's timing model gives ``clock_tree_path`` arcs at its ``clk`` pin whose minimum exceeds the maximum at
+the typical and fast corners. They do not describe the insertion to the block's flip-flops, and the modem top
+should balance to the figures above. The partition's own model gives consistent arcs, those quoted above.
 
 Port timing
 -----------
 
-The block is built against these budgets outside its pins, counted from the mean clock arrival at its port
-registers.
+The budgets hold outside the block and count from the mean clock arrival at its registers, with 0 ns as the
+least delay. They assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The slacks are
+sign-off's worst over each group in the functional mode (T9).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Budget outside the block
-   * - ``cN_in_*``
-     - input delay 2.9 ns
-   * - ``cN_out_*``
-     - output delay 3.6 ns
-   * - ``reg_*``
-     - 9 ns in and out of ``reg_clk``
-   * - ``scan_*``
-     - 2.9 ns in, 3.6 ns out, in shift at 25 MHz
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
+     - ``clk``
+     - input 2.9 ns
+     - +2.129 ns
+     - +0.213 ns
+   * - ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i``, ``cN_out_dec_q``, ``cN_out_valid``
+     - ``clk``
+     - output 3.6 ns
+     - +2.314 ns
+     - +0.258 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 9.0 ns
+     - +8.123 ns
+     - +0.239 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 9.0 ns
+     - +8.318 ns
+     - +0.133 ns
+   * - ``scan_in``
+     - ``clk``, ``reg_clk`` for ``scan_in[17]``
+     - input 2.9 ns
+     - +1.844 ns
+     - +0.249 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - input 2.9 ns
+     - held by case analysis
+     - held by case analysis
+   * - ``scan_out``
+     - ``clk``, ``reg_clk`` for ``scan_out[17]``
+     - output 3.6 ns
+     - +0.463 ns
+     - +0.299 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous, see below
+     -
+     -
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and in scan shift at 1. In scan shift both
+clocks run at 25 MHz and the same budgets apply. The tester changes ``scan_en`` only while its shift clock is
+stopped.
 
 Resets and test
 ---------------
 
-``rst_n`` and ``reg_rst_n`` may be asserted asynchronously. The block releases each through its own
-synchronizer. In test mode the flip-flops take their resets straight from the pins, so the tester must hold
-``rst_n`` and ``reg_rst_n`` high while it shifts. The eighteen scan chains run from ``scan_in[c]`` to
-``scan_out[c]``. Chains 0 to 15 belong to the carriers, four each, and chains 16 and 17 to the top level.
+``rst_n`` and ``reg_rst_n`` may be asserted and released at any time. The block asserts each asynchronously and
+releases it through a two-flop synchronizer in its own domain, and its constraints bound the assertion path to
+the synchronizer at 7.0 ns (in scan shift, to every flip-flop at 20 ns). While ``reg_rst_n`` is low the host
+must hold ``reg_req`` low. A ``reg_rst_n`` pulse shorter than one ``reg_clk`` cycle in test mode is not covered
+by the testbench, and random runs outside it fired the RTL assertion ``ack_held_until_request_falls`` on such a
+pulse.
+
+In test mode the flip-flops take their resets straight from the pins, so the tester must hold ``rst_n`` and
+``reg_rst_n`` high while it shifts, and clock gates are held open. The eighteen scan chains run from
+``scan_in[c]`` to ``scan_out[c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Length
+   * - 0 to 15, chain 4n + c is chain c of carrier n
+     - partitions
+     - ``clk``
+     - 720 or 721 flip-flops
+   * - 16
+     - top
+     - ``clk``
+     - 1,046 flip-flops
+   * - 17
+     - top
+     - ``reg_clk``
+     - 59 flip-flops
+
+Every chain shifts its pattern intact on the final netlists (T9, own check).
 
 Software
 --------
@@ -58,6 +300,24 @@ Software sets each carrier's CONTROL register (constellation, step size, leakage
 coefficient set exactly, it clears ADAPT, writes the four halves of each master word in address order, and sets
 ADAPT again once the set has reached the filter two blocks later. RESTART runs one carrier's start-up again,
 for instance with a new MAIN_TAP.
+
+Estimates
+---------
+
+The figures below rest on an abstract, a typical-only analysis or a simplified model, and are estimates.
+
+* Power and leakage are analysed at the typical corner only, with zero-delay activity. The memories' share
+  comes from the kit's Liberty power tables. At the top each partition counts with its own run's figure, taken
+  from carrier 0's activity, not from the partition's netlist in place.
+* The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
+  The flat timing and flat clock checks (T9) read both levels' netlists and extracted parasitics instead.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.95 mW load.
+* DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
+  checked at its own level. The antenna check at the top cannot see the partitions' inputs, whose abstract has
+  no gate area, so the top places a diode beside each of them.
+
+No figure rests on a typical-only memory model, since the kit's memory views cover all three corners. Note
+that its fast view is characterized at -55 C, against -40 C for the standard cells.
 
 Hand-off views
 --------------
@@ -85,8 +345,8 @@ Hand-off views
      - the second with supply pins and every cell, for LVS
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - OpenRCX with the flow's rules and the kit's cut resistance; slow and fast scale capacitance by 1.12 and
-       0.88, as sign-off does
+     - OpenRCX with the flow's rules and the kit's cut resistance. Slow and fast scale the capacitance by 1.12
+       and 0.88, as sign-off does
    * - constraints
      - ``LEVEL.sdc`` and its ``func``, ``shift`` and ``views`` modes, ``LEVEL.func.resolved.sdc``,
        ``LEVEL.shift.resolved.sdc``
@@ -95,12 +355,9 @@ Hand-off views
      - ``views.txt``
      - size, source database and run of every file
 
-The timing models include the constraints' 5% derates, so a reader should not apply OCV to them again.
-Their clock pin has no driver, and the level above adds the source latency up to the pin. The top's model
-gives ``clock_tree_path`` arcs whose minimum exceeds the maximum at the typical and fast corners; they do not
-describe the insertion delay to the top's flip-flops, and the modem top should balance its clock to the
-figures in the runs' records instead. ``test_mode`` has no arcs, because every mode holds it by case
-analysis.
+The timing models include the constraints' 5% derates, so a reader should not apply OCV to them again. Their
+clock pin has no driver, and the level above adds the source latency up to the pin. ``test_mode`` has no arcs,
+because every mode holds it by case analysis.
 
 The partition's own views, which the top's flow and sign-off read, are copies of its hand-off abstract, timing
 views and GDS in ``build/carrier_equalizer/views``. Until the partition is routed, that folder holds views

@@ -318,22 +318,294 @@ Clocking and floorplan
 ----------------------
 
 The die is a rectangle 1.6 times as high as it is wide. The four partitions are stacked from north to south
-with carrier 0 northmost, east of a spine along the west edge, and channels between partitions are at most
-20 um wide. The spine carries the buses between the engine and the partitions, the clock trunk, the scan
-wiring and, at its north end, the register port front end. A band along the south edge holds the engine, the
-master memory, the monitors, the register file and the clock root below the mid-south pins.
+with carrier 0 northmost, east of a spine along the west edge. The spine carries the buses between the engine
+and the partitions, the clock trunk, the scan wiring and, at its north end, the register port front end. A band
+along the south edge holds the engine, the master memory, the monitors, the register file and the reset
+synchronizers, with the clock root below the mid-south pins. A strip east of the partitions holds the output
+pins' buffers.
 
-Inside a partition data flows from west to east. Samples enter at the west edge, the lane memories lie along
-the north edge with their pins facing south to the lanes, and the lane sums, slicer and output registers sit
-at the east edge.
+The floorplan script computes every size from the netlist and the flow's settings, so the sizes follow the RTL.
+The table gives them as built in runs P9 (partition) and T9 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - partition, four times
+     - 1,500.80 x 602.12 um
+     - one ``carrier_equalizer`` each, orientation R0, so its pins keep their sides
+   * - spine
+     - 145.92 um wide
+     - the buses to the partitions and their repeaters, the clock trunk, the scan wiring, the register port
+       front end
+   * - channels between partitions
+     - 10.24 um
+     - the grid and a few nets, no cells
+   * - east strip
+     - 20 um wide
+     - the output pins' buffers and repeaters
+   * - south band
+     - 238.14 um high
+     - the engine, the master memory, the monitors, the register file, the reset synchronizers, the clock root
+   * - die
+     - 1,687.04 x 2,700.02 um
+     - a 10 um margin around the core
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Inside a partition data flows from west to east. Samples, coefficient writes and accumulator reads enter on the
+northern half of the west edge, the clock, reset and test pins at its middle, errors and configuration on its
+southern half. The lane memories lie side by side along the north edge with their pins facing south to the
+lanes, and the lane sums, slicer and output registers sit at the east edge, where the outputs leave.
+
+We size the partition as follows.
+
+* The width holds the two lane memories (702.83 um each) and three 25 um halos, which gives 1,480.80 um of core
+  on the site grid.
+* The height gives the standard cells 54% of the core less the lane memories. The floorplan script measures the
+  synthesized cells with each flip-flop at the area of its scan twin and without the buffers that ABC leaves,
+  298,808 um2 in P9. The clock tree and the repairs add about 19% to that (352,182 um2 after the tree in P7),
+  so the flow plans for 1.20 times the measured area, 358,570 um2.
+* At 54% those cells need 664,019 um2. With the 192,533 um2 of the lane memories the core is 578.4 um high,
+  which is rounded up to 154 rows of 3.78 um, 582.12 um.
+* A 10 um margin on every side gives the outline of 1,500.80 x 602.12 um.
+
+On the final database the cells take 355,475 um2, 53.6% of the core less the lane memories (P9, own floorplan
+check). Sign-off's ``utilisation_pct`` counts the macros too and reads 64.0%. The outline's goal in the
+sign-off limits is 912,000 um2, about 1% above the built 903,662 um2.
+
+Top-level outline
+~~~~~~~~~~~~~~~~~
+
+* Spine. Every net between the top's logic and a partition runs up the spine, except the samples and outputs,
+  which cross from the west and east pins, and the clock, which has its own trunk. T9 has 236 such nets. The
+  vertical layers Metal2 and Metal4 give 2.92 tracks per um after the global router's 30% adjustment, and the
+  nets may fill 70% of them, which takes 115.6 um. Another 30 um hold the clock trunk with its
+  ``sg13g2_buf_16`` stages, the bus repeaters and a pair of straps, so the spine is 145.92 um wide on the site
+  grid (426 tracks).
+* Width. The spine, one partition and the east strip make 1,666.72 um, so the core is 1,667.04 um wide on the
+  site grid and the die 1,687.04 um.
+* Height. The die is 1.6 times as high as it is wide, with the core rounded to whole rows, which gives
+  2,700.02 um (1.6004).
+* Channels. The partitions stand on the row grid with 10 um asked between them, which comes to 10.24 um
+  against the specification's 20 um. A placement blockage keeps cells out of each channel.
+* South band. The stacked partitions leave 238.14 um at the south. At the floorplan the top's 127,023 um2 of
+  cells had 782,204 um2 of free area (T9). The master memory lies in the band's south-west corner, flipped so
+  that its pins face north to the engine, and the middle of the south edge stays free for the clock root.
+* East strip. It was 10 um wide until a repeater there found no free site (T7) and is now 20 um.
+* Keep-outs. Soft blockages keep global placement out of the spine, except for 80 um at its north end for the
+  register port front end, and out of the east strip, so both stay free for repeaters and pin buffers. Without
+  them the placer spread the monitors and the register file up the spine (T2, 4,454 overflows in the trial
+  global route) and drew the monitors into the strip (T8).
+* Pins. Samples enter on the west edge and outputs leave on the east edge, on Metal3, each carrier's pins
+  facing its own partition. The register port is on the north edge above the spine, and ``clk``, ``rst_n`` and
+  the scan pins are in the middle of the south edge, both on Metal2.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
 The ``clk`` insertion delay from the pin to every flip-flop and memory clock pin is at most 4.6 ns, with at
-most 0.6 ns of skew over the flat design. The clock trunk at the top runs on Metal5 to the spine and on
-TopMetal1 up the spine with large buffers about 1 mm apart, and each partition has a Metal5 trunk. About
-1.0 ns is budgeted for the top trunk and 2.2 ns inside a partition.
+most 0.6 ns of skew over the flat design. Both levels have a trunk built by script, and the tree builder makes
+only the leaves below it.
 
-Static IR drop is limited to 3% of the supply per rail over both levels, 1.5% in the partition and 1.5% at the
-top.
+At the top a ``sg13g2_buf_16`` root under the ``clk`` pin drives a repeater on the way to the spine and a centre
+buffer in the spine. The centre drives one buffer midway between each pair of partition clock pins, and each of
+those drives one buffer beside each of its two pins. The stages stand up to about 1 mm apart, and the trunk is
+routed on Metal5 and TopMetal1. The split is symmetric, so the four partition pins are reached within 5 ps of
+each other without padding (T9).
+
+The top's own registers form groups (the south band, the master memory, and the registers up the spine beside
+a partition). Each group has its own root, padded with ``sg13g2_buf_2`` stages so that its registers are
+clocked with the partitions' flip-flops. The padding is set at the tree step and trimmed again on the global
+routes, where the trunk's upper layers are known. ``reg_clk`` has a root of its own beside its pin.
+
+In a partition the clock enters at the middle of the west edge.
+
+* A ``sg13g2_buf_16`` root at the pin drives a centre buffer, and the centre drives eight ``sg13g2_buf_16``
+  taps. All of them stand on the middle row of the cell area, joined by a Metal5 trunk at the default width and
+  spacing.
+* The taps drive the 48 clock gates, seven ``sg13g2_buf_8`` leaf drivers for the 202 ungated flip-flops, and
+  one driver for the two clock pins of each lane memory.
+* The tree builder makes the 55 leaf nets below the gates and leaf drivers on ``sg13g2_buf_4``, with a buffer
+  every 150 um and clusters of eight.
+* Branches that arrive early get ``sg13g2_buf_2`` padding in front of their gate or leaf driver. The lane
+  memories are clocked 0.2 ns ahead of the flip-flops, which widens their read path.
+
+The tree builder's own choice of ``sg13g2_buf_16`` throughout took 47,069 um2 and put the partition at 60.9%
+(P6). On ``sg13g2_buf_4`` at 300 um spacing the tree took 12,184 um2 (P7), but the root of a large leaf tree
+then drove 16 buffers, over the kit's fanout limit of 8 (P8). At 150 um no clock net drives more than 8
+(15,718 um2 in the trial on P8's placement). The trunk keeps the default rule because the repair stage's
+incremental route left wires with a double-width rule open (P8).
+
+We budget the insertion from the measured parts, all at the slow corner with 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured
+     - Run
+   * - ``clk`` pin to the partitions' clock pins
+     - 0.965 to 0.970 ns
+     - T9, global route
+   * - partition clock pin to its flip-flops and memories
+     - 1.357 to 1.644 ns
+     - P9, the partition's timing view
+   * - ``clk`` pin to the top's own registers, padded
+     - 2.416 to 2.493 ns
+     - T9, global route
+   * - both levels, flat, extracted
+     - 2.485 to 2.808 ns, skew 0.323 ns
+     - T9, own check
+
+The first budget gave about 1.0 ns to the top's trunk and 2.2 ns to a partition. The trunk takes 0.97 ns and a
+partition at most 1.64 ns, so the flat design stays 1.79 ns below the 4.6 ns limit and 0.28 ns below the skew
+limit. Sign-off reads a mean latency of 1.600 ns and a skew of 0.184 ns in the partition (P9), 2.407 ns and
+0.284 ns at the top (T9), and a worst clock pin slew at typical of 84.8 ps and 72.5 ps against its 150 ps.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Partition. Metal1 rails are joined directly to TopMetal1 straps (2.2 um wide at a 75.6 um pitch), which are
+  the partition's supply pins. Metal5 straps of the same width and pitch form a second grid joined only to
+  TopMetal1, because in the rails' grid each row between two Metal5 straps was a channel that pdngen could not
+  repair (P3). A Metal5 grid crosses each lane memory's Metal4 supply pins.
+* Top. Metal1 rails join TopMetal1 straps in the spine and the band. TopMetal2 straps, 6 um wide at a 75.6 um
+  pitch, run the full width over the partitions, join the partitions' TopMetal1 pins by vias, and are the
+  top's supply pins, fed at their ends on the east and west edges.
+
+Static IR drop is limited to 3% of the 1.2 V supply per rail, 36 mV. The drops of the two levels add, so each
+level gets half, 18 mV (1.5%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured from
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - its TopMetal1 pins
+     - 1.10 mV (0.092%)
+     - 1.35 mV (0.113%)
+     - P9
+   * - top
+     - the ends of its TopMetal2 straps, each partition a 25.95 mW load
+     - 3.19 mV (0.266%)
+     - 3.45 mV (0.288%)
+     - T9
+
+Both are static analyses with ideal supplies at the level's pins. Together the two levels drop at most
+4.80 mV (0.40%).
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage times against its own estimate and works to a fixed setup margin, which stands in the flow
+configuration. A stage's slack less its margin should then predict the extracted sign-off slack, and the
+specification allows it to be optimistic by at most 0.15 ns. We set each margin from the gap that the stage
+showed against extraction, and the project's margin check reads the gaps again on every full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Partition slack (P9)
+     - Optimism (P9)
+     - Top slack (T9)
+     - Optimism (T9)
+   * - synthesis
+     - 1.20 ns
+     - +1.333 ns
+     - +0.115 ns
+     - +1.330 ns
+     - +0.092 ns
+   * - placement
+     - 0.30 ns
+     - +0.420 ns
+     - +0.102 ns
+     - +0.425 ns
+     - +0.087 ns
+   * - clock tree
+     - 0.15 ns
+     - +0.226 ns
+     - +0.058 ns
+     - +0.153 ns
+     - -0.035 ns
+   * - global route
+     - 0 (partition), 0.30 ns (top)
+     - -0.053 ns
+     - -0.072 ns
+     - +0.252 ns
+     - -0.086 ns
+   * - sign-off, extracted
+     -
+     - +0.018 ns
+     -
+     - +0.038 ns
+     -
+
+* Synthesis times neither wires nor a clock tree, and at both levels it reads about 1.3 ns more slack than
+  sign-off. ABC's area script does not read its delay target, so the margin only sets what synthesis's own
+  timing must keep.
+* The partition keeps no margin at global route, where its slack already lies below sign-off's. That holds only
+  because the repair stage closes the gap afterwards. The correlation check reads the same global route
+  0.456 ns more optimistic than the routed database before the repair stage (P9), which stays in the pending
+  list.
+* The top's register file read path read 0.4 to 0.5 ns better at global route than extracted (T5), so the top
+  keeps 0.30 ns there.
+* Closure at both levels rests on the repair stage, which repairs the routed database against its own
+  extraction at sign-off's capacitance scale with a 0.05 ns setup and a 0.02 ns hold margin. It took P9 from
+  -0.665 ns to +0.018 ns and T9 from -0.033 ns to +0.038 ns.
+
+Port budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ports have the specification's budgets outside the block, 2.9 ns for the samples, 3.6 ns for the
+outputs and 9 ns each way for the register port. A partition's ports get the budget outside the partition, which
+adds the top's share of each path. Every budget counts from the mean clock arrival at the level's own registers,
+as the sign-off command's ``at_mean_arrival`` procedure places it, with 0 ns as the least delay, an
+``sg13g2_buf_4`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget outside the partition
+     - Reason
+     - Worst setup slack (P9, slow)
+   * - ``in_i``, ``in_q``, ``in_valid``
+     - input 3.5 ns
+     - the top's 2.9 ns and 0.6 ns for its pin buffer and the spine crossing
+     - +2.006 ns
+   * - ``out_i``, ``out_q``, ``out_dec_i``, ``out_dec_q``, ``out_valid``
+     - output 4.1 ns
+     - the top's 3.6 ns and 0.5 ns for its wire and pin buffer
+     - +2.165 ns
+   * - ``coef_write``, ``coef_addr``, ``coef_data``, ``coef_swap``, ``acc_read``, ``acc_addr``, ``cfg_*``,
+       ``rst_n``
+     - input 4.8 ns
+     - the top keeps 4.8 ns for its clock to output and up to 2.6 mm of repeated spine wire, which leaves the
+       partition 7.273 - 0.22 - 4.8 = 2.25 ns to its pin register
+     - +0.660 ns
+   * - ``coef_bank``, ``swap_overrun``, ``acc_ready``, ``acc_data``, ``err_*``
+     - output 4.8 ns
+     - as for the inputs, in the other direction
+     - +0.200 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 4.8 ns in and out
+     - wired through the spine from the mid-south pins
+     - +1.026 ns in, +1.568 ns out
+
+At the top the same paths end at the partitions' timing views. There the samples reach the partition pins with
++2.129 ns and the outputs leave the block with +2.314 ns at the slow corner (T9). The flat check times both
+levels together without these budgets and reads +0.018 ns of setup slack at slow and +0.047 ns of hold slack at
+fast (T9).
 
 Partition interface
 -------------------

@@ -1,0 +1,358 @@
+Implementation flow
+===================
+
+The equalizer is built with OpenROAD-flow-scripts (ORFS), one configuration for each level, Tcl hooks for the
+stages where the stock flow does not fit, and a Python floorplan script. The technology set-up is generated at
+build time from the installed IHP SG13G2 kit. The partition ``carrier_equalizer`` is built first, and the top
+``equalizer`` reads its abstract, timing views and GDS. Both levels end in a repair stage on the routed database
+(the flow variant ``eco``), which sign-off, the hand-off views and the project's checks read.
+
+A team that reuses the flow on its next block keeps the technology set-up, the layer RC fit, the repair stage,
+the views and the checks. It writes its own floorplan branch, pin sides, clock trunks, grid and constraints.
+
+Technology set-up
+-----------------
+
+``make technology`` runs ``flow/technology.py``, which reads the ORFS platform ``ihp-sg13g2`` in
+``$FLOW_HOME`` and the memory views in ``$PDK_ROOT`` and writes ``build/flow/technology``. It stops on any
+missing kit file and edits none. It can only narrow the kit: it picks the corners, limits the routing layers and
+lists the cells that each role may use. Make runs it again whenever the script changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Read by
+   * - ``technology.mk``
+     - kit files by corner, the memories' views, the cell lists below, the paths of the other files
+     - both levels' ``config.mk``, the checks and the views
+   * - ``cells.json``
+     - each cell's role, pins, clock pins, storage and area
+     - the cell, floorplan and cell-count checks
+   * - ``tracks.tcl``
+     - routing tracks
+     - ``MAKE_TRACKS``
+   * - ``layers_LEVEL.tcl``
+     - signal and clock layer range, global-route adjustment by layer
+     - ``FASTROUTE_TCL``
+   * - ``platform/``
+     - the kit's platform linked file by file, with ``setRC.tcl`` replaced by one that sources
+       ``flow/layer_rc_LEVEL.tcl`` for the level being built
+     - ``PLATFORM_DIR``
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Memories
+     - Used for
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - setup, the flow's timing, the hand-off views
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - power, clock pin slew, the hand-off views
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - hold, the hand-off views
+
+The kit characterizes the fast memories at -55 C, so the fast corner pairs them with cells at -40 C. The
+script stops if the three cell libraries do not list the same cells.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals and clocks
+     - Supply
+     - Global-route adjustment
+   * - ``carrier_equalizer``
+     - Metal2 to Metal5
+     - Metal5, TopMetal1
+     - Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15
+   * - ``equalizer``
+     - Metal2 to TopMetal1
+     - TopMetal2
+     - Metal2 to Metal4 0.3, Metal5 and TopMetal1 0.15
+
+Metal1 carries only cell pins and rails. The script refuses a level that would route signals above TopMetal1.
+Metal1 to Metal5 get tracks at 0.48 um across and 0.42 um up, on the cell grid, because the platform's own
+tracks do not line up with the cell pins. TopMetal1 and TopMetal2 keep the platform's tracks.
+
+Cells by role
+~~~~~~~~~~~~~
+
+Each role is a list of name patterns. A cell that no role lists is kept out of synthesis and repair, and every
+cell outside the data, clock, hold and tie roles goes into ``DONT_USE_CELLS`` (21 cells on the installed kit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cells
+     - Used by
+   * - data
+     - 56 cells: AND, NAND, OR and NOR gates of 2 to 4 inputs and their inverted-input forms, AO, AOI, OAI,
+       XOR, XNOR, MUX2, MUX4, buffers and inverters of strength 1 to 16, the reset flip-flops
+       ``sg13g2_dfrbp(q)`` and their scan twins ``sg13g2_sdfrbp(q)``
+     - synthesis and every repair
+   * - clock
+     - ``sg13g2_buf_2`` to ``_16``, ``sg13g2_inv_2`` to ``_16``, ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+     - the trunks, the tree builder (``CTS_BUF_LIST`` takes the buffers), the clock gates
+   * - hold
+     - ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_1``, ``sg13g2_buf_2``
+     - hold repair
+   * - tie
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - constants
+   * - fill
+     - ``sg13g2_fill_1`` to ``_8``
+     - filling gaps narrower than a decap cell
+   * - decap
+     - ``sg13g2_decap_4``, ``sg13g2_decap_8``
+     - filling every gap that takes one
+   * - antenna
+     - ``sg13g2_antennanp``
+     - antenna repair, and at the top a diode beside every partition input and every gate that a partition
+       drives
+
+Some cells are excluded whatever the patterns say: ``sg13g2_sighold``, ``sg13g2_dfrbp_2``, the tri-state
+buffers and inverters, the latches and ``sg13g2_sdfbbp_1``. The script also checks that every role matches a
+cell, that fill and decap cells are core cells and no cell is both, and that the clock role holds only buffers,
+inverters and clock gates.
+
+``flow/check_cells.py`` holds every synthesized and placed netlist to the roles and fails when a clock reaches
+a data gate. ``make check-cells-bad`` shows it failing on ``tests/cases/flow/cell_roles_bad.v``.
+
+Layer RC
+~~~~~~~~
+
+The flow estimates wires from per-layer R and C and per-cut R in ``flow/layer_rc_LEVEL.tcl``. These files are
+generated by ``flow/layer_rc.py`` (``make layer-rc``) from the current routed databases, say so in their first
+line and are committed. The fit works as follows (record R1).
+
+* Every signal net over 100 um of a level is extracted with OpenRCX on the routed database, with the flow's
+  rules and the kit's cut resistance.
+* Six runs of ``estimate_parasitics -global_routing`` on the global-route database, each with one layer or cut
+  at a unit value and the rest at zero, give each net's guide length on each layer and its guide vias.
+* A relative least-squares fit with a Huber weight at 10% gives each layer's R and C and each cut's R.
+* Each level is fitted on its own nets, because one level's values misread the other's by 16% to 17% on
+  average. TopMetal1 and TopVia1 come from the top, the only level that routes them. Metal1 and TopVia2,
+  which no guide uses, come from the technology LEF.
+* The slow and fast corners take sign-off's capacitance scale, 1.12 and 0.88 of nominal, with the resistance
+  unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R, partition (ohm/um)
+     - R, top (ohm/um)
+     - C, partition (fF/um)
+     - C, top (fF/um)
+   * - Metal2
+     - 0.410
+     - 0.467
+     - 0.114
+     - 0.150
+   * - Metal3
+     - 0.389
+     - 0.380
+     - 0.149
+     - 0.151
+   * - Metal4
+     - 0.394
+     - 0.438
+     - 0.116
+     - 0.161
+   * - Metal5
+     - 0.441
+     - 0.449
+     - 0.129
+     - 0.146
+   * - TopMetal1
+     - 0.0083
+     - 0.0084
+     - 0.113
+     - 0.113
+
+The fitted cuts take 15 to 17.5 ohm for Via1 to Via4. The platform stores 2 ohm a cut in the database, a tenth
+of the technology LEF, so ``flow/via_resistance.tcl`` sets the LEF's values before every extraction of the flow,
+as sign-off does.
+
+The fit meets the mean but not the spread. After global route 47.0% of the partition's and 37.7% of the top's
+nets over 100 um lie within 10% of extraction (P9, T9), against the 90% that the specification asks. Per-layer
+constants cannot reach it, because coupling is 16% to 59% of a net's capacitance (R1). The item stays in the
+pending list, and closure rests on the repair stage.
+
+Flow configuration
+------------------
+
+Each level has ``flow/LEVEL/config.mk``, arranged by stage under capital headings, and the Makefile runs ORFS
+with it (``DESIGN_CONFIG``) in ``build/LEVEL``. Placement, the tree step and global route each repair setup to a
+margin of their own, which a hook copies into ORFS's single ``SETUP_SLACK_MARGIN`` at that stage. The
+specification's *Clocking and floorplan* section derives the sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Stage
+     - Settings
+     - Hooks and scripts
+   * - synthesis
+     - Yosys with ``read_slang``, ABC in area mode. ``SYNTH_SETUP_MARGIN`` 1.20 ns sets ABC's clock period.
+       The partition is flattened. The top stays hierarchical and keeps ``carrier_equalizer`` as a black box
+       (``SYNTH_BLACKBOXES``).
+     - ``hooks/synth_blackbox.tcl`` drops the black box's parameters, which the partition's Liberty cell does
+       not have. ``check_cells.py`` reads the netlist.
+   * - floorplan
+     - ``FLOORPLAN_UTILIZATION`` 0.54, ``FLOORPLAN_GROWTH`` 1.20, ``MACRO_HALO`` 25, ``DIE_MARGIN`` 10 in the
+       partition. ``DIE_ASPECT`` 1.6, ``CHANNEL_WIDTH`` 10, ``EAST_STRIP_WIDTH`` 20, ``SPINE_FILL`` 0.70,
+       ``SPINE_RESERVE`` 30, ``FRONT_END_HEIGHT`` 80 at the top. ``REMOVE_ABC_BUFFERS`` 1.
+     - ``floorplan.py`` runs before the ORFS step and writes ``FLOORPLAN_DEF`` (outline, macros, blockages,
+       pins by the sides in ``pins.py``). ``hooks/scan_swap.tcl`` swaps every flip-flop for its scan twin.
+       ``LEVEL/pdn.tcl`` builds the grid.
+   * - placement
+     - ``PLACE_DENSITY`` 0.62 and 0.60, ``GPL_TIMING_DRIVEN`` 0, ``PLACE_SETUP_MARGIN`` 0.30. The top legalizes
+       with a reach of 1,700 um (``LEGALIZE_DISPLACEMENT``).
+     - ``hooks/scan_stitch.tcl`` stitches the chains by location, one clock each (``SCAN_CHAIN_CLOCKS``).
+       ``hooks/place_repair.tcl`` repairs setup, which the stock flow does not do here.
+   * - clock tree
+     - ``CTS_SETUP_MARGIN`` 0.15, ``SKIP_CTS_REPAIR_TIMING`` 1, ``CTS_CLUSTER_SIZE`` 8. Partition:
+       ``CTS_BUF_DISTANCE`` 150, ``CLOCK_LEAF_ARGS`` on ``sg13g2_buf_4``, ``CLOCK_MEMORY_LEAD`` 0.2,
+       ``HOLD_SLACK_MARGIN`` 0.05. Top: ``CTS_BUF_DISTANCE`` 100, ``HOLD_SLACK_MARGIN`` 0.15.
+     - ``hooks/partition_clock_trunk.tcl`` and ``hooks/top_clock_trunk.tcl`` build the trunks and hand the
+       leaf nets to the tree builder. ``hooks/cts_repair.tcl`` with ``partition_clock_balance.tcl``, and
+       ``hooks/top_cts.tcl`` with ``top_clock_report.tcl``, balance the branches, read the constraints again
+       and repair.
+   * - global route
+     - ``GRT_SETUP_MARGIN`` 0 in the partition and 0.30 at the top. Repair keeps ``CAP_MARGIN`` 25% in the
+       partition, 40% at the top, and ``SLEW_MARGIN`` 30% at the top.
+     - ``hooks/grt_margin.tcl`` sets the margin. ``hooks/partition_trunk_guides.tcl`` keeps the partition's
+       trunk on Metal5. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5 and TopMetal1, places antenna
+       diodes at the partitions' pins and balances the clock again on the global routes.
+   * - detailed route
+     - the stock settings
+     - none
+   * - repair stage
+     - ``make eco-LEVEL``, two rounds. Setup margin 0.05 ns, hold 0.02 ns, slew and capacitance 10%, a clock
+       buffer among registers over 400 um from their leaf driver. Capacitance at 1.12 (slow) and 0.88 (fast).
+     - ``hooks/eco_parasitics.tcl`` extracts the routed database in a session of its own.
+       ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, legalizes only the
+       new and resized cells and routes only the touched nets again. The second round only resizes.
+   * - finish
+     - Decap and fill cells, decap first. Metal density fill at the top only (``USE_FILL``).
+     - ORFS's finish and GDS steps in the variant ``eco``, then one more extraction of the result.
+   * - views
+     - ``make views``, from the final databases of both levels
+     - ``views/physical.tcl`` (netlists, abstract, SPEF), ``hooks/views.tcl`` (one timing model a corner, each
+       in a session of its own), ``views/constraints.tcl`` (each mode resolved), ``views/manifest.py``,
+       ``views/check_views.py``
+   * - checks
+     - ``make checks``
+     - ``flow/checks/`` and ``check_floorplan.py``, below
+
+The constraints stand in ``flow/constraints/LEVEL.sdc``, one file for every mode. ``LEVEL.func.sdc``,
+``LEVEL.shift.sdc`` and ``LEVEL.views.sdc`` set the mode and read it. The flow's own mode keeps ``scan_en``
+free, so that the shift paths get hold repair, and times it from its early arrival. The port budgets take the
+register nearest the mean clock arrival as their reference through the sign-off command's ``sdc.tcl``, so they
+follow the built tree, and the flow needs the installed command for that.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``technology``
+     - the technology set-up
+   * - ``synth-LEVEL``, ``floorplan-LEVEL``, ``place-LEVEL``
+     - the front of the flow, with the cell check after synthesis and placement
+   * - ``abstract-carrier_equalizer``
+     - the placed partition's views, which the top's synthesis and floorplan read until the routed ones exist
+   * - ``cts-LEVEL``, ``grt-LEVEL``, ``route-LEVEL``, ``final-LEVEL``
+     - the back end to GDS in the variant ``base``
+   * - ``eco-LEVEL``
+     - the repair stage, finish and GDS in the variant ``eco``
+   * - ``views-carrier_equalizer``
+     - the routed partition's hand-off views, copied to ``build/carrier_equalizer/views`` for the top
+   * - ``views``, ``views-bad``
+     - the hand-off views of both levels and their check, and the check's bad cases
+   * - ``signoff-LEVEL``
+     - ``signoff run`` on the level's final database
+   * - ``signoff``
+     - both levels from the checkout to GDS, sign-off at both, the views and the checks (hours)
+   * - ``checks``
+     - the project's own checks on the current databases
+   * - ``layer-rc``
+     - the layer RC fit of both levels
+   * - ``ci``
+     - the landing checks of ``tests/ci.sh``
+   * - ``early-LEVEL``, ``function-LEVEL``
+     - ``signoff run --early``, and sign-off's function checks alone
+   * - ``clock-report-carrier_equalizer``
+     - the partition's clock insertion by group, one corner a session
+
+Runs use 8 threads (``NUM_CORES``), at which they repeat exactly.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Holds
+   * - ``floorplan-check``, ``floorplan-check-final``
+     - utilization, keep-outs, macro orientation, pin sides, chains, routing layers, fill and decap cells
+   * - ``ci-flow``
+     - the partition through global placement in every mode: constraints read without warnings, no
+       unconstrained endpoint, macros legal, every supply pin connected
+   * - ``check-outline``
+     - the top's aspect, the stacking and channels, the pin sides and order
+   * - ``check-flat-timing``, ``check-clock``
+     - setup and hold, clock insertion and skew over both levels flat, from each level's extraction at
+       sign-off's capacitance scale
+   * - ``check-rc``
+     - the correlation of global-route estimates with extraction
+   * - ``check-margins``
+     - each stage's slack less its margin against sign-off's setup slack
+   * - ``check-scan``
+     - a shift through every chain of the final netlists in Icarus
+   * - ``cell-count``
+     - the placed cells of both final databases beside the synthesized ones
+
+Each check has a bad twin (``-bad``) that must fail on its case in ``tests/cases``.
+
+Notes for the next block
+------------------------
+
+* The floorplan's area model (flip-flops at the scan twin's area, ABC's buffers left out, the growth of 1.20)
+  was measured on this design. A new block measures its own growth after its first tree.
+* The layer RC files belong to this design's nets. A new block keeps them for its first routed run and then
+  runs ``make layer-rc`` on its own databases.
+* ``hooks/partition_trunk_guides.tcl`` guides the two trunk nets ``clock_root_net`` and
+  ``clock_trunk_1_0_net`` by name. That holds while the trunk has at most 64 loads (gates, leaf drivers and
+  memory drivers), which gives one centre buffer over at most eight taps. A larger partition gets more trunk
+  levels, whose nets have no guides.
+* The tree builder takes its largest listed buffer for the root, the tree and the clusters unless
+  ``CLOCK_LEAF_ARGS`` says otherwise, and the buffer distance must keep every clock net within the kit's
+  fanout of 8.
+* Sign-off's capacitance scale of 1.12 and 0.88 appears in the layer RC corners, the repair stage, the views
+  and the flat checks, and must change in all four together.
+* The top's hooks wrap ``detailed_placement`` so that every legalization in the tree and global-route steps
+  takes the flow's reach, because the stock scripts use the placer's default of 240 um.
