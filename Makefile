@@ -213,6 +213,7 @@ eco-%:
 # runs outside CI. The partition's sign-off runs beside the top's flow, which reads only its views.
 kit_sums = find $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 -type f -print0 | sort -z | xargs -0 sha256sum > $(1)
 
+.PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)
 	$(call kit_sums,$(BUILD)/kit_before.sha256)
