@@ -7,7 +7,11 @@ partition_logs := $(BUILD)/carrier_equalizer/logs/ihp-sg13g2/carrier_equalizer/b
 	clock-report-carrier_equalizer views-carrier_equalizer picture-carrier_equalizer \
 	signoff-carrier_equalizer
 
-cts-carrier_equalizer:
+# On a clean build the placement comes first, with the project's floorplan script and checks
+$(partition_results)/3_place.odb:
+	$(MAKE) place-carrier_equalizer
+
+cts-carrier_equalizer: $(partition_results)/3_place.odb
 	$(call orfs,carrier_equalizer) cts
 
 grt-carrier_equalizer: cts-carrier_equalizer
