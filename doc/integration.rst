@@ -192,9 +192,10 @@ or the neighbours' branches by the difference the other way. The spread of the b
 over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
 2.808 ns of the 4.6 ns that the specification allows.
 
-The top's timing model gives ``clock_tree_path`` arcs at its ``clk`` pin whose minimum exceeds the maximum at
-the typical and fast corners. They do not describe the insertion to the block's flip-flops, and the modem top
-should balance to the figures above. The partition's own model gives consistent arcs, those quoted above.
+The timing models give the insertion from the ``clk`` pin as ``clock_tree_path`` arcs, without derates. The
+top's model is written from the flat netlist of both levels, because OpenROAD's ``write_timing_model`` drops a
+hard block's internal clock latency from the arcs that it writes (the case in ``tests/cases/views/clock_tree_path``,
+``make views-model-case``). Models written that way had a minimum above the maximum at typical and fast.
 
 Port timing
 -----------
@@ -339,7 +340,7 @@ Hand-off views
      - outline, pins and obstructions, from ``write_abstract_lef``
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - each written in a session with only its corner loaded, from that corner's SPEF
+     - each written in an OpenSTA session with only its corner loaded, from the netlist and that corner's SPEF
    * - netlist
      - ``LEVEL.v``, ``LEVEL.pg.v``
      - the second with supply pins and every cell, for LVS
@@ -355,8 +356,9 @@ Hand-off views
      - ``views.txt``
      - size, source database and run of every file
 
-The timing models include the constraints' 5% derates, so a reader should not apply OCV to them again. Their
-clock pin has no driver, and the level above adds the source latency up to the pin. ``test_mode`` has no arcs,
+The timing models are written in OpenSTA from the level's netlist and each corner's SPEF, the top's with the
+partition's netlist and extraction at each of its four instances. The model writer leaves the constraints'
+derates out of every arc, so the modem top applies its own OCV to them. Their clock pin has no driver, and the level above adds the source latency up to the pin. ``test_mode`` has no arcs,
 because every mode holds it by case analysis.
 
 The partition's own views, which the top's flow and sign-off read, are copies of its hand-off abstract, timing

@@ -25,6 +25,10 @@ puts "views: written $design.v from [file tail $database] without [join $physica
 write_verilog -include_pwr_gnd $views/$design.pg.v
 puts "views: written $design.pg.v from [file tail $database]"
 
+# The timing sessions read this netlist, which keeps every cell that the extraction names
+write_verilog $::env(VIEWS_WORK)/$design.v
+puts "views: timing netlist $::env(VIEWS_WORK)/$design.v from [file tail $database]"
+
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 puts "views: written $design.lef from [file tail $database]"

@@ -17,6 +17,26 @@ MACRO carrier_equalizer
         RECT  0 400.8 0.6 401.4 ;
     END
   END in_valid
+  PIN out_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT  1500.2 300.3 1500.8 300.9 ;
+    END
+  END out_valid
+  OBS
+    LAYER Metal1 ;
+     RECT  0 10.71 1500.8 590.31 ;
+    LAYER Metal2 ;
+     RECT  0 10.71 1500.8 590.31 ;
+    LAYER Metal3 ;
+     RECT  0 10.71 1500.8 590.31 ;
+    LAYER Metal5 ;
+     RECT  0 10.71 1500.8 590.31 ;
+    LAYER TopMetal1 ;
+     RECT  0 10.71 1500.8 590.31 ;
+  END
 END carrier_equalizer
 
 END LIBRARY

@@ -15,6 +15,26 @@ library (carrier_equalizer) {
       direction : input;
       clock : true;
       capacitance : 0.0199;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.70000");
+        }
+        cell_fall(scalar) {
+          values("0.70000");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.60000");
+        }
+        cell_fall(scalar) {
+          values("0.60000");
+        }
+      }
     }
     pin("in_valid") {
       direction : input;
@@ -29,6 +49,16 @@ library (carrier_equalizer) {
           values("-0.09512");
         }
       }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-0.10000");
+        }
+        fall_constraint(scalar) {
+          values("-0.10000");
+        }
+      }
     }
     pin("out_valid") {
       direction : output;
@@ -38,11 +68,19 @@ library (carrier_equalizer) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.00100,  0.02340,  0.30000");
-          values("2.06038,2.16845,3.37043");
+          values("3.00000,3.10000,4.30000");
+        }
+        rise_transition(template_1) {
+          index_1("0.00100,  0.02340,  0.30000");
+          values("0.02000,0.10000,1.20000");
         }
         cell_fall(template_1) {
           index_1("0.00100,  0.02340,  0.30000");
-          values("2.06038,2.16845,3.37043");
+          values("3.00000,3.10000,4.30000");
+        }
+        fall_transition(template_1) {
+          index_1("0.00100,  0.02340,  0.30000");
+          values("0.02000,0.10000,1.20000");
         }
       }
     }
