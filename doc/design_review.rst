@@ -206,18 +206,41 @@ review's findings.
      - Under random stimulus within the specification (8 seeds of a comparison run outside the bench),
        ``reg_ack`` rose while ``rst_n`` was low 21 times, up to about 40 ns after it fell. Each time the access
        had been performed just before the reset and its acknowledge was still crossing into ``reg_clk``. The
-       interface says that no request is acknowledged while ``rst_n`` is low.
+       interface said that no request is acknowledged while ``rst_n`` is low.
      - low
-     - open: either the interface allows an acknowledge that is already crossing, or the front end withholds
-       it; the RTL is unchanged
-     - none in the bench; its deterministic runs do not reach the window
-     - open
+     - The interface lets an acknowledge that is already crossing complete. ``reg_ack`` may rise up to 40 ns
+       (two ``reg_clk`` periods) after ``rst_n`` falls, only for an access performed before the fall, which is
+       then not performed again. ``rst_n`` must stay low for at least 8 ``clk`` cycles, longer than that window.
+       The RTL is unchanged.
+     - bench run ``reset``: 31 writes with ``rst_n`` falling 40 to 130 ns after the request. Each must read back
+       as lost with the reset if acknowledged before ``rst_n`` rose and as written otherwise, and the protocol
+       check allows a late ``reg_ack`` only within 40 ns of the fall
+     - bench passes, 14 of the 31 writes acknowledged 1 to 40 ns after the fall. With the earlier check the
+       run fails with 14 errors. In a run with 3-cycle ``rst_n`` pulses, outside the project's checks, 5 writes
+       were acknowledged after ``rst_n`` rose and not performed again, which the 8-cycle minimum rules out.
    * - DR-21
      - A MAIN_TAP write that waits through ``rst_n`` is performed one cycle before the first start-up latches
-       MAIN_TAP, so that start-up uses the new value. The specification does not say which start-up such a
-       write serves, and a mutant that starts the first start-up four cycles early (``release_count``) uses the
-       old value and survives the bench.
+       MAIN_TAP, so that start-up uses the new value. The specification did not say which start-up such a
+       write serves, and a mutant that starts the first start-up four cycles early (``release_count``) used the
+       old value and survived the bench.
      - low
-     - open: the specification is to decide; the design meets the earlier reading with one cycle of margin
-     - none
-     - open
+     - A write that waits through ``rst_n`` and was raised at least two ``reg_clk`` cycles before it rises
+       serves the start-up after the reset. One raised after the first ``reg_clk`` edge that follows the rise
+       serves the next restart, and between the two the order is free. The latch of DR-16 stays, and the RTL
+       meets the rule with one cycle of margin.
+     - bench run ``reset``: a MAIN_TAP write of carrier 2 raised during a 24-cycle ``rst_n`` pulse in
+       mid-traffic, with the outputs and master coefficients against the model for a main tap at 13
+     - bench passes, and the top's mutant check catches the ``release_count`` mutant in the ``reset`` run
+   * - DR-22
+     - In test mode the front end takes ``reg_rst_n`` straight from the pin. Under the random stimulus of DR-20 a
+       pulse shorter than one ``reg_clk`` cycle, while ``reg_ack`` and ``reg_req`` were high, fell between two
+       falling edges of ``reg_clk``. The RTL assertion ``ack_held_until_request_falls``, which samples there,
+       saw ``reg_ack`` fall with no reset and fired. The interface gave no pulse width.
+     - low
+     - The interface allows a ``reg_rst_n`` pulse of any length. It resets the front end as a longer one does,
+       and ``reg_ack`` falls with the pin. The assertion is also disabled while the reset synchronizer's second
+       stage is low, which it is until the second rising edge of ``reg_clk`` after any pulse. Only the
+       assertion changed.
+     - bench run ``port_reset``: eight pulses of 3 to 14 ns before, across and after a rising edge of
+       ``reg_clk``, four of them in test mode, each followed by a write in the next cycle and its read-back
+     - bench passes. With the earlier assertion the run stops at its first test-mode pulse.

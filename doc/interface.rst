@@ -114,10 +114,19 @@ cycles for the synchronizers plus its wait in the ``clk`` domain. Register
 accesses complete within 8 ``clk`` cycles. An access to the master memory waits for the engine and completes
 within 1,000 ``clk`` cycles.
 
-While ``rst_n`` is low, and until the block has left reset, no request is acknowledged, and a waiting request
-completes afterwards on the reset values. While ``reg_rst_n`` is low the host must hold ``reg_req`` low. An
-access that was not acknowledged before ``reg_rst_n`` fell has taken effect once or not at all. A request
-raised in the first cycle after ``reg_rst_n`` rises is served normally.
+``rst_n`` must stay low for at least 8 ``clk`` cycles. While it is low, and until the block has left reset, a
+request waits and completes afterwards on the reset values. The exception is an access that the block performed
+just before ``rst_n`` fell, while its acknowledge was still crossing into ``reg_clk``. Its ``reg_ack`` can
+still rise up to 40 ns (two ``reg_clk`` periods) after the fall. If it does, the access is not performed again
+after the reset, its effect is lost with the reset like that of any access acknowledged earlier, and a read
+returns the value from before the reset. Otherwise the access waits as above. No other access is acknowledged
+while ``rst_n`` is low.
+
+``reg_rst_n`` may be a pulse of any length, also shorter than a ``reg_clk`` cycle, and the host must hold
+``reg_req`` low while it is low. ``reg_ack`` falls as ``reg_rst_n`` falls. In functional mode the front end
+stays in reset until the second rising edge of ``reg_clk`` after ``reg_rst_n`` rises, and in test mode it
+leaves reset with the pin. An access that was not acknowledged before ``reg_rst_n`` fell has taken effect once
+or not at all. A request raised in the first cycle after ``reg_rst_n`` rises is served normally.
 
 Register map
 ------------
@@ -223,9 +232,16 @@ Concurrent requests
        writes.
    * - MAIN_TAP written during a start-up
      - The start-up keeps the value latched as it began, and the new value serves the next restart.
+   * - MAIN_TAP written while ``rst_n`` is low
+     - A write that waits through the reset and was raised at least two ``reg_clk`` cycles before ``rst_n``
+       rises is performed before the start-up after the reset latches MAIN_TAP, so that start-up uses the
+       written value. A write raised after the first rising edge of ``reg_clk`` that follows the rise of
+       ``rst_n`` serves the next restart. Between the two the order is free.
    * - RESTART while the carrier's update is pending or in progress
      - The update is dropped, and the carrier starts afresh.
    * - ``rst_n`` during a register access
-     - The access waits and completes after the reset, on reset values.
+     - The access waits and completes after the reset, on reset values. An access already performed as
+       ``rst_n`` falls may instead be acknowledged within 40 ns of the fall, and is then not performed again.
    * - ``reg_rst_n`` during a register access
-     - The access takes effect once or not at all, and the host must lower ``reg_req`` during the reset.
+     - The access takes effect once or not at all, also for a pulse shorter than a ``reg_clk`` cycle, and the
+       host must lower ``reg_req`` during the reset.

@@ -208,7 +208,9 @@ Start-up
 After ``rst_n`` rises, the engine writes a default set for every carrier: master coefficient 2^22 + 0j (1.0)
 at the carrier's MAIN_TAP position, latched when its start-up begins, and 0 in the carrier's other 31 master
 words, and the recoded set into both banks of every lane memory. A MAIN_TAP of 8 LANES or more leaves the filter
-with no main tap. Bank 0 is active after start-up. Until a carrier's
+with no main tap. A MAIN_TAP write that waits through ``rst_n`` is performed before the start-up after the reset
+latches MAIN_TAP, so that start-up uses the written value. The interface gives how early the write must be
+raised. Bank 0 is active after start-up. Until a carrier's
 start-up is complete its lane memories are not read, it discards samples, and its outputs, error outputs,
 correlators, block counter and MSE window are held.
 
@@ -273,8 +275,11 @@ and is released through a two-flop synchronizer in its own domain.
   stay 0 until the first output after the start-up. The reset reaches the
   partitions through a register at the top and one more in each partition, so all partitions leave reset in
   the same cycle, and the engine starts after them. While ``rst_n`` is low or the top has not left reset, the
-  register port does not acknowledge, and a waiting request completes after the reset with reset values.
-* ``reg_rst_n`` alone resets only the register port's front end, and ``reg_ack`` is low while it is low. The host must lower ``reg_req`` while
+  register port performs no access, and a waiting request completes after the reset with reset values. Only
+  an access performed just before the fall can still be acknowledged shortly after it, and it is then not
+  performed again. The interface gives that bound and the shortest ``rst_n`` pulse.
+* ``reg_rst_n`` alone resets only the register port's front end, and ``reg_ack`` is low while it is low. A pulse
+  of any length does this, also one shorter than a ``reg_clk`` cycle. The host must lower ``reg_req`` while
   ``reg_rst_n`` is low. An access that was not acknowledged before the reset has taken effect once or not at
   all. After the reset the front end takes no request until the ``clk`` side reports idle, so a stale
   acknowledge is never taken for a new request, and a request raised in the first cycle after the reset

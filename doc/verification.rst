@@ -10,7 +10,9 @@ Bench runs
 ----------
 
 Every run compares each output with the model, its exact 9-cycle latency and the values held between valid
-outputs, checks the ``reg_ack`` handshake at every ``reg_clk`` edge, and compares register reads. Coefficient
+outputs, checks the ``reg_ack`` handshake at every ``reg_clk`` edge, and compares register reads. The handshake
+check lets ``reg_ack`` rise while ``rst_n`` is low only within 40 ns of the fall and for a request that was up
+as it fell, and it lets ``reg_ack`` fall under a high request only across a ``reg_rst_n`` pulse. Coefficient
 and MSE values polled during traffic must each equal one of the model's values for that word, never a mix.
 
 .. list-table::
@@ -30,10 +32,14 @@ and MSE values polled during traffic must each equal one of the model's values f
      - ``rst_n`` in mid-traffic with samples continuing and lane-memory writes and MAC sums in flight, a read in
        the first ``reg_clk`` cycle after, a reset taken in test mode with every output checked at its reset
        value, and a MAIN_TAP write acknowledged just before ``rst_n`` falls with ``reg_req`` held through the
-       reset, which must not be performed again
+       reset, which must not be performed again. A MAIN_TAP write raised during a 24-cycle ``rst_n`` pulse must
+       serve the start-up after it (DR-21). Then 31 writes see ``rst_n`` fall 40 to 130 ns after their request,
+       and each must read back as lost with the reset if acknowledged before ``rst_n`` rose and as written
+       otherwise. At least one must be acknowledged after the fall (DR-20).
    * - ``port_reset``
      - sixteen ``reg_rst_n`` pulses at different points of an access, including master reads waiting behind
-       four block ends, each followed by a write in the first cycle and its read-back
+       four block ends, and eight pulses of 3 to 14 ns before, across and after a rising edge of ``reg_clk``,
+       four of them in test mode (DR-22). Each is followed by a write in the first cycle and its read-back.
    * - ``error_taps``
      - outputs on decision levels except one symbol per carrier, and the taps that its error reaches
    * - ``transfer``
@@ -51,21 +57,27 @@ and MSE values polled during traffic must each equal one of the model's values f
    * - ``overrun``
      - back-to-back restarts that hold off other carriers' updates, OVERRUN and its clearing, and recovery
 
-The twelve runs take about 8 s of RTL simulation together. Coverage is 99.9% of lines and 99.4% of branches at
-the top. The model has 22 unit tests of its own against values worked from the specification
-(``model/test_model.py``).
+The twelve runs take about 7.4 s of RTL simulation together. Coverage is 99.9% of lines (823 of 824) and 99.4%
+of branches (319 of 321) at the top, and 100% and 99.1% in the partition. The model has 25 unit tests of its own
+against values worked from the specification (``model/test_model.py``).
 
 Mutants
 -------
 
-At the top 26 of 30 mutants are caught, and 20 of 20 in control logic. The 26 include a redrawn mutant in place
-of the lost reset of ``partial_start`` in a MAC lane, which signoff sets aside once its analysis finishes. On a
-loaded machine that analysis can time out, and the score is then 25 of 30, below the bar of 26. The partition's
-draw passes with 30 of 30 and 17 of 20.
+At the top 27 of 30 mutants are caught, and 20 of 20 in control logic, with the bench of DR-20 to DR-22. The
+27 include a redrawn mutant in place of the lost reset of ``partial_start`` in a MAC lane, which signoff sets
+aside once its analysis finishes. If that analysis does not finish, the score is 26 of 30, which still meets
+the bar of 26. The partition's draw passes with 30 of 30 and 17 of 20.
 
-Four survivors, and the set-aside one, change no output that the specification defines, for the reasons below.
+The analysis runs under a limit of 21 s of CPU time. The sign-off logs show the same limit at patience 1, 3 and
+6, so the patience setting does not extend it. The same search, step for step, took 9.7 s, 11.2 s and 16.0 s
+of CPU time in three runs as the load of the machine varied, and in a fourth run it did not finish within the
+limit and left 25 of 30. The set-aside therefore needs a quiet machine during ``make signoff``'s function checks, and
+the bar no longer depends on it.
+
+Three survivors, and the set-aside one, change no output that the specification defines, for the reasons below.
 Copies of the RTL with each mutant were compared with the design outside the bench on random stimulus within
-the specification, both resets at random times included, for 40 seeds of 300 us each; the first four showed no
+the specification, both resets at random times included, for 40 seeds of 300 us each, and these four showed no
 difference at any port. These comparisons are not part of the project's checks.
 
 * The lost reset of ``partial_start`` changes the flip-flop only between the fall of the reset and the next
@@ -79,11 +91,9 @@ difference at any port. These comparisons are not part of the project's checks.
   only after the ``clk`` side reports idle, the ``clk`` side drops an access whose request falls, and its
   acknowledge falls a cycle before idle rises. An acknowledge of an old request therefore never meets a new
   one, also in test mode, where the front end leaves reset without its synchronizer.
-* A release count with bit 3 inverted starts the start-up after ``rst_n`` four cycles early. Its first
-  lane-memory write still reaches every partition after the partition has left reset. Only a MAIN_TAP write
-  that waits through ``rst_n`` tells the two apart. The RTL performs that write one cycle before the start-up
-  latches MAIN_TAP, so the start-up uses the new value, while the mutant latches the old one. The specification
-  does not say which start-up such a write serves, so no run checks it.
+
+A release count with bit 3 inverted, which survived before DR-21, starts the start-up after ``rst_n`` four
+cycles early and latches MAIN_TAP before a write that waits through the reset. The ``reset`` run now catches it.
 
 Other checks
 ------------

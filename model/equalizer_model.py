@@ -200,7 +200,11 @@ class EqualizerModel:
         self.starved = set()
         self.reset()
 
-    def reset(self):
+    def reset(self, waiting=None):
+        """rst_n low and high again. A write in waiting, as (address, data), is still unacknowledged when rst_n
+        rises and is performed on the reset values. A register write lands before the start-ups latch MAIN_TAP,
+        and a write that commits a master word waits for the engine until they end. A write acknowledged before
+        rst_n rises, in the 40 ns after its fall included, is lost with the reset."""
         self.control = [CONTROL_RESET] * CARRIERS
         self.main_tap = [MAIN_TAP_RESET] * CARRIERS
         self.mse_window = [MSE_WINDOW_RESET] * CARRIERS
@@ -217,8 +221,13 @@ class EqualizerModel:
         self.output_saturations = set()
         self.master_saturations = 0
         self.carriers = [None] * CARRIERS
+        memory_write = waiting is not None and waiting[0] >= COEF_BASE and waiting[0] % 4 == 3
+        if waiting is not None and not memory_write:
+            self.write(*waiting)
         for n in range(CARRIERS):
             self.start_up(n)
+        if memory_write:
+            self.write(*waiting)
 
     def start_up(self, n):
         main = self.main_tap[n]

@@ -17,13 +17,17 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "
 #   t E LEVEL                    test_mode set to LEVEL from edge E
 #   w E A D LAST, x E A V LAST   write, or read expecting V, raised at edge E and done by edge LAST
 #   a E A V MODE                 read across rst_n, raised in the first reg_clk cycle after it (0) or during it (1)
-#   g E A1 W1 D1 K A2 D2         access to A1, reg_rst_n K reg_clk cycles later, then a write of A2 at once and its
-#                                read back
+#   v E A D                      write raised during rst_n, which waits through it
+#   g E A1 W1 D1 K A2 D2 S P T   access to A1, reg_rst_n K reg_clk cycles later, then a write of A2 at once and its
+#                                read back. The pulse lasts 3 reg_clk cycles when P is 0, else P ns from S ns after
+#                                a falling edge of reg_clk. test_mode is T during the access.
 #   E LAST                       segment end
 #   D CYCLES, W A D, R A V       hold: wait, write, read
 #   L A D CYCLES                 hold: write with reg_req kept high for CYCLES reg_clk cycles after reg_ack
 #   Z A D LOW CYCLES             hold: write, rst_n low for LOW clk cycles just after reg_ack, and reg_req kept
 #                                high until CYCLES reg_clk cycles after rst_n rises
+#   Y A D LOW DELAY V1 V2        hold: write, rst_n low for LOW clk cycles from DELAY ns after reg_req rises. The
+#                                register reads V1 if reg_ack rose before rst_n rose, else V2.
 #   C N T RE IM, M N SUM         hold: master coefficient and MSE reads
 #   Q                            end of the vectors
 
@@ -37,6 +41,13 @@ ENGINE_WAIT = 600
 SETTLE_WAIT = 60
 RESTART_WAIT = 420
 RESUME_LIMIT = 400
+
+# Shortest rst_n pulse, in clk cycles
+RESET_LOW_MIN = 8
+
+# A write raised during rst_n must start two reg_clk cycles before rst_n rises. The host takes up to three more
+# to raise it, so the event lies at least this many clk edges before the rise.
+WAITING_LEAD = 14
 
 # A write whose reg_req stays high this many reg_clk cycles after its acknowledge
 LONG_HOLD = 110
@@ -64,6 +75,7 @@ class Case:
                 port.resume()
 
     def reset(self, edge, low):
+        assert low >= RESET_LOW_MIN
         self.events.append((edge, 0, "reset", low))
 
     def test_mode(self, edge, level):
@@ -81,9 +93,14 @@ class Case:
     def reset_access(self, edge, address, mode):
         self.events.append((edge, 2, "access", (address, mode)))
 
-    def port_reset(self, edge, address, write, data, offset, write_address, write_data):
+    def waiting_write(self, edge, address, data):
+        self.events.append((edge, 2, "waiting", (address, data)))
+
+    def port_reset(self, edge, address, write, data, offset, write_address, write_data, start=0, width=0, test=0):
         assert not write or address == write_address
-        self.events.append((edge, 2, "port", (address, write, data, offset, write_address, write_data)))
+        assert width == 0 or 0 < start + width < 20
+        self.events.append((edge, 2, "port", (address, write, data, offset, write_address, write_data, start, width,
+                                              test)))
 
     def end(self, last_edge):
         self.events.sort(key=lambda event: (event[0], event[1]))
@@ -93,7 +110,11 @@ class Case:
         for edge, _, kind, payload in self.events:
             if kind == "reset":
                 low = payload
-                self.model.reset()
+                waiting = [event for event in self.events
+                           if event[2] == "waiting" and edge <= event[0] < edge + low]
+                assert len(waiting) <= 1
+                assert all(event[0] + WAITING_LEAD <= edge + low for event in waiting)
+                self.model.reset(waiting[0][3] if waiting else None)
                 for port in self.ports:
                     port.reset(edge + low)
                 resets.append(edge)
@@ -126,10 +147,12 @@ class Case:
             elif kind == "access":
                 address, mode = payload
                 lines.append("a %d %d %d %d" % (edge, address, self.model.read(address), mode))
+            elif kind == "waiting":
+                lines.append("v %d %d %d" % ((edge,) + payload))
             elif kind == "port":
-                address, write, data, offset, write_address, write_data = payload
+                write_address, write_data = payload[4:6]
                 self.model.write(write_address, write_data)
-                lines.append("g %d %d %d %d %d %d %d" % ((edge,) + payload))
+                lines.append("g %d %d %d %d %d %d %d %d %d %d" % ((edge,) + payload))
         for record in offers:
             for reset_edge in resets:
                 if record[0] < reset_edge <= record[0] + LATENCY and record[4] == OUTPUT:
@@ -164,11 +187,25 @@ class Case:
 
     def held_write_reset(self, address, data, low, cycles):
         """A write acknowledged just before rst_n falls, with reg_req held through the reset."""
+        assert low >= RESET_LOW_MIN
         self.model.write(address, data)
         self.model.reset()
         for port in self.ports:
             port.reset(0)
         self.body.append("Z %d %d %d %d" % (address, data & 0xFFFF, low, cycles))
+
+    def crossing_write_reset(self, address, data, low, delay):
+        """A write with rst_n falling delay ns after its request. The bench sees whether the acknowledge rose before
+        rst_n rose and picks the value that the model gives for that outcome."""
+        assert low >= RESET_LOW_MIN
+        self.model.reset()
+        lost = self.model.read(address)
+        self.model.reset((address, data))
+        kept = self.model.read(address)
+        self.model.reset()
+        for port in self.ports:
+            port.reset(0)
+        self.body.append("Y %d %d %d %d %d %d" % (address, data & 0xFFFF, low, delay, lost, kept))
 
     def read(self, address):
         self.body.append("R %d %d" % (address, self.model.read(address)))
@@ -557,6 +594,40 @@ def reset():
     case.read_all_coefs([1])
     case.read(eq.main_tap_address(1))
     case.read(eq.STATUS)
+
+    # A MAIN_TAP write raised while rst_n is low waits through the reset and is performed before the start-up
+    # latches MAIN_TAP, so carrier 2 starts with its main tap at 13. A start-up that took the reset value 4 shows
+    # in every output of carrier 2 from symbol 4 on.
+    case.wait(SETTLE_WAIT)
+    case.begin()
+    for stream in streams:
+        stream.resume()
+    edges = [5 + phase for phase in phases]
+    fifth_reset = edges[2] + SPACING * 20 + 3
+    fifth_low = 24
+    for stream, edge in zip(streams, edges):
+        stream.run_edges(edge, fifth_reset - 1)
+    case.reset(fifth_reset, fifth_low)
+    case.waiting_write(fifth_reset + 2, eq.main_tap_address(2), 13)
+    for stream in streams:
+        stream.reset(fifth_reset + fifth_low)
+    after = [edge + SPACING * ((fifth_reset - edge) // SPACING + 1) for edge in edges]
+    last = run_all(streams, after, 2 * BLOCK + 10)
+    case.end(last + 40)
+    assert case.model.carriers[2].main_tap == 13
+    case.hold()
+    case.read(eq.main_tap_address(2))
+    case.read_all_coefs([2])
+    case.read(eq.STATUS)
+
+    # rst_n falls 40 to 130 ns after a write is raised, so that in some of the writes the acknowledge is crossing
+    # into reg_clk as the reset starts. Acknowledged before rst_n rises, the write was performed before the reset
+    # and is lost with it. Otherwise it waits and is performed after the reset.
+    case.wait(SETTLE_WAIT)
+    for index, delay in enumerate(range(40, 131, 3)):
+        case.crossing_write_reset(eq.mse_window_address(3), 5, RESET_LOW_MIN + index % 3, delay)
+    case.write(eq.mse_window_address(3), eq.MSE_WINDOW_RESET)
+    case.read(eq.mse_window_address(3))
     return case
 
 
@@ -589,6 +660,24 @@ def port_reset():
     for n in range(CARRIERS):
         case.read(eq.main_tap_address(n))
     case.read_all_coefs([2])
+    case.read(eq.STATUS)
+
+    # reg_rst_n pulses shorter than a reg_clk cycle, before, across or after its rising edge, and in test mode for
+    # half of them. At the larger offsets the write has been acknowledged when reg_req falls.
+    offsets = [12, 12, 3, 9, 14, 10, 1, 16]
+    pulses = [(1, 4), (1, 4), (2, 12), (2, 12), (12, 6), (12, 6), (5, 3), (5, 14)]
+    case.wait(SETTLE_WAIT)
+    case.begin()
+    for stream in streams:
+        stream.resume()
+    edges = [5 + phase for phase in [0, 1, 2, 3]]
+    for index, (start, width) in enumerate(pulses):
+        case.port_reset(edges[0] + 40 + 120 * index, eq.main_tap_address(0), 1, 0x10 + index, offsets[index],
+                        eq.main_tap_address(0), 2 * index + 1, start, width, index % 2)
+    last = run_all(streams, edges, streams[0].index + 130)
+    case.end(last + 40)
+    case.hold()
+    case.read(eq.main_tap_address(0))
     case.read(eq.STATUS)
     return case
 

@@ -219,6 +219,34 @@ def test_coefficient_halves():
     assert [model.read(base + half) for half in range(4)] == [0x5678, 0xFF92, 0x0001, 0xFF80]
 
 
+# RESETS
+
+
+def test_main_tap_write_waiting_through_reset_serves_start_up():
+    model = eq.EqualizerModel()
+    model.write(eq.main_tap_address(2), 9)
+    model.reset((eq.main_tap_address(2), 13))
+    assert model.read(eq.main_tap_address(2)) == 13
+    assert model.master[2][13] == (eq.ONE, 0) and model.master[2][4] == (0, 0)
+    model.accept(2, 0, 0)
+    outputs = run_constant(model, 2, (100, 50), 15)
+    assert outputs[12][:2] == (0, 0) and outputs[13][:2] == (200, 100)
+
+
+def test_write_acknowledged_across_reset_is_lost():
+    model = eq.EqualizerModel()
+    model.write(eq.mse_window_address(3), 5)
+    model.reset()
+    assert model.read(eq.mse_window_address(3)) == 8
+
+
+def test_master_write_waiting_through_reset_follows_start_up():
+    model = eq.EqualizerModel()
+    model.reset((eq.coef_address(0, 4) + 3, 0x0001))
+    assert model.master[0][4] == (0, 1 << 16)
+    assert model.carriers[0].coefficients[4] == (256, 0)
+
+
 def test_bank_flips_before_symbol_64():
     model = eq.EqualizerModel()
     model.accept(0, 0, 0)

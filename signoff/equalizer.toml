@@ -1,8 +1,7 @@
 include = "signoff/equalizer.limits.toml"
 design = "design.json"
-# Routing, extraction, the decks on a 4.5 mm2 die and the mutants analysis on a busy machine take several times
-# the default time-outs
-patience = 6
+# Routing, extraction and the decks on a 4.5 mm2 die take several times the default time-outs
+patience = 3
 
 [vars]
 # The flow variant "eco" is the routed database after its last repair

@@ -9,6 +9,8 @@ module equalizer_tb;
   localparam int REGISTER_TIMEOUT = 24;     // reg_clk cycles, synchronizers plus 8 clk cycles
   localparam int MEMORY_TIMEOUT = 420;      // reg_clk cycles, 1,000 clk cycles plus synchronizers
   localparam int CHECK_FROM_EDGE = 10;
+  localparam real ACK_AFTER_RESET_NS = 40.0;
+  localparam int WAITING_LEAD_EDGES = 7;    // two reg_clk cycles before rst_n rises
   localparam int POLL_FROM_EDGE = 400;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 3.3;
@@ -220,7 +222,8 @@ module equalizer_tb;
     OP_MSE,
     OP_RESET_ACCESS,
     OP_PORT_RESET,
-    OP_HELD_RESET
+    OP_HELD_RESET,
+    OP_CROSSING_RESET
   } op_kind_t;
 
   typedef struct {
@@ -239,6 +242,10 @@ module equalizer_tb;
     int next_data;
     int hold;                               // reg_clk cycles with reg_req high after reg_ack, -1 for random
     int low;                                // clk cycles of an rst_n pulse
+    int delay;                              // ns from the request to rst_n
+    int start;                              // ns from a falling reg_clk edge to a short reg_rst_n pulse
+    int width;                              // ns of that pulse, 0 for three reg_clk cycles
+    bit test;                               // test_mode during the access
   } op_t;
 
   op_t operations [$];
@@ -366,41 +373,47 @@ module equalizer_tb;
       OP_RESET_ACCESS: reset_access(op);
       OP_PORT_RESET: port_reset(op);
       OP_HELD_RESET: held_reset_write(op);
+      OP_CROSSING_RESET: crossing_reset_write(op);
       default: fail("unknown register operation");
     endcase
   endtask
 
-  // A read raised in the first reg_clk cycle after rst_n rises (mode 0), or while rst_n is low (mode 1). It
-  // must complete after the reset with the reset value.
+  // A read raised in the first reg_clk cycle after rst_n rises (mode 0), or a read or write raised while rst_n is
+  // low (mode 1). It must complete after the reset on the reset values. A write raised at least two reg_clk
+  // cycles before rst_n rises is performed before the start-up latches MAIN_TAP.
   task automatic reset_access(op_t op);
     int value;
     bit ok;
     int start;
+    string what;
+    what = $sformatf("%s 0x%03h", op.write ? "write" : "read", op.address);
     if (op.mode == 0) begin
       while (!rst_n)
         @(negedge reg_clk);
     end else if (rst_n) begin
-      fail("reset access: rst_n is already high");
+      fail({what, " across rst_n: rst_n is already high"});
+    end else if (op.write && first_edge - edge_count < WAITING_LEAD_EDGES) begin
+      fail({what, " across rst_n: raised less than two reg_clk cycles before rst_n rises"});
     end
     reg_addr = op.address[9:0];
-    reg_write = 1'b0;
+    reg_write = op.write;
+    reg_wdata = op.data[15:0];
     reg_req = 1'b1;
     start = edge_count;
     @(negedge reg_clk);
     while (!rst_n) begin
       if (reg_ack)
-        fail($sformatf("read 0x%03h acknowledged while rst_n is low", op.address));
+        fail({what, " acknowledged while rst_n is low"});
       @(negedge reg_clk);
     end
-    wait_ack(1'b1, is_memory(op.address) ? MEMORY_TIMEOUT : REGISTER_TIMEOUT + 8,
-             $sformatf("read 0x%03h after rst_n", op.address), ok);
+    wait_ack(1'b1, is_memory(op.address) ? MEMORY_TIMEOUT : REGISTER_TIMEOUT + 8, {what, " after rst_n"}, ok);
     value = int'(reg_rdata);
     reg_req = 1'b0;
-    if (ok && value != op.expect_a)
+    if (ok && !op.write && value != op.expect_a)
       fail($sformatf("read 0x%03h raised at edge %0d across rst_n: 0x%04h, expected the reset value 0x%04h",
                      op.address, start, value, op.expect_a));
     @(negedge reg_clk);
-    wait_ack(1'b0, REGISTER_TIMEOUT, "read after rst_n", ok);
+    wait_ack(1'b0, REGISTER_TIMEOUT, {what, " after rst_n"}, ok);
   endtask
 
   // An access is raised, reg_rst_n pulses a given number of reg_clk cycles later, and a write raised in the
@@ -409,6 +422,7 @@ module equalizer_tb;
     int value;
     bit ok;
     bit acknowledged = 1'b0;
+    test_mode = op.test;
     reg_addr = op.address[9:0];
     reg_write = op.write;
     reg_wdata = op.data[15:0];
@@ -421,14 +435,26 @@ module equalizer_tb;
       notes++;
       $display("BENCH NOTE edge %0d: the master-memory access was acknowledged before reg_rst_n fell", edge_count);
     end
-    reg_rst_n = 1'b0;
     reg_req = 1'b0;
-    repeat (3) begin
+    if (op.width == 0) begin
+      reg_rst_n = 1'b0;
+      repeat (3) begin
+        @(negedge reg_clk);
+        if (reg_ack)
+          fail("reg_ack high while reg_rst_n is low");
+      end
+      reg_rst_n = 1'b1;
+    end else begin
+      #(op.start);
+      reg_rst_n = 1'b0;
+      #(op.width);
+      if (reg_ack)
+        fail($sformatf("reg_ack high during a %0d ns reg_rst_n pulse", op.width));
+      reg_rst_n = 1'b1;
       @(negedge reg_clk);
       if (reg_ack)
-        fail("reg_ack high while reg_rst_n is low");
+        fail($sformatf("reg_ack high after a %0d ns reg_rst_n pulse", op.width));
     end
-    reg_rst_n = 1'b1;
     reg_addr = op.next_address[9:0];
     reg_write = 1'b1;
     reg_wdata = op.next_data[15:0];
@@ -444,6 +470,7 @@ module equalizer_tb;
     if (ok && value != op.next_data)
       fail($sformatf("write 0x%03h in the first cycle after reg_rst_n: reads 0x%04h, expected 0x%04h",
                      op.next_address, value, op.next_data));
+    test_mode = 1'b0;
   endtask
 
   // A write whose reg_req stays high while rst_n pulses just after its acknowledge. The front end must not
@@ -477,6 +504,67 @@ module equalizer_tb;
       @(negedge reg_clk);
       wait_ack(1'b0, REGISTER_TIMEOUT, what, ok);
     end
+  endtask
+
+  // A write with rst_n falling op.delay ns after reg_req rises. If reg_ack rises before rst_n rises, in the
+  // 40 ns after the fall included, the write was performed before the reset and is lost with it (the register
+  // reads op.expect_a). Otherwise it waits and is performed after the reset (op.expect_b).
+  real ack_rise_time = 0.0;
+  int crossing_writes = 0;
+  int crossing_late_acks = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  task automatic crossing_reset_write(op_t op);
+    int value;
+    int expected;
+    bit ok;
+    bit acknowledged;
+    real fall_time;
+    real rise_time;
+    string what;
+    what = $sformatf("write 0x%03h with rst_n falling %0d ns after reg_req", op.address, op.delay);
+    if (!rst_n)
+      fail({what, ": rst_n is already low"});
+    ack_rise_time = 0.0;
+    reg_addr = op.address[9:0];
+    reg_write = 1'b1;
+    reg_wdata = op.data[15:0];
+    reg_req = 1'b1;
+    fork
+      begin
+        #(op.delay);
+        fall_time = $realtime;
+        reset_falling = rst_n;
+        rst_n = 1'b0;
+        #(op.low * period_ns);
+        @(negedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        first_edge = edge_count + 1;
+      end
+      begin
+        @(negedge reg_clk);
+        wait_ack(1'b1, REGISTER_TIMEOUT + 8, what, ok);
+        reg_req = 1'b0;
+        if (ok) begin
+          @(negedge reg_clk);
+          wait_ack(1'b0, REGISTER_TIMEOUT, what, ok);
+        end
+      end
+    join
+    acknowledged = ack_rise_time > 0.0 && ack_rise_time < rise_time;
+    crossing_writes++;
+    if (acknowledged && ack_rise_time > fall_time)
+      crossing_late_acks++;
+    expected = acknowledged ? op.expect_a : op.expect_b;
+    read_register(op.address, value, ok);
+    if (ok && value != expected)
+      fail($sformatf("%s, acknowledged %0s rst_n rose: reads 0x%04h, expected 0x%04h", what,
+                     acknowledged ? "before" : "after", value, expected));
   endtask
 
   // POLLS OF WIDE REGISTERS
@@ -547,7 +635,12 @@ module equalizer_tb;
 
   // REGISTER PORT PROTOCOL
   // Sampled at the rising edge, where the host's signals are stable and reg_ack still holds its old value, so a
-  // change of reg_ack is seen one edge after it and judged against rst_n as it was at that edge.
+  // change of reg_ack is seen one edge after it and judged against rst_n as it was at that edge. While rst_n is
+  // low reg_ack may rise only within 40 ns of the fall, for a request that was up as it fell. A reg_rst_n pulse
+  // shorter than a cycle can fall between two edges, so the pulses since the last edge are counted.
+  real reset_fall_time = 0.0;
+  logic request_at_fall = 1'b0;
+  int port_resets = 0;
   logic ack_before = 1'b0;
   logic rst_before = 1'b0;
   logic req_before = 1'b0;
@@ -562,19 +655,31 @@ module equalizer_tb;
       end else begin
         if (reg_ack && !ack_before && !req_before)
           fail("reg_ack rose with no request");
-        if (reg_ack && !ack_before && !rst_before)
-          fail("reg_ack rose while rst_n is low");
-        if (!reg_ack && ack_before && req_before)
+        if (reg_ack && !ack_before && !rst_before &&
+            (ack_rise_time - reset_fall_time > ACK_AFTER_RESET_NS || !request_at_fall))
+          fail($sformatf("reg_ack rose while rst_n is low, %0.1f ns after its fall",
+                         ack_rise_time - reset_fall_time));
+        if (!reg_ack && ack_before && req_before && port_resets == 0)
           fail("reg_ack fell while the request is high");
         if (reg_ack && ack_before && !write_before && reg_rdata != rdata_before)
           fail("reg_rdata changed while reg_ack is high");
       end
     end
+    port_resets = 0;
     ack_before = reg_ack;
     rst_before = rst_n;
     req_before = reg_req;
     write_before = reg_write;
     rdata_before = reg_rdata;
+  end
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    request_at_fall = reg_req;
+  end
+
+  always @(negedge reg_rst_n) begin
+    port_resets++;
   end
 
   // VECTORS
@@ -636,8 +741,9 @@ module equalizer_tb;
       "o": count = 10;
       "r": count = 2;
       "w", "x", "a": count = 4;
+      "v": count = 3;
       "t": count = 2;
-      "g": count = 7;
+      "g": count = 10;
       "E": count = 1;
       default: begin
         fail({"vectors: unknown event ", ev.code});
@@ -693,9 +799,19 @@ module equalizer_tb;
           end
           "a": begin
             op.kind = OP_RESET_ACCESS;
+            op.write = 1'b0;
             op.address = ev.values[1];
             op.expect_a = ev.values[2];
             op.mode = ev.values[3];
+            op.deadline = 0;
+            push(op);
+          end
+          "v": begin
+            op.kind = OP_RESET_ACCESS;
+            op.write = 1'b1;
+            op.address = ev.values[1];
+            op.data = ev.values[2];
+            op.mode = 1;
             op.deadline = 0;
             push(op);
           end
@@ -707,6 +823,9 @@ module equalizer_tb;
             op.offset = ev.values[4];
             op.next_address = ev.values[5];
             op.next_data = ev.values[6];
+            op.start = ev.values[7];
+            op.width = ev.values[8];
+            op.test = ev.values[9][0];
             op.deadline = 0;
             push(op);
           end
@@ -744,6 +863,11 @@ module equalizer_tb;
       $display("FIGURE latency_cycles %0d", max_latency);
     $display("test %s: %0d outputs, %0d polls, %0d register operations, %0d notes", test_name, outputs_checked,
              polls_done, operations_done, notes);
+    if (crossing_writes > 0) begin
+      $display("writes across rst_n: %0d, acknowledged after rst_n fell: %0d", crossing_writes, crossing_late_acks);
+      if (crossing_late_acks == 0)
+        fail("no write met rst_n while its acknowledge was crossing into reg_clk");
+    end
     if (outputs_checked == 0 && operations_done == 0)
       fail("nothing was checked");
     if (errors == 0)
@@ -826,6 +950,16 @@ module equalizer_tb;
           op.data = next_value();
           op.low = next_value();
           op.hold = next_value();
+          run_hold_operation(op);
+        end
+        "Y": begin
+          op.kind = OP_CROSSING_RESET;
+          op.address = next_value();
+          op.data = next_value();
+          op.low = next_value();
+          op.delay = next_value();
+          op.expect_a = next_value();
+          op.expect_b = next_value();
           run_hold_operation(op);
         end
         "R": begin

@@ -126,8 +126,12 @@ module register_port (
     @(negedge reg_clk) disable iff (!port_rst_n) !$rose(reg_ack) || $past(reg_req)
   );
 
+  // In test mode the front end takes its reset from the pin, and a pulse between two falling edges is not seen
+  // in port_rst_n. The synchronizer's second stage stays low until the second rising edge after any pulse, so it
+  // disables this check across one.
   ack_held_until_request_falls : assert property (
-    @(negedge reg_clk) disable iff (!port_rst_n) !($past(reg_ack) && $past(reg_req)) || reg_ack
+    @(negedge reg_clk) disable iff (!port_rst_n || !u_reset_synchronizer.second_stage)
+      !($past(reg_ack) && $past(reg_req)) || reg_ack
   );
 
   read_data_stable_while_ack : assert property (
