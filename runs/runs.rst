@@ -210,6 +210,16 @@ run did not reach the stage that gives the figure.
      - `top rebuild <2026-12-21-top-rebuild.rst>`_
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
+   * - V1
+     - both
+     - hand-off views on copies of P9 and T9, written in OpenSTA and read back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `timing views <2026-12-21-views.rst>`_
 
 Correlation and margins
 -----------------------
