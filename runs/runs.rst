@@ -208,8 +208,6 @@ run did not reach the stage that gives the figure.
      - 0
      - 166,938 (+ partitions and SRAM)
      - `top rebuild <2026-12-21-top-rebuild.rst>`_
-
-Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
    * - V1
      - both
      - hand-off views on copies of P9 and T9, written in OpenSTA and read back
@@ -220,6 +218,8 @@ Top-level figures of T1 to T4 rest on placement-stage views of the partition and
      - -
      - -
      - `timing views <2026-12-21-views.rst>`_
+
+Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
 
 Correlation and margins
 -----------------------
