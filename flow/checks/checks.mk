@@ -186,11 +186,13 @@ cell_count = $(CHECK_PYTHON) flow/checks/cell_count.py --roles $(TECHNOLOGY)/cel
 	--top-odb $(call eco_results,equalizer)/6_final.odb --top-netlist $(call results,equalizer)/1_2_yosys.v
 
 cell-count: technology
+	mkdir -p $(CHECKS)
 	$(call cell_count,$(call eco_results,carrier_equalizer)/6_final.odb) > $(CHECKS)/cell_count.log 2>&1; status=$$?; \
 		grep -v "^\[\|^$$" $(CHECKS)/cell_count.log; exit $$status
 
 # A partition database that does not exist
 cell-count-bad: technology
+	mkdir -p $(CHECKS)
 	$(call cell_count,$(CHECKS)/missing.odb) > $(CHECKS)/cell_count_bad.log 2>&1; test $$? -ne 0
 	grep -q "Failed to open" $(CHECKS)/cell_count_bad.log
 
