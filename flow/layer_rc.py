@@ -10,6 +10,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 LEAST_LENGTH = 100.0
 TOLERANCE = 0.10
+CONGESTION_TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "hooks", "rc_congestion.tcl")
 
 
 def fail(message):
@@ -103,6 +104,10 @@ def estimate_session(arguments):
         for net in design.getBlock().getNets():
             if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK"):
                 handle.write(f"{net.getSigType()} {net.getName()}\n")
+
+    # Guide length and track usage of each net by layer, as the congestion estimate sees them
+    design.evalTclString(f"source {{{CONGESTION_TCL}}}")
+    design.evalTclString(f"::congestion_dump {{{os.path.join(arguments.work, 'congestion.txt')}}}")
 
 
 # READING
@@ -240,6 +245,14 @@ class Level:
         if not self.long:
             fail(f"{name}: no routed signal net over {LEAST_LENGTH:.0f} um in {routed}")
 
+        self.congestion = {}
+        for line in open(os.path.join(work, "congestion.txt")):
+            fields = line.rstrip("\n").split(" ", 5)
+            self.congestion.setdefault(plain(fields[5]), {})[fields[0]] = [float(value) for value in fields[1:5]]
+        missing = [row[0] for row in self.long if row[0] not in self.congestion]
+        if missing:
+            fail(f"{name}: long net {missing[0]} and {len(missing) - 1} more have no guides in the congestion dump")
+
 
 # FITTING
 # Relative least squares with a Huber weight at the tolerance, so that a net already within 10% counts fully
@@ -260,6 +273,53 @@ def fit(columns, target):
         error = numpy.abs(columns @ values / target - 1)
         weights = numpy.where(error <= TOLERANCE, 1.0, TOLERANCE / numpy.maximum(error, TOLERANCE))
     return values
+
+
+# CONGESTION MODEL
+# The capacitance that extraction finds beyond the layer RC's estimate, per um of guide on each layer, as
+# base + own * usage + below * usage below + above * usage above. Fitted like the layers, with slopes of
+# either sign, on top of the layer values.
+CONGESTION_LAYERS = LAYERS[1:]
+
+
+def congestion_columns(level, layers):
+    rows = []
+    for row in level.long:
+        features = level.congestion[row[0]]
+        columns = []
+        for layer in layers:
+            length, own, below, above = features.get(layer, (0.0, 0.0, 0.0, 0.0))
+            columns += [length, length * own, length * below, length * above]
+        rows.append(columns)
+    return numpy.array(rows)
+
+
+def congestion_estimate(level, values):
+    guide_lengths = numpy.array([row[4] for row in level.long])
+    return guide_lengths @ numpy.array([values[name][1] for name in LAYERS])
+
+
+def congestion_fit(level, values):
+    layers = [layer for layer in CONGESTION_LAYERS
+              if sum(level.congestion[row[0]].get(layer, (0.0,))[0] for row in level.long) > 0]
+    columns = congestion_columns(level, layers)
+    target = numpy.array([row[2] for row in level.long])
+    estimate = congestion_estimate(level, values)
+    weights = numpy.ones(len(target))
+    for _ in range(60):
+        scaled = columns / target[:, None] * numpy.sqrt(weights)[:, None]
+        solution = numpy.linalg.lstsq(scaled, (1 - estimate / target) * numpy.sqrt(weights), rcond=None)[0]
+        error = numpy.abs((estimate + columns @ solution) / target - 1)
+        weights = numpy.where(error <= TOLERANCE, 1.0, TOLERANCE / numpy.maximum(error, TOLERANCE))
+    return layers, solution
+
+
+def congestion_summary(level, values, layers, solution):
+    estimate = congestion_estimate(level, values) + congestion_columns(level, layers) @ solution
+    error = estimate / numpy.array([row[2] for row in level.long]) - 1
+    return (f"{level.name} capacitance with track usage: {numpy.mean(numpy.abs(error) <= TOLERANCE):.1%} of "
+            f"{len(error)} nets within {TOLERANCE:.0%}, mean error {error.mean():+.1%}, 90th percentile of the error "
+            f"size {numpy.percentile(numpy.abs(error), 90):.1%}")
 
 
 def level_fits(level):
@@ -351,6 +411,9 @@ def main(arguments):
 
     for level in levels:
         print(summary(level, values))
+    congestion_layers, congestion = congestion_fit(levels[0], values)
+    for level in levels:
+        print(congestion_summary(level, values, congestion_layers, congestion))
     for name in LAYERS + CUTS:
         ohms, farads = values[name]
         print(f"{name}: {ohms:.4g} Ohm{'/um' if name in LAYERS else ''}"
@@ -375,6 +438,14 @@ def main(arguments):
     for kind, flag in (("SIGNAL", "-signal"), ("CLOCK", "-clock")):
         ohms, farads = wire[kind]
         lines.append(f"set_wire_rc {flag} -resistance {ohms * 1e-3:.5E} -capacitance {farads * 1e12:.5E}")
+
+    lines += ["", "# TRACK USAGE",
+              f"# Capacitance beyond the layer values against the usage of {levels[0].name}'s global-route cells,",
+              "# for flow/hooks/rc_congestion.tcl: base, own, below and above in pF/um"]
+    lines.append("set ::layer_rc_congestion [dict create \\")
+    for index, name in enumerate(congestion_layers):
+        lines.append(f"    {name} {{{' '.join(f'{value * 1e12:.5E}' for value in congestion[4 * index:4 * index + 4])}}} \\")
+    lines.append("]")
 
     if arguments.corner:
         scales = ", ".join(f"{scale} at {corner}" for corner, scale in arguments.corner)

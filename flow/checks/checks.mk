@@ -4,7 +4,7 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
-	check-rc check-rc-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad checks-bad
+	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad checks-bad
 
 # KIT AND DATABASES
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
@@ -105,7 +105,12 @@ RC_LEVELS ?= carrier_equalizer equalizer
 rc_grt_odb = $(or $(RC_GRT_ODB),$(call results,$(1))/5_1_grt.odb)
 rc_routed_odb = $(or $(RC_ROUTED_ODB),$(call routed_odb,$(1)))
 rc_libs = $(call corner_libs,SLOW) $(partition_slow_lib)
-rc_session = RC_MODE=$(2) RC_ODB=$(3) RC_SDC=$(basename $(3)).sdc RC_LIBS="$(rc_libs)" RC_TCL=$(4) \
+# Sign-off's capacitance scale at its slow corner, which the flow's slow corner also takes
+RC_SCALE ?= 1.12
+# 1 where the flow repairs global route on the estimate scaled by track usage (flow/hooks/rc_congestion.tcl)
+RC_CONGESTION ?= 0
+rc_session = RC_MODE=$(2) RC_ODB=$(3) RC_SDC=$(basename $(3)).sdc RC_LIBS="$(rc_libs)" RC_SCALE=$(RC_SCALE) \
+	RC_CONGESTION=$(RC_CONGESTION) RC_TCL=$(4) \
 	RC_RULES=$(RCX_RULES) RC_TECH_LEF=$(call kit,KIT_TECH_LEF) RC_NETS=$(CHECKS)/rc/$(1)/lengths.txt RC_OUTPUT=$(CHECKS)/rc/$(1)/$(5).txt \
 	$(CHECK_OPENROAD) flow/checks/rc_nets.tcl > $(CHECKS)/rc/$(1)/$(5).log 2>&1 || { tail -3 $(CHECKS)/rc/$(1)/$(5).log; exit 1; }
 rc_compare = python3 flow/checks/rc_compare.py --level $(1) --extracted $(CHECKS)/rc/$(1)/extracted.txt \
@@ -135,6 +140,15 @@ check-rc-bad:
 	$(call rc_compare,carrier_equalizer,estimated_bad) > $(CHECKS)/rc/rc_bad.log; test $$? -eq 1
 	cat $(CHECKS)/rc/rc_bad.log
 	grep -q "^FAIL  .* nets over 100 um have a wire capacitance within" $(CHECKS)/rc/rc_bad.log
+
+# The estimate scaled by track usage, asked of a layer RC file that has no model for it
+check-rc-congestion-bad: RC_CONGESTION = 1
+check-rc-congestion-bad:
+	mkdir -p $(CHECKS)/rc/carrier_equalizer
+	if ( $(call rc_session,carrier_equalizer,estimate,$(call rc_grt_odb,carrier_equalizer),tests/cases/checks/rc_bad.tcl,estimated_congestion_bad) ); \
+		then echo "FAIL  the congestion estimate ran without a model"; exit 1; fi
+	grep "congestion:" $(CHECKS)/rc/carrier_equalizer/estimated_congestion_bad.log
+	grep -q "sets no ::layer_rc_congestion" $(CHECKS)/rc/carrier_equalizer/estimated_congestion_bad.log
 
 # STAGE MARGINS
 # Each stage's slack less its margin against signoff's setup slack, or our own extracted one before a full run
@@ -201,4 +215,4 @@ checks: cell-count floorplan-check-final check-outline check-flat-timing check-c
 
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
-	check-margins-bad check-scan-bad views-bad
+	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad

@@ -1,4 +1,4 @@
-foreach name {RC_MODE RC_ODB RC_SDC RC_LIBS RC_TCL RC_RULES RC_TECH_LEF RC_NETS RC_OUTPUT} {
+foreach name {RC_MODE RC_ODB RC_SDC RC_LIBS RC_SCALE RC_TCL RC_RULES RC_TECH_LEF RC_NETS RC_OUTPUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL  $name is not set"
         exit 1
@@ -10,10 +10,19 @@ foreach path [concat $::env(RC_ODB) $::env(RC_SDC) $::env(RC_LIBS) $::env(RC_TCL
         exit 1
     }
 }
-read_db $::env(RC_ODB)
-foreach library $::env(RC_LIBS) {
-    read_liberty $library
+if {![string is double -strict $::env(RC_SCALE)]} {
+    puts "FAIL  RC_SCALE $::env(RC_SCALE) is no number"
+    exit 1
 }
+
+# CORNER
+# The flow's slow corner, whose layer RC and extracted capacitance both carry sign-off's scale. Timed at
+# nominal capacitance, P9's global route read +0.315 ns where the flow's own timing read -0.011 ns.
+define_corners slow
+foreach library $::env(RC_LIBS) {
+    read_liberty -corner slow $library
+}
+read_db $::env(RC_ODB)
 read_sdc $::env(RC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
@@ -25,6 +34,10 @@ if {$::env(RC_MODE) eq "estimate"} {
         exit 1
     }
     estimate_parasitics -global_routing
+    if {[info exists ::env(RC_CONGESTION)] && $::env(RC_CONGESTION)} {
+        source [file join [file dirname [info script]] .. hooks rc_congestion.tcl]
+        ::congestion_parasitics [file rootname $::env(RC_OUTPUT)]_congestion [list slow $::env(RC_SCALE)]
+    }
 } elseif {$::env(RC_MODE) eq "extract"} {
     if {![file exists $::env(RC_RULES)]} {
         puts "FAIL  $::env(RC_RULES) is missing"
@@ -34,15 +47,27 @@ if {$::env(RC_MODE) eq "estimate"} {
     ::kit_via_resistance $::env(RC_TECH_LEF)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef [file rootname $::env(RC_OUTPUT)].spef
-    read_spef [file rootname $::env(RC_OUTPUT)].spef
+    set nominal [file rootname $::env(RC_OUTPUT)].spef
+    write_spef $nominal
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(RC_SCALE) PF" text]} {
+        puts "FAIL  $nominal has no capacitance unit of 1 PF"
+        exit 1
+    }
+    set handle [open [file rootname $::env(RC_OUTPUT)]_slow.spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef -corner slow [file rootname $::env(RC_OUTPUT)]_slow.spef
 } else {
     puts "FAIL  unknown RC_MODE $::env(RC_MODE)"
     exit 1
 }
 
 # NETS
-# The routed database's long nets, with their wire and pin capacitance at the slow corner in pF
+# The routed database's long nets, with their wire and pin capacitance at the slow corner in pF, where both
+# sides carry the same scale
 if {![file exists $::env(RC_NETS)]} {
     puts "FAIL  $::env(RC_NETS) is missing"
     exit 1
