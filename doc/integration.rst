@@ -4,7 +4,9 @@ Integration notes
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
 floorplan* derives the sizes and budgets used here. The figures come from the signed-off runs, P9 for the
-partition ``carrier_equalizer`` and T9 for the top, and each names its run.
+partition ``carrier_equalizer`` and T9 for the top, and each names its run. The release run (P10 and T10, a
+clean ``make signoff`` of commit 605ba12) rebuilt both layouts with the same global-route and repair figures
+and decap in the fill. Where decap changed a figure, the release run's value is given with P10 or T10.
 
 Outline and pins
 ----------------
@@ -89,18 +91,18 @@ the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops
      - Run
    * - partition, from its TopMetal1 pins
      - 18 mV
-     - 1.10 mV
-     - 1.35 mV
-     - P9
-   * - top, from the strap ends, with each partition a 25.95 mW load
+     - 1.14 mV
+     - 1.19 mV
+     - P10
+   * - top, from the strap ends, with each partition a 25.97 mW load
      - 18 mV
-     - 3.19 mV
-     - 3.45 mV
-     - T9
+     - 3.23 mV
+     - 3.44 mV
+     - T10
 
 The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
 strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
-most 4.80 mV (0.40%), which leaves 31.2 mV. Both analyses are static and take ideal supplies at their pins. Sign-off
+most 4.63 mV (0.39%), which leaves 31.4 mV (P10, T10). Both analyses are static and take ideal supplies at their pins. Sign-off
 fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the northmost VSS strap at
 y = 2,677.34 um was not a feed point in that analysis.
 
@@ -121,25 +123,26 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Leakage
      - Run
    * - one partition
-     - 25.95 mW
+     - 25.97 mW
      - 4.38 mW
      - 7.09 mW, two lane memories
-     - 4.75 uW
-     - P9
+     - 18.8 uW
+     - P10
    * - the top's own cells
-     - 16.57 mW
+     - 16.61 mW
      - 7.83 mW
      - 1.18 mW, master memory
-     - 2.51 uW
-     - T9
+     - 34.0 uW
+     - T10
    * - the block, four partitions and the top
-     - 120.4 mW
+     - 120.5 mW
      -
      -
-     - 21.5 uW, four partitions and the top's cells added
-     - P9, T9
+     - 109.3 uW, four partitions and the top's cells added
+     - P10, T10
 
-The top counts each partition with the 25.95 mW of the partition's own run, whose activity is carrier 0's in the
+Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 18.8 uW and the top's from
+2.51 uW (T9) to 34.0 uW. The top counts each partition with the 25.97 mW of the partition's own run, whose activity is carrier 0's in the
 same workload. Leakage has been analysed at the typical corner only, and no run reports it at the slow corner
 (125 C), where it is far higher. The kit's model of one lane memory alone gives 953 nW at slow against 159 nW
 at typical.
@@ -164,20 +167,24 @@ from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at m
      - 2.407 ns
      - 0.323 ns flat, 0.284 ns (sign-off)
    * - typical, 1.2 V, 25 C
-     - not reported
-     - not reported
+     - 1.465 ns
+     - 1.680 ns
      - 1.526 ns
-     - not reported
+     - 0.215 ns (timing view)
    * - fast, 1.32 V, -40 C
-     - not reported
-     - not reported
+     - 1.010 ns
+     - 1.152 ns
      - 1.050 ns
-     - not reported
+     - 0.142 ns (timing view)
 
 The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
 extracted, with the 5% derates (T9). Between the earliest early arrival and the latest late one the same check
 reads 0.560 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
-pins, among them the partitions' (T9). Flat figures at the typical and fast corners have not been run.
+pins, among them the partitions' (T9). At typical and fast the least and most are the rising ``clk`` edge's
+``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T10); the
+views give 2.312 to 2.621 ns at slow, 2.752 ns at most with 5% of derate against the flat check's 2.808 ns,
+which also counts the driver on the ``clk`` pin. The flat check itself has
+not been run at those corners.
 
 Inside a partition its timing view gives 1.357 to 1.644 ns at slow, 0.863 to 1.040 ns at typical and 0.591 to
 0.706 ns at fast from the partition's clock pin (P9), and the top's trunk adds 0.965 to 0.970 ns at slow (T9,
@@ -312,7 +319,7 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   from carrier 0's activity, not from the partition's netlist in place.
 * The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
   The flat timing and flat clock checks (T9) read both levels' netlists and extracted parasitics instead.
-* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.95 mW load.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.97 mW load.
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The antenna check at the top cannot see the partitions' inputs, whose abstract has
   no gate area, so the top places a diode beside each of them.

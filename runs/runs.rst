@@ -219,6 +219,67 @@ run did not reach the stage that gives the figure.
      - -
      - `timing views <2026-12-21-views.rst>`_
 
+   * - R2
+     - both
+     - RC check timed at the flow's slow corner, on P9 and T9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `RC check at the flow's corner <2026-12-21-rc-corner.rst>`_
+   * - R3
+     - carrier_equalizer
+     - detailed route from P9's tree, estimate scaled by track usage
+     - -0.094 (own extraction)
+     - -2.07
+     - -
+     - 0
+     - 0
+     - -
+     - `estimate by track usage <2026-12-21-rc-congestion.rst>`_
+   * - R4
+     - carrier_equalizer
+     - detailed route from P9's tree, double spacing on long nets, stopped
+     - -
+     - -
+     - -
+     - -
+     - 3,101 after two passes
+     - -
+     - `double spacing <2026-12-21-rc-spacing.rst>`_
+   * - R5
+     - equalizer
+     - detailed route from T9's tree, estimate scaled by track usage
+     - +0.076 (own extraction)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - `estimate by track usage <2026-12-21-rc-congestion.rst>`_
+   * - P10
+     - carrier_equalizer
+     - release run, sign-off, SIGNOFF PASS
+     - +0.040 (extracted)
+     - 0.00
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 355,485 (+ 192,533 SRAM)
+     - `release run <2026-12-21-release.rst>`_
+   * - T10
+     - equalizer
+     - release run, sign-off, SIGNOFF PASS
+     - +0.038 (extracted)
+     - 0.00
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 166,938 (+ partitions and SRAM)
+     - `release run <2026-12-21-release.rst>`_
+
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
 
 Correlation and margins
@@ -242,13 +303,37 @@ routed database, after repair it is sign-off's.
      - Setup slack after repair (ns)
    * - P9
      - 47.0% of 2,006
-     - 0.456
+     - 0.456 (nominal; 0.654 at the slow corner, R2)
      - +0.115 (synthesis)
      - -0.665
      - +0.018
    * - T9
      - 37.7% of 1,855
-     - 0.047
+     - 0.047 (nominal; 0.285 at the slow corner, R2)
      - +0.092 (synthesis)
      - -0.033
      - +0.038
+   * - P10
+     - 47.0% of 2,006
+     - 0.654 (slow corner, R2's check)
+     - +0.093 (synthesis)
+     - -0.665
+     - +0.040
+   * - T10
+     - 37.7% of 1,855
+     - 0.285 (slow corner, R2's check)
+     - +0.092 (synthesis)
+     - -0.033
+     - +0.038
+   * - R3
+     - 56.5% of 2,011
+     - 0.109
+     - not run
+     - -0.094
+     - not run
+   * - R5
+     - 55.0% of 1,894
+     - 0.224
+     - not run
+     - +0.076
+     - not run
