@@ -117,6 +117,9 @@ release run is built from commit 605ba12.
   also missed once the check times the flow's slow corner (record R2). Closure at both levels rests on the
   repair stage on the routed database: the partition went from -0.665 to +0.040 ns there and the top from
   -0.033 to +0.038 ns.
+- OpenROAD's `write_timing_model` drops a hard block's internal clock latency from the `clock_tree_path` arcs
+  that it writes, and every derate (`make views-model-case`, `signoff/pending`). The top's timing views are
+  written from the flat netlist to avoid it, and they carry no derates (`doc/integration.rst`).
 - The constraints and two flow hooks source the signoff command's `sdc.tcl` for port budgets that follow the
   built tree and for clock arrivals.
 - `make signoff`'s first own check, `cell-count`, failed in the release run for a folder that did not exist
