@@ -244,3 +244,13 @@ review's findings.
      - bench run ``port_reset``: eight pulses of 3 to 14 ns before, across and after a rising edge of
        ``reg_clk``, four of them in test mode, each followed by a write in the next cycle and its read-back
      - bench passes. With the earlier assertion the run stops at its first test-mode pulse.
+
+State at the release run
+------------------------
+
+The release run, ``make signoff`` from a clean checkout of commit 605ba12 (runs P10 and T10), ran every bench
+run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
+above name. All of them passed, with 27 of 30 top mutants caught, so the states above hold for the released
+design. Both levels gave
+SIGNOFF PASS. The design is not signed off by its own definition, because the project's RC correlation check
+fails (``signoff/pending``).
