@@ -45,7 +45,7 @@ of earlier stages are the flow's estimates.
 | Flat timing over both levels | setup and hold met | setup +0.038 ns (slow), hold +0.047 ns (fast), own extraction at sign-off's capacitance scale | T10 |
 | Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T10 |
 | Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 19,711 decap and 11,467 fill cells in each partition, 40,769 and 6,606 at the top | P10, T10 |
-| Power | none set | partition 25.97 mW, top with four partitions 120.5 mW, leakage 0.019 and 0.034 mW (sign-off's typical corner) | P10, T10 |
+| Power | none set | partition 25.97 mW, top with four partitions 120.5 mW; leakage 18.8 uW a partition and 109.3 uW for the block, mostly the decap's (sign-off's typical corner) | P10, T10 |
 | Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS at both levels; RC correlation fails | P10, T10 |
 
 ## Layout of the repository
