@@ -4,7 +4,8 @@ Verification notes
 The design is verified against the *Four-carrier LMS equalizer specification* by a bit-exact reference model in
 Python and a self-checking testbench of the top level. The model (``model/equalizer_model.py``) decides sample
 acceptance per clock edge and everything else per symbol, and ``model/make_cases.py`` writes the vectors of
-each bench run under ``tests/cases/``. The partition is tested where it stands, inside the top.
+each bench run under ``tests/cases/``. The partition is tested where it stands, inside the top, and a short bench
+of its own drives its pins for the one rule that the top's register port cannot place at a given edge.
 
 Bench runs
 ----------
@@ -57,6 +58,26 @@ and MSE values polled during traffic must each equal one of the model's values f
    * - ``overrun``
      - back-to-back restarts that hold off other carriers' updates, OVERRUN and its clearing, and recovery
 
+Partition bench
+---------------
+
+The STEP field is taken at the edge that accepts x(32b+1). At the top a STEP write reaches the partition through
+the register port's synchronizers, so the bench there cannot make ``cfg_step`` change at one chosen edge, and
+the specification only promises the new value for a write acknowledged 8 cycles before that edge. The partition
+bench (``tb/carrier/carrier_equalizer_tb.sv``, run ``step_sampling``) drives ``cfg_step`` directly:
+
+* every coefficient in both banks is 0 and QAM is 1, so y is 0, both decisions are 1 and both errors are 16,
+  and every output, decision and error is checked with its 9-cycle latency,
+* x(n) is (256, -384) every 8 cycles, so x3 is (2, -3) and each product adds -16 to A_i and 80 to A_q,
+* ``cfg_step`` changes one edge before, at and one edge after the edge that accepts x(32b+1), in blocks 1 to 4,
+  and one of those values lasts a single edge,
+* after each of six blocks all 32 holding values are read through ``acc_read`` and compared with
+  u_b = A >>> s_b and the remainder A - u_b 2^s_b, worked from the specification in the bench.
+
+It is listed in ``signoff/carrier_equalizer.toml`` as an extra bench. Signoff runs it for mutants (and, by its
+help, for coverage) but not in the bench check, and does not count it at a release. The run takes 13 us of
+simulated time. Its effect on the partition's coverage figures has not been measured.
+
 The twelve runs take about 7.4 s of RTL simulation together. Coverage is 99.9% of lines (823 of 824) and 99.4%
 of branches (319 of 321) at the top, and 100% and 99.1% in the partition. The model has 25 unit tests of its own
 against values worked from the specification (``model/test_model.py``).
@@ -67,7 +88,26 @@ Mutants
 At the top 27 of 30 mutants are caught, and 20 of 20 in control logic, with the bench of DR-20 to DR-22. The
 27 include a redrawn mutant in place of the lost reset of ``partial_start`` in a MAC lane, which signoff sets
 aside once its analysis finishes. If that analysis does not finish, the score is 26 of 30, which still meets
-the bar of 26. The partition's draw passes with 30 of 30 and 17 of 20.
+the bar of 26.
+
+The partition's draw gives the figures below. The second column comes from ``signoff run
+signoff/carrier_equalizer.toml -j 4 --only lock,design,bench,mutants`` with the partition bench in place, in
+which that bench catches the inverted ``accept`` in the ``step_load`` of the first lane's correlator (mutant
+110). Because signoff leaves extra benches out at a release, a release run still counts 17 of 20, which meets the
+bar of 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release run P10
+     - With the partition bench
+   * - all modules
+     - 30 of 30
+     - 30 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20 (release count 17 of 20)
 
 The analysis runs under a limit of 21 s of CPU time. The sign-off logs show the same limit at patience 1, 3 and
 6, so the patience setting does not extend it. The same search, step for step, took 9.7 s, 11.2 s and 16.0 s
@@ -91,6 +131,27 @@ difference at any port. These comparisons are not part of the project's checks.
   only after the ``clk`` side reports idle, the ``clk`` side drops an access whose request falls, and its
   acknowledge falls a cycle before idle rises. An acknowledge of an old request therefore never meets a new
   one, also in test mode, where the front end leaves reset without its synchronizer.
+
+The partition's two survivors change no output that the specification defines either. Each is a lost reset
+of a valid flag whose own input is reset, so the flag keeps its value only from the fall of the reset to the
+next clock edge, and what it reaches in that time is replaced before any output uses it.
+
+* The lost reset of ``y_valid`` in the lane combine (mutant 99) can let the slicer's decision registers take one
+  more symbol at that edge. They have no reset, and the output registers load from them only after
+  ``decision_valid``, which is reset and follows only a new ``y_valid``, so a new symbol replaces them first.
+* The lost reset of ``partial_valid`` in the first MAC lane (mutant 103) can let the lane accumulator take one
+  more product at that edge. ``sum_valid`` also needs ``partial_last`` and ``partial_emit``, which are reset,
+  and the first sum after the reset starts from ``partial_start``, which discards the accumulator.
+
+Signoff's proof did not decide mutant 99 within its frame limit. For mutant 103 it reports a difference in the
+fourth frame of its own model, in which latches and kit-cell instances are cut out, and we did not trace which
+cut point that difference reaches. To test the reasoning, copies of the partition RTL with each lost reset (for
+103 in both lanes) were compared with the unchanged RTL at every change of a port. The partition pins were driven
+with random samples, coefficients, STEP and QAM values, swaps and holding reads, and with 1,498 ``rst_n`` pulses
+of 8 to 30 cycles that fell and rose at random points of the clock cycle, a quarter of them in test mode, over
+40 seeds of 60,000 cycles of traffic each. ``y_valid`` was 1 at 79 of the falls and ``partial_valid`` at 586,
+and neither copy differed from the RTL at any port. ``scan_en`` was held low. The same comparison with mutant
+110 differed in every seed. These comparisons are not part of the project's checks.
 
 A release count with bit 3 inverted, which survived before DR-21, starts the start-up after ``rst_n`` four
 cycles early and latches MAIN_TAP before a write that waits through the reset. The ``reset`` run now catches it.

@@ -16,6 +16,14 @@ gds = "$final/6_final.gds"
 [power]
 workload = "test=workload"
 
+# PARTITION BENCH
+# Drives the partition's own pins, where cfg_step can change at a chosen edge. The top's register port gives no
+# cycle-exact control over cfg_step, so the STEP sampling edge is tested here.
+[[extra_bench]]
+top = "carrier_equalizer_tb"
+files = ["tb/carrier/carrier_equalizer_tb.sv"]
+plusargs = ["+test=step_sampling"]
+
 # MODES
 [[mode]]
 name = "func"
