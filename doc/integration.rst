@@ -321,8 +321,9 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   The flat timing and flat clock checks (T9) read both levels' netlists and extracted parasitics instead.
 * IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.97 mW load.
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
-  checked at its own level. The antenna check at the top cannot see the partitions' inputs, whose abstract has
-  no gate area, so the top places a diode beside each of them.
+  checked at its own level. The top's antenna check reads each partition input's gate area from the
+  abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each
+  partition input.
 
 No figure rests on a typical-only memory model, since the kit's memory views cover all three corners. Note
 that its fast view is characterized at -55 C, against -40 C for the standard cells.
@@ -344,7 +345,7 @@ Hand-off views
      - the final GDS, with the SRAMs and, at the top, the partitions merged in
    * - abstract
      - ``LEVEL.lef``
-     - outline, pins and obstructions, from ``write_abstract_lef``
+     - outline, pins and obstructions, from ``write_abstract_lef``, and the antenna areas behind each pin
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - each written in an OpenSTA session with only its corner loaded, from the netlist and that corner's SPEF
@@ -367,6 +368,15 @@ The timing models are written in OpenSTA from the level's netlist and each corne
 partition's netlist and extraction at each of its four instances. The model writer leaves the constraints'
 derates out of every arc, so the modem top applies its own OCV to them. Their clock pin has no driver, and the level above adds the source latency up to the pin. ``test_mode`` has no arcs,
 because every mode holds it by case analysis.
+
+Each signal pin of an abstract carries the antenna areas that its net reaches inside the block, summed over
+the net in the final database. ``ANTENNAGATEAREA`` counts the gate pins and ``ANTENNADIFFAREA`` the drivers and
+antenna diodes. The cell and SRAM areas are the kit's LEF values, and the top takes each partition pin's areas
+from the partition's abstract. The areas are given without a layer, so that they apply to a wire on any layer
+that reaches the pin. A pin that reaches no gate has no ``ANTENNAGATEAREA``.
+
+The abstracts give no ``ANTENNAPARTIALMETALAREA``. The block's own antenna check covers the wire between a pin
+and the gates behind it, but the modem top's check does not add that wire to its own on the same net.
 
 The partition's own views, which the top's flow and sign-off read, are copies of its hand-off abstract, timing
 views and GDS in ``build/carrier_equalizer/views``. Until the partition is routed, that folder holds views

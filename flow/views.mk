@@ -22,6 +22,10 @@ views_netlists_carrier_equalizer = VIEWS_NETLISTS=$(views_work)/carrier_equalize
 views_netlists_equalizer = VIEWS_NETLISTS="$(views_work)/carrier_equalizer.v $(views_work)/equalizer.v" \
 	VIEWS_PARTITION=carrier_equalizer VIEWS_PARTITION_SPEF=$(views_home)/carrier_equalizer/carrier_equalizer_$$corner.spef
 
+# The top's database may hold the partition from an abstract without antenna data, so the antenna step and
+# the check take the partition's areas from its hand-off abstract
+views_block_lef_equalizer = VIEWS_BLOCK_LEF=$(views_home)/carrier_equalizer/carrier_equalizer.lef
+
 # One session, its log named by the third argument
 views_session = cd $(views_logs) && $(4) VIEWS_DESIGN=$(1) VIEWS_DIR=$(views_home)/$(1) VIEWS_DB=$(call views_results,$(1))/6_final.odb \
 	$(views_libs_$(1)) $(or $(5),openroad) -no_init -no_splash -threads 3 -exit $(PROJECT)/$(2) > $(views_logs)/$(1)_$(3).log 2>&1 \
@@ -29,7 +33,8 @@ views_session = cd $(views_logs) && $(4) VIEWS_DESIGN=$(1) VIEWS_DIR=$(views_hom
 
 views_check = openroad -python -no_splash -exit flow/views/check_views.py --design $(1) --views $(2) --logs $(5) \
 	--odb $(call views_results,$(1))/6_final.odb --tech-lef $(call views_kit,KIT_TECH_LEF) --arcs $(3) \
-	--budget $(6) --bare test_mode --insertion-limit clk=4.6 > $(views_logs)/check_$(1)$(4).log 2>&1
+	--budget $(6) --bare test_mode --insertion-limit clk=4.6 $(views_given_$(1)) > $(views_logs)/check_$(1)$(4).log 2>&1
+views_given_equalizer = --block-lef $(views_home)/carrier_equalizer/carrier_equalizer.lef
 views_arcs_carrier_equalizer = 'in_*' 'out_*' 'coef_*' 'acc_*' 'err_*' 'cfg_*'
 views_arcs_equalizer = 'c*_in_*' 'c*_out_*' 'reg_*'
 
@@ -55,6 +60,8 @@ handoff-views-%:
 	done
 	$(call views_session,$*,flow/views/physical.tcl,physical,VIEWS_TECH_LEF=$(call views_kit,KIT_TECH_LEF) \
 		VIEWS_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules VIEWS_WORK=$(views_work))
+	$(call views_session,$*,flow/views/antenna.py,physical_antenna,VIEWS_TECH_LEF=$(call views_kit,KIT_TECH_LEF) \
+		$(views_block_lef_$*),openroad -python)
 	for corner in $(views_corners); do \
 		$(call views_session,$*,flow/hooks/views.tcl,$$corner,VIEWS_CORNER=$$corner \
 			VIEWS_SDC=$(PROJECT)/flow/constraints/$*.views.sdc $(views_netlists_$*),sta); \
@@ -77,9 +84,10 @@ views: handoff-views-equalizer
 
 # The check must reject the partition's case for an empty netlist, no GDS or SPEF, a timing model without
 # arcs, the slow clock to output in the fast model, an abstract of the wrong size, a pin on the wrong layer, an
-# obstruction layer left out, a port without an arc in OpenSTA, a setup constraint over the input budget, an
-# insertion over the limit or unlike the session's report and a minimum insertion above the maximum, and the
-# top's case for a timing model without a cell
+# obstruction layer left out, an input without its gate area, an output's diffusion area unlike the database's,
+# a port without an arc in OpenSTA, a setup constraint over the input budget, an insertion over the limit or
+# unlike the session's report and a minimum insertion above the maximum, and the top's case for a timing model
+# without a cell
 views_bad_log = $(views_logs)/check_$(1)_bad.log
 views_case := tests/cases/views
 views-bad:
@@ -97,6 +105,10 @@ views-bad:
 	grep -q "^FAIL  carrier_equalizer.lef read back: every pin on its edge and layer, 1 not: out_valid Metal2" \
 		$(call views_bad_log,carrier_equalizer)
 	grep -q "^FAIL  carrier_equalizer.lef read back: obstructions .*, but Metal4 has none$$" $(call views_bad_log,carrier_equalizer)
+	grep -q "^FAIL  carrier_equalizer.lef read back: ANTENNAGATEAREA on every pin that reaches a gate (1, .*), 1 without: in_valid$$" \
+		$(call views_bad_log,carrier_equalizer)
+	grep -q "^FAIL  carrier_equalizer.lef read back: ANTENNADIFFAREA on every output (1, .*), 1 unlike the database: out_valid 0.5 against" \
+		$(call views_bad_log,carrier_equalizer)
 	grep -q "^FAIL  carrier_equalizer_typ.lib in OpenSTA: 0 of 3 ports with an arc or a constraint, none on clk in_valid out_valid" \
 		$(call views_bad_log,carrier_equalizer)
 	grep -q "^FAIL  carrier_equalizer_slow.lib in OpenSTA: ports in_\* (1) meet 3.5 ns outside" $(call views_bad_log,carrier_equalizer)

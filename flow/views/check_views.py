@@ -18,6 +18,7 @@ PIN_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal2", "south": "M
 # The model and the timer's report of the views session both give the insertion to 10 fs, and both come from
 # the same extraction and libraries, so anything beyond rounding is a fault of the model
 INSERTION_TOLERANCE = 0.005
+AREA_TOLERANCE = 1e-5  # the abstract gives antenna areas to 0.00001 um2
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
 
 parser = argparse.ArgumentParser()
@@ -30,6 +31,8 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--budget", nargs="*", default=[], help="PATTERN=NS, the late delay outside the matching ports")
 parser.add_argument("--bare", nargs="*", default=[], help="ports that may have no arc, held by case analysis")
 parser.add_argument("--insertion-limit", nargs="*", default=[], help="CLOCK=NS, the largest insertion delay")
+parser.add_argument("--block-lef", nargs="*", default=[], help="abstracts of hard blocks whose database masters "
+                    "have no antenna data")
 arguments = parser.parse_args(sys.argv[1:])
 
 failures = 0
@@ -296,6 +299,60 @@ if master is not None:
         check(bool(used) and not bare, f"{design}.lef read back: obstructions over the block's routing on "
               f"{' '.join(sorted(used))}" + (f", but {'; '.join(bare)}" if bare else ""))
 
+
+    # Antenna areas behind every pin, summed over the database's net and set against OpenROAD's reading of the
+    # abstract. A database master without data takes it from the abstract that the block was given.
+    def largest(entries):
+        return max((area for area, _ in entries), default=None)
+
+    def pin_areas(mterm):
+        given = library_db.findMaster(mterm.getMaster().getName()) if mterm.getMaster().isBlock() else None
+        for candidate in [mterm] + ([given.findMTerm(mterm.getName())] if given else []):
+            gate = largest(candidate.getDefaultAntennaModel().getGateArea()) if candidate.hasDefaultAntennaModel() \
+                else None
+            diff = largest(candidate.getDiffArea())
+            if gate is not None or diff is not None:
+                return gate, diff
+        return None, None
+
+    for path in arguments.block_lef:
+        check(os.path.isfile(path), f"{design}.lef read back: the hard block abstract {os.path.basename(path)} read")
+        if os.path.isfile(path):
+            odb.read_lef(library_db, path)
+    if block is None:
+        check(False, f"{design}.lef read back: antenna areas compared with no database")
+    else:
+        expected = {}
+        unknown = []
+        for bterm in block.getBTerms():
+            if bterm.getName() not in signals:
+                continue
+            gate_total = diff_total = 0.0
+            for iterm in bterm.getNet().getITerms() if bterm.getNet() else []:
+                gate, diff = pin_areas(iterm.getMTerm())
+                if iterm.getMTerm().getIoType() in ("INPUT", "INOUT") and gate is None and diff is None:
+                    unknown.append(f"{bterm.getName()} at {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+                gate_total += gate or 0.0
+                diff_total += diff or 0.0
+            expected[bterm.getName()] = (gate_total, diff_total)
+        check(not unknown, f"{design}.lef read back: every input behind a pin has antenna data in the database"
+              + (f", {len(unknown)} not: {'; '.join(unknown[:4])}" if unknown else ""))
+        found = {name: (largest(mterm.getDefaultAntennaModel().getGateArea()) if mterm.hasDefaultAntennaModel()
+                        else None, largest(mterm.getDiffArea())) for name, mterm in signals.items()}
+        outputs = sorted(name for name in expected if signals[name].getIoType() == "OUTPUT")
+        gated = sorted(name for name, areas in expected.items() if areas[0] > 0)
+        for kind, index, scope, needed in (("ANTENNAGATEAREA", 0, "pin that reaches a gate", gated),
+                                           ("ANTENNADIFFAREA", 1, "output", outputs)):
+            without = [name for name in needed if found[name][index] is None]
+            unlike = [f"{name} {found[name][index] or 0:g} against {expected[name][index]:g}" for name in sorted(expected)
+                      if abs((found[name][index] or 0.0) - expected[name][index]) > AREA_TOLERANCE
+                      and name not in without]
+            values = [expected[name][index] for name in needed]
+            check(bool(signals) and not without and not unlike,
+                  f"{design}.lef read back: {kind} on every {scope} ({len(needed)}"
+                  + (f", {min(values):.4f} to {max(values):.4f} um2)" if values else ")")
+                  + (f", {len(without)} without: {' '.join(without[:6])}" if without else "")
+                  + (f", {len(unlike)} unlike the database: {'; '.join(unlike[:4])}" if unlike else ""))
 
 # TIMING MODEL READ BACK
 def tcl_list(values):

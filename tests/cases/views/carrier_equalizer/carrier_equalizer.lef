@@ -20,6 +20,7 @@ MACRO carrier_equalizer
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.5 ;
     PORT
       LAYER Metal2 ;
         RECT  1500.2 300.3 1500.8 300.9 ;
