@@ -227,6 +227,7 @@ signoff:
 	$(MAKE) views; echo "views exit status $$?"
 	$(MAKE) -k checks; echo "own checks exit status $$?"
 	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"
+	$(MAKE) rc-breakdown-carrier_equalizer rc-breakdown-equalizer; echo "RC error by cause exit status $$?"
 	$(call kit_sums,$(BUILD)/kit_after.sha256)
 	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
 		|| echo "FAIL  kit files changed during the run"

@@ -58,7 +58,8 @@ R3 starts from P9's tree. Global route is the flow's, without its own repair and
 it: the scaled estimate, ``repair_design``, two rounds of ``repair_timing`` each on a freshly scaled estimate,
 antenna repair, the trunk guides with a via guide at each riser's foot (R2), then the usual detailed route. The
 layer RC and model are those that ``flow/layer_rc.py`` fitted on P9 and T9, written into the run's own folder
-and not into ``flow/``, and the run used 4 threads.
+and not into ``flow/``, and the run used 4 threads. The hooks are those of commit 913a4d3. The flow took them
+up later in changed form (release 1.1 record).
 
 ::
 

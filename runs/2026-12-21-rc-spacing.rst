@@ -7,10 +7,10 @@ half-perimeter, were the worst estimated: 37.7% within 10% against 50.8% for the
 coupling share of 13% to 63% (10th to 90th percentile, median 38%). A spacing rule on those nets should
 bound their coupling and with it the spread.
 
-R4 starts from P9's tree. ``flow/hooks/rc_spacing.tcl``, run before global route in place of
-``grt_margin.tcl`` (which it sources), gives the nets over ``SPACING_LEAST_LENGTH`` (200 um) of half-perimeter
-a non-default rule of double spacing on Metal2 to Metal5 at the default width; clock nets keep the default
-rule. The layer RC is the flow's (R1), and the run used 4 threads.
+R4 starts from P9's tree. The hook ``flow/hooks/rc_spacing.tcl`` of commit 913a4d3, since taken out of the
+flow, ran before global route in place of ``grt_margin.tcl`` (which it sources). It gives the nets over
+``SPACING_LEAST_LENGTH`` (200 um) of half-perimeter a non-default rule of double spacing on Metal2 to Metal5 at
+the default width; clock nets keep the default rule. The layer RC is the flow's (R1), and the run used 4 threads.
 
 ::
 

@@ -84,12 +84,19 @@ export CLOCK_MEMORY_LEAD = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-export GRT_SETUP_MARGIN = 0.00
+# Repair on the estimate scaled by track usage, in place of the stage's own repair and antenna repair. The
+# margin is that estimate's optimism against extraction at the worst endpoint (run R6: 0.196 ns).
+export GRT_SETUP_MARGIN = 0.20
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
+export CONGESTION_REPAIR_ROUNDS = 4
 # The memories' read data pins drive wires of up to 300 um. Repaired to the estimate alone, sign-off's
 # extraction found up to 83 fF on them against the pins' 64 fF, so repair keeps a quarter of every limit in hand.
 export CAP_MARGIN = 25
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
+export CONGESTION_POST_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl
 
 # FINISH
 # Decap and fill cells after detailed routing, no metal density fill

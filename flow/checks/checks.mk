@@ -107,8 +107,9 @@ rc_routed_odb = $(or $(RC_ROUTED_ODB),$(call routed_odb,$(1)))
 rc_libs = $(call corner_libs,SLOW) $(partition_slow_lib)
 # Sign-off's capacitance scale at its slow corner, which the flow's slow corner also takes
 RC_SCALE ?= 1.12
-# 1 where the flow repairs global route on the estimate scaled by track usage (flow/hooks/rc_congestion.tcl)
-RC_CONGESTION ?= 0
+# The flow's own estimate from global route on, scaled by track usage (flow/hooks/rc_congestion.tcl); 0 reads
+# the layer RC alone
+RC_CONGESTION ?= 1
 rc_session = RC_MODE=$(2) RC_ODB=$(3) RC_SDC=$(basename $(3)).sdc RC_LIBS="$(rc_libs)" RC_SCALE=$(RC_SCALE) \
 	RC_CONGESTION=$(RC_CONGESTION) RC_TCL=$(4) \
 	RC_RULES=$(RCX_RULES) RC_TECH_LEF=$(call kit,KIT_TECH_LEF) RC_NETS=$(CHECKS)/rc/$(1)/lengths.txt RC_OUTPUT=$(CHECKS)/rc/$(1)/$(5).txt \
@@ -215,4 +216,27 @@ checks: cell-count floorplan-check-final check-outline check-flat-timing check-c
 
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
-	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad
+	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad rc-breakdown-bad
+
+# RC ERROR BY CAUSE
+# An analysis of check-rc's output, not a check. It reads the two databases that check-rc read, its extracted
+# and estimated lists and its extracted SPEF in $(CHECKS)/rc/<level>, and writes breakdown.txt and nets.txt to
+# its own folder under RC_BREAKDOWN_OUT. It fails on a missing input or a line that it can't read.
+RC_BREAKDOWN_OUT ?= $(CHECKS)/rc_breakdown
+rc_breakdown = mkdir -p $(RC_BREAKDOWN_OUT)/$(1); \
+	$(CHECK_PYTHON) flow/checks/rc_breakdown.py --level $(1) --routed-odb $(call rc_routed_odb,$(1)) \
+	--grt-odb $(call rc_grt_odb,$(1)) --extracted $(CHECKS)/rc/$(1)/extracted.txt --estimated $(2) \
+	--spef $(CHECKS)/rc/$(1)/extracted.spef --out $(RC_BREAKDOWN_OUT)/$(1) > $(RC_BREAKDOWN_OUT)/$(1)/$(3).log 2>&1
+
+rc-breakdown-%:
+	@test -f "$(call rc_routed_odb,$*)" || { echo "FAIL  $* has no routed database"; exit 1; }
+	@test -f "$(call rc_grt_odb,$*)" || { echo "FAIL  $* has no global-route database"; exit 1; }
+	$(call rc_breakdown,$*,$(CHECKS)/rc/$*/estimated.txt,breakdown); status=$$?; \
+		grep -v "^\[\|^swig\|^$$" $(RC_BREAKDOWN_OUT)/$*/breakdown.log; exit $$status
+
+# An estimated list with a line cut short
+.PHONY: rc-breakdown-bad
+rc-breakdown-bad:
+	$(call rc_breakdown,carrier_equalizer,tests/cases/checks/rc_breakdown_bad.txt,breakdown_bad); test $$? -eq 1
+	grep "^FAIL" $(RC_BREAKDOWN_OUT)/carrier_equalizer/breakdown_bad.log
+	grep -q "^FAIL  .*rc_breakdown_bad.txt has a line that can't be read" $(RC_BREAKDOWN_OUT)/carrier_equalizer/breakdown_bad.log

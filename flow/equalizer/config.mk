@@ -101,13 +101,19 @@ export HOLD_SLACK_MARGIN = 0.15
 # and a run with one gives the partition's planned insertion, least and most, as PARTITION_CLOCK_INSERTION.
 
 # GLOBAL ROUTE
-# The router's estimate reads the register file's read path 0.4 to 0.5 ns better than extraction, so
-# global route repairs with a margin
-export GRT_SETUP_MARGIN = 0.30
+# The scaled estimate's optimism against extraction at the worst endpoint, the register file's read path
+# (run R7, read with the 30% floor of flow/hooks/rc_congestion.tcl: 0.185 ns)
+export GRT_SETUP_MARGIN = 0.20
 # Sign-off extraction found slew and load over their limits on long spine nets that passed on the router's estimate
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/top_grt.tcl
+# Repair on the estimate scaled by track usage, in place of the stage's own repair and antenna repair
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
+export CONGESTION_REPAIR_ROUNDS = 4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
 
 # FINISH
 export USE_FILL = 1

@@ -1,6 +1,8 @@
 # The global router takes the clock trunk to Metal3 like any other net. Its two nets (root to centre, and
 # centre to the taps) get new guides instead: a via stack from Metal1 to Metal5 over each pin, a Metal4
-# riser from the root's row to the trunk row, and one Metal5 run along the trunk row.
+# riser from the root's row to the trunk row, and one Metal5 run along the trunk row. A reader of these guides
+# joins the riser to the run only through a via guide at the riser's foot; without it the estimate lost the
+# root net's wire (run P9: 0.016 pF at the root buffer against 0.158 pF extracted).
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
@@ -35,6 +37,7 @@ foreach name {clock_root_net clock_trunk_1_0_net} {
         }
         if {$y != $row} {
             ::guide_add $net $tech Metal4 $x $row [expr {$x + $gcell}] [expr {$y + $gcell}] Metal5
+            ::guide_add $net $tech Metal4 $x $row [expr {$x + $gcell}] [expr {$row + $gcell}] Metal5
         }
     }
     ::guide_add $net $tech Metal5 $west $row [expr {$east + $gcell}] [expr {$row + $gcell}] Metal5

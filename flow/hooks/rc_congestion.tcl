@@ -164,8 +164,12 @@ proc ::congestion_parasitics {work scales} {
             set key [string map {\\ {}} $net]
             set net ""
             set target [expr {[dict exists $estimate $key] ? [dict get $estimate $key] * 1e12 : $wire}]
+            # The model is linear in usage, and in nearly empty cells its base alone would take a net below the
+            # capacitance that a wire keeps without neighbours, to the layers and the substrate. A net is
+            # therefore lowered by 30% at most (run R7: the register file's read multiplexer net _0436_ cut to
+            # 0.048 pF, against 0.072 pF extracted and 0.085 pF from the layer values).
             if {[dict exists $added $key] && $target > 0} {
-                set change [expr {min(1.0, max(-0.5, [dict get $added $key] * $scale / $target))}]
+                set change [expr {min(1.0, max(-0.3, [dict get $added $key] * $scale / $target))}]
                 set target [expr {$target * (1 + $change)}]
                 if {$change > 0} { incr raised } elseif {$change < 0} { incr lowered }
             }
