@@ -193,7 +193,15 @@ dict for {name net} $changed_nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
-if {[dict size $changed_nets]} {
+# Incremental global route can also drop the wires of nets that repair only looked at (R6: after five nets over
+# their load limit that the second round could not mend), so the router runs whenever a wire is missing
+set bare 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr bare }
+}
+puts "eco: $bare nets without wires after global route"
+if {$bare} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
     if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
     detailed_route {*}$route_args
