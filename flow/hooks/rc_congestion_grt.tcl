@@ -18,6 +18,12 @@ proc ::congestion_reroute {report} {
 }
 
 # DESIGN REPAIR
+# Load and slew limits hold on the layer values' estimate and on the scaled one, since either can read a net
+# low. On the scaled one alone a lane memory's read data pin came out at 0.07 pF extracted against its 0.06 pF
+# limit (R6), where the layer values with CAP_MARGIN had kept it in (P10).
+estimate_parasitics -global_routing
+repair_design_helper
+::congestion_reroute congestion_post_repair_design_layer
 ::congestion_parasitics $work $scales
 repair_design_helper
 ::congestion_reroute congestion_post_repair_design
