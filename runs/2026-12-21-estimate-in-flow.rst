@@ -179,10 +179,16 @@ The first round's database had none, and the round's ``repair_design`` had looke
 load limit that it could not mend. Commit cf8f6b7 routes whenever a net with two or more pins has no wire and
 logs their count. R6's result in the table is the first round's, as the second round extracted it.
 
+Both rounds' extraction also found a lane memory's read data pin over its load limit,
+``g_lane[0].u_memory.u_macro/B_DOUT[9]`` at 0.07 pF against 0.06 pF, among five nets that ``repair_design``
+reported and could not mend on the routed database. P10 had kept these nets in at global route with the layer
+values and ``CAP_MARGIN``. From commit 3321375 the global-route stage repairs load and slew on the layer values'
+estimate first and then on the scaled one.
+
 Not checked
 -----------
 
-* The margins of 0.20 ns and the 30% floor were not run end to end before the release 1.1 run; the floor was
-  read on R6 and R7 only.
+* The margins of 0.20 ns, the 30% floor and the design repair on both estimates were not run end to end before
+  the release 1.1 run; the floor was read on R6 and R7 only.
 * R7 read the partition's P10 views, and neither run went through sign-off or the hand-off views.
 * The held-out runs P6 and T5 were read with the floor of 50%.

@@ -241,7 +241,8 @@ run did not reach the stage that gives the figure.
      - `estimate by track usage <2026-12-21-rc-congestion.rst>`_
    * - R4
      - carrier_equalizer
-     - detailed route from P9's tree, double spacing on long nets, stopped
+     - detailed route from P9's tree, double spacing on long nets; stopped in detailed routing, so its
+       correlation and slack were never measured
      - -
      - -
      - -
@@ -279,6 +280,27 @@ run did not reach the stage that gives the figure.
      - 0
      - 166,938 (+ partitions and SRAM)
      - `release run <2026-12-21-release.rst>`_
+   * - R6
+     - carrier_equalizer
+     - repair stage from P10's tree, estimate scaled by track usage in the flow; stopped in the repair stage's
+       second round (unrouted nets, fixed in cf8f6b7)
+     - -0.147 (own extraction); +0.040 after the first round
+     - -5.27
+     - +0.050 (fast)
+     - 0
+     - 0
+     - -
+     - `estimate in the flow <2026-12-21-estimate-in-flow.rst>`_
+   * - R7
+     - equalizer
+     - repair stage from T10's tree, estimate scaled by track usage in the flow, partition views of P10
+     - +0.076 (own extraction); +0.075 after repair
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - -
+     - `estimate in the flow <2026-12-21-estimate-in-flow.rst>`_
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
 
@@ -337,3 +359,15 @@ routed database, after repair it is sign-off's.
      - not run
      - +0.076
      - not run
+   * - R6
+     - 56.1% of 2,008
+     - 0.196
+     - not run
+     - -0.147
+     - +0.040 (first round)
+   * - R7
+     - 55.0% of 1,894
+     - 0.224 (0.185 read with the 30% floor)
+     - not run
+     - +0.076
+     - +0.075
