@@ -260,11 +260,16 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
        ``hooks/top_cts.tcl`` with ``top_clock_report.tcl``, balance the branches, read the constraints again
        and repair.
    * - global route
-     - ``GRT_SETUP_MARGIN`` 0 in the partition and 0.30 at the top. Repair keeps ``CAP_MARGIN`` 25% in the
-       partition, 40% at the top, and ``SLEW_MARGIN`` 30% at the top.
-     - ``hooks/grt_margin.tcl`` sets the margin. ``hooks/partition_trunk_guides.tcl`` keeps the partition's
-       trunk on Metal5. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5 and TopMetal1, places antenna
-       diodes at the partitions' pins and balances the clock again on the global routes.
+     - ``GRT_SETUP_MARGIN`` 0.20 at both levels. Repair keeps ``CAP_MARGIN`` 25% in the partition, 40% at the
+       top, and ``SLEW_MARGIN`` 30% at the top. ``SKIP_INCREMENTAL_REPAIR`` and ``SKIP_ANTENNA_REPAIR`` hand
+       both repairs to the hook, which scales the estimate by ``CONGESTION_CAPACITANCE_SCALE`` at each corner
+       and repairs timing in at most ``CONGESTION_REPAIR_ROUNDS`` rounds less one.
+     - ``hooks/grt_margin.tcl`` sets the margin. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5 and
+       TopMetal1, places antenna diodes at the partitions' pins and balances the clock again on the global
+       routes. ``hooks/rc_congestion_grt.tcl`` repairs load and slew on the layer values and then on the
+       scaled estimate, repairs timing on the scaled estimate, repairs antennas, runs
+       ``hooks/partition_trunk_guides.tcl`` in the partition (``CONGESTION_POST_TCL``), which keeps the
+       trunk on Metal5, and reports the stage on the scaled estimate.
    * - detailed route
      - the stock settings
      - none

@@ -558,15 +558,15 @@ showed against extraction, and the project's margin check reads the gaps again o
 * Synthesis times neither wires nor a clock tree, and at both levels it reads about 1.3 ns more slack than
   sign-off. ABC's area script does not read its delay target, so the margin only sets what synthesis's own
   timing must keep.
-* The partition keeps no margin at global route, where its slack already lies below sign-off's. That holds only
-  because the repair stage closes the gap afterwards. The correlation check reads the same global route
-  0.456 ns more optimistic than the routed database before the repair stage (P9), which stays in the pending
-  list.
-* The top's register file read path read 0.4 to 0.5 ns better at global route than extracted (T5), so the top
-  keeps 0.30 ns there.
-* Closure at both levels rests on the repair stage, which repairs the routed database against its own
-  extraction at sign-off's capacitance scale with a 0.05 ns setup and a 0.02 ns hold margin. It took P9 from
-  -0.665 ns to +0.018 ns and T9 from -0.033 ns to +0.038 ns.
+* From global route on, the flow times on the estimate scaled by track usage. Each level's global-route margin
+  is that estimate's optimism at its worst endpoint, measured on a rebuild of the release 1.0 layouts: 0.196 ns in
+  the partition (R6) and 0.185 ns at the top (R7, with the 30% floor of the scaled estimate), so 0.20 ns at both.
+* The partition's global-route repair stops at about +0.05 ns on the paths from ``u_input.run`` through its
+  fanout tree into the correlators, short of the margin, so the repair stage still takes those paths the rest
+  of the way. Replicating the register in each lane would lift them, and is an RTL change.
+* The repair stage repairs the routed database against its own extraction at sign-off's capacitance scale with
+  a 0.05 ns setup and a 0.02 ns hold margin. Release 1.0 rested on it for 0.705 ns in the partition (P10, from
+  -0.665 to +0.040 ns); the estimate in the flow leaves it the share given in the runs table.
 
 Port budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
