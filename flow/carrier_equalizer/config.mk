@@ -91,9 +91,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
-# The memories' read data pins drive wires of up to 300 um. Repaired to the estimate alone, sign-off's
-# extraction found up to 83 fF on them against the pins' 64 fF, so repair keeps a quarter of every limit in hand.
-export CAP_MARGIN = 25
+# The memories' read data pins drive wires of up to 300 um, and sign-off's extraction found 70.5 fF on one
+# where the global route's estimate gave 47.9 fF, against the pin's 64 fF (release run of 3321375). Repair
+# therefore keeps 45% of every limit in hand, 35 fF on these pins. Every standard cell allows 0.3 pF or more.
+export CAP_MARGIN = 45
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
 export CONGESTION_POST_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl
