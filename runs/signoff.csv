@@ -6,10 +6,10 @@ carrier_equalizer,core_area_um2,856128
 carrier_equalizer,die_area_um2,903662
 carrier_equalizer,excepted_endpoints,0
 carrier_equalizer,exceptions,4
-carrier_equalizer,hold_slack_ns,0.051689
+carrier_equalizer,hold_slack_ns,0.059112
 carrier_equalizer,period_ns,7.273
 carrier_equalizer,power_mw,25.9549
-carrier_equalizer,setup_slack_ns,0.018441
+carrier_equalizer,setup_slack_ns,0.196417
 carrier_equalizer,synth_cells,16943
 carrier_equalizer,timed_endpoints,12318
 carrier_equalizer,wire_length_um,900097
