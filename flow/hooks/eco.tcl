@@ -201,12 +201,21 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr bare }
 }
 puts "eco: $bare nets without wires after global route"
-if {$bare} {
-    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
-    if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+if {$bare} { detailed_route {*}$route_args }
+
+# ANTENNAS
+# Check and repair repeat, as in the stock detailed route step. A diode that the router joins above the
+# violating layer does not help, and one Metal2 violation at the top took a second pass (release run of eede9ea).
+set limit [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
+set pass 0
+while {[check_antennas] && $pass < $limit} {
+    repair_antennas
     detailed_route {*}$route_args
-    if {[repair_antennas]} { detailed_route {*}$route_args }
+    incr pass
 }
+puts "eco: $pass rounds of antenna repair"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
