@@ -232,3 +232,4 @@ signoff:
 	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
 		|| echo "FAIL  kit files changed during the run"
 	grep -h "^SIGNOFF" $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log
+	test $$(cat $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log | grep -c "^SIGNOFF PASS") -eq 2

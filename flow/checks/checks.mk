@@ -133,7 +133,8 @@ rc-%:
 	$(call rc_session,$*,estimate,$(call rc_grt_odb,$*),$(call rc_tcl,$*),estimated)
 	$(call rc_compare,$*,estimated)
 
-# Layer capacitance far too high in the estimate
+# Layer capacitance far too high in the estimate, read with the layer RC alone
+check-rc-bad: RC_CONGESTION = 0
 check-rc-bad:
 	mkdir -p $(CHECKS)/rc/carrier_equalizer
 	test -f $(CHECKS)/rc/carrier_equalizer/extracted.txt || $(MAKE) --no-print-directory rc-carrier_equalizer || true
