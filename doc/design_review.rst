@@ -248,9 +248,10 @@ review's findings.
 State at the release run
 ------------------------
 
-The release run, ``make signoff`` from a clean checkout of commit 605ba12 (runs P10 and T10), ran every bench
+Release 1.1's run of commit eede9ea (runs P12 and T12), ``make signoff`` from a clean checkout, ran every bench
 run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
-above name. All of them passed, with 27 of 30 top mutants caught, so the states above hold for the released
-design. Both levels gave
-SIGNOFF PASS. The design is not signed off by its own definition, because the project's RC correlation check
-fails (``signoff/pending``).
+above name. All of them passed, with 27 of 30 top mutants and 18 of 20 partition control mutants caught, so
+the states above hold for the design of release 1.1. The partition gave SIGNOFF PASS and the top SIGNOFF FAIL
+on one antenna violation of the repair stage, which commit 17ccf87 addresses. The design is not signed off by
+its own definition, because the project's RC correlation check misses its per-net target
+(``signoff/pending``).

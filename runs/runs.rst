@@ -301,6 +301,47 @@ run did not reach the stage that gives the figure.
      - 0
      - -
      - `estimate in the flow <2026-12-21-estimate-in-flow.rst>`_
+   * - P11
+     - carrier_equalizer
+     - release run of 3321375, sign-off, SIGNOFF FAIL (three memory pins over their load limit)
+     - +0.196 (extracted)
+     - 0.00
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 355,739 (+ 192,533 SRAM)
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - T11
+     - equalizer
+     - release run of 3321375, repair stage; sign-off stopped
+     - +0.155 (own extraction)
+     - 0.00
+     - +0.124 (fast)
+     - 0
+     - 0
+     - -
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - P12
+     - carrier_equalizer
+     - release run of eede9ea, sign-off, SIGNOFF PASS
+     - +0.188 (extracted)
+     - 0.00
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 355,875 (+ 192,533 SRAM)
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - T12
+     - equalizer
+     - release run of eede9ea, sign-off, SIGNOFF FAIL (one antenna violation)
+     - +0.060 (extracted)
+     - 0.00
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 168,113 (+ partitions and SRAM)
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
 
@@ -371,3 +412,15 @@ routed database, after repair it is sign-off's.
      - not run
      - +0.076
      - +0.075
+   * - P12
+     - 55.2% of 2,049
+     - 0.097
+     - -0.055 (synthesis)
+     - +0.188
+     - +0.188
+   * - T12
+     - 55.3% of 1,913
+     - 0.102
+     - +0.070 (synthesis)
+     - +0.061
+     - +0.060

@@ -1,22 +1,24 @@
 # Four-carrier LMS equalizer
 
-Version 1.0.
+Version 1.1.
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
 modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
 equalizer in the hardened partition `carrier_equalizer`, placed four times. The top level `equalizer` holds the
 time-shared coefficient update engine with its master coefficient memory, the mean-square-error monitors and
-the register port. The design has 9 SRAM macros and 99,914 placed standard cells over both levels (decap,
-fill and antenna cells apart), against about 80,000 planned (record of the release run).
+the register port. The design has 9 SRAM macros and 100,140 placed standard cells over both levels (decap,
+fill and antenna cells apart), against about 80,000 planned.
 
-![Routed top level, run T9, which T10 repeats with decap in the fill](runs/equalizer_routed.png)
+![Routed top level, run T12](runs/equalizer_routed.png)
 
-The release run is `make signoff` from a clean checkout of commit 605ba12 in an empty build folder (runs P10
-and T10, `runs/2026-12-21-release.rst`). It gives SIGNOFF PASS at both levels. The design is still not signed
-off by the specification's definition, because one of the project's own checks fails in that run: the RC
-correlation after global route (`signoff/pending`, below). `signoff run --release` on the release run's
-databases also gives SIGNOFF PASS at both levels, because the command does not judge the project's own rows in
-`signoff/pending`.
+Release 1.1 puts the global route's estimate scaled by track usage into the flow, so that the flow's timing
+after global route predicts the routed block (record `runs/2026-12-21-release-1.1.rst`). Its release run is
+`make signoff` from a clean checkout of commit eede9ea in an empty build folder (runs P12 and T12).
+In that run the partition gives SIGNOFF PASS and the top SIGNOFF FAIL on one antenna violation that the
+repair stage left. Commit 17ccf87 repeats the repair stage's antenna check and repair, and its release run
+(P13, T13) follows. The design is not signed off by the specification's definition, because the top's antenna
+item fails and the project's RC check misses its per-net target (`signoff/pending`). The run went through
+every check, so the figures below stand for P12 and T12.
 
 ## Targets and results
 
@@ -25,28 +27,43 @@ of earlier stages are the flow's estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.040 ns, hold +0.052 ns (fast), extracted | P10 |
-| Clock `clk`, top | as above | setup +0.038 ns, hold +0.047 ns (fast), extracted | T10 |
-| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T10 |
-| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T10 |
-| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T10 |
-| Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2; 22,444 placed | P10 |
-| Top size | about 10,000 cells | 7,960 after synthesis; 10,138 placed, and 99,914 with the four partitions | T10 |
-| Utilization in partitions | 54% | 53.6% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 64.0%) | P10 |
-| Channels between partitions | at most 20 um | 10.24 um | T10 |
-| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 602.12 um | T10 |
-| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T10 |
-| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | T10 |
-| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | 2.485 to 2.808 ns over both levels, skew 0.323 ns (own flat check, slow with derates); sign-off at the top: latency 2.407 ns, skew 0.284 ns, worst clock pin slew 72.5 ps | T10 |
-| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.19 mV (0.099%), top 3.44 mV (0.287%) | P10, T10 |
-| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | partition 47.0% and 0.654 ns, top 37.7% and 0.285 ns at the flow's slow corner (missed, three attempts; the run's own check read 0.456 and 0.047 ns at nominal capacitance, record R2) | P10, T10 |
-| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | every stage within +0.093 ns at both levels, with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0 or 0.30 ns (global route, partition or top) | P10, T10 |
-| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.4%, mutants 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 17 of 20 | P10, T10 |
-| Flat timing over both levels | setup and hold met | setup +0.038 ns (slow), hold +0.047 ns (fast), own extraction at sign-off's capacitance scale | T10 |
-| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T10 |
-| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 19,711 decap and 11,467 fill cells in each partition, 40,769 and 6,606 at the top | P10, T10 |
-| Power | none set | partition 25.97 mW, top with four partitions 120.5 mW; leakage 18.8 uW a partition and 109.3 uW for the block, mostly the decap's (sign-off's typical corner) | P10, T10 |
-| Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS at both levels; RC correlation fails | P10, T10 |
+| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.188 ns, hold +0.059 ns (fast), extracted | P12 |
+| Clock `clk`, top | as above | setup +0.060 ns, hold +0.117 ns (fast), extracted | T12 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T12 |
+| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T12 |
+| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T12 |
+| Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2; 22,487 placed | P12 |
+| Top size | about 10,000 cells | 7,960 after synthesis; 10,192 placed, and 100,140 with the four partitions | T12 |
+| Utilization in partitions | 54% | 53.6% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 64.1%) | P12 |
+| Channels between partitions | at most 20 um | 10.24 um | T12 |
+| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 602.12 um | T12 |
+| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T12 |
+| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | T12 |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | insertion at most 2.825 ns, skew 0.371 ns over both levels (own flat check, slow with derates); sign-off at the top: latency 2.389 ns, skew 0.342 ns, worst clock pin slew 72.6 ps | T12 |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.25 mV (0.104%), top 3.23 mV (0.269%) | P12, T12 |
+| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | WNS 0.097 ns (partition) and 0.102 ns (top) from extraction at the flow's slow corner; nets within 10% 55.2% of 2,049 and 55.3% of 1,913 (missed, listed in `signoff/pending`) | P12, T12 |
+| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | every stage within +0.070 ns at both levels, with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0.20 ns (global route) | P12, T12 |
+| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.4%, mutants 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 18 of 20 (17 of 20 at a release, where the partition bench does not count) | P12, T12 |
+| Flat timing over both levels | setup and hold met | setup +0.060 ns (slow), hold +0.059 ns (fast), own extraction at sign-off's capacitance scale | T12 |
+| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T12 |
+| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 19,699 decap and 11,326 fill cells in each partition, 40,684 and 6,631 at the top | P12, T12 |
+| Power | none set | partition 25.95 mW, top with four partitions 120.49 mW; leakage 18.8 uW a partition and 33.9 uW at the top's own cells (sign-off's typical corner) | P12, T12 |
+| Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract | P12, T12 |
+| Sign-off | SIGNOFF PASS at both levels and the own checks passing | partition PASS, top FAIL; RC correlation per net fails | P12, T12 |
+
+### Changes since 1.0
+
+| Figure | 1.0 (P10, T10) | 1.1 (P12, T12) |
+|---|---|---|
+| Global-route WNS, the flow's estimate | partition -0.053 ns, top +0.252 ns | partition +0.285 ns, top +0.163 ns |
+| Repair stage, first extraction | -0.665 ns, -0.033 ns | +0.188 ns, +0.061 ns |
+| Repair stage's share (first extraction to its result) | 0.705 ns, 0.071 ns | none (from +0.188 to +0.188 ns), none (from +0.061 to +0.060 ns) |
+| Global-route WNS less extracted (slow corner) | 0.654 ns, 0.285 ns | 0.097 ns, 0.102 ns |
+| Long nets within 10% of extraction | 47.0%, 37.7% | 55.2% of 2,049, 55.3% of 1,913 |
+| Sign-off setup slack | +0.040 ns, +0.038 ns | +0.188 ns, +0.060 ns |
+| Placed standard cells (partition, top's own, all) | 22,444, 10,138, 99,914 | 22,487, 10,192, 100,140 |
+| Routed wire length | 900,098 um, 1,223,460 um | 899,150 um, 1,222,941 um |
+| `make signoff` from an empty build folder, 8 threads | 2 h 35 min | 2 h 33 min |
 
 ## Layout of the repository
 
@@ -79,14 +96,16 @@ scripts, with NumPy for the layer RC fit.
 | `make early-carrier_equalizer`, `make early-equalizer` | `signoff run --early` on the placed partition and the top's netlist |
 | `make final-LEVEL`, `make eco-LEVEL` | a level to GDS, then the repair stage on its routed database (flow variant `eco`, which sign-off reads) |
 | `make views` | the hand-off views of both levels in `build/views/`, read back by the views check |
-| `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, the project's own checks and their bad inputs, with the kit's checksums before and after (about three hours) |
+| `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, the project's own checks and their bad inputs, the RC error by cause, with the kit's checksums before and after (about two and a half hours) |
 | `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
 | `make checks-bad` | each own check on its bad input, which it must reject |
-| `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl` to OpenRCX on the current routed databases |
+| `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl`, with the track-usage model, to OpenRCX on the current routed databases |
+| `make rc-breakdown-LEVEL` | splits the per-net capacitance error that the RC check leaves by cause (an analysis, not a check) |
 | `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
 
 A full `make signoff` starts with an empty `build/`. Runs use 8 threads (`NUM_CORES`), at which they repeat
-exactly: the release run rebuilt P9 and T9 to the same global-route and repair-stage slacks.
+exactly: release 1.0 rebuilt P9 and T9 to the same global-route and repair-stage slacks, and release 1.1's
+partition came out of two runs with the same figures (P12, P13).
 
 ## Hand-off views
 
@@ -103,24 +122,26 @@ describes them for the modem top's integrator.
 | constraints of every mode | `LEVEL.sdc`, `LEVEL.func.sdc`, `LEVEL.shift.sdc`, `LEVEL.views.sdc` and each mode resolved |
 | manifest | `views.txt` |
 
-In the release run the views check passed 95 items on the partition and 102 on the top, reading the LEF in
-OpenROAD and each Liberty in OpenSTA.
+Each abstract carries the antenna gate and diffusion areas behind every signal pin, summed from the final
+database. In the release run the views check passed 98 items on the partition and 106 on the top,
+reading the LEF in OpenROAD and each Liberty in OpenSTA.
 
 ## Open items
 
-The RTL was frozen at commit 6ae9347. Since then only the text of one assertion has changed (DR-22), and the
-release run is built from commit 605ba12.
+The RTL was frozen at commit 6ae9347. Since then only the text of one assertion has changed (DR-22); release 1.1
+changes only the flow, the checks, the views and the bench.
 
-- RC correlation (`signoff/pending`): with layer RC fitted to extraction, 47.0% of the partition's and 37.7% of
-  the top's nets over 100 um are within 10% of extracted capacitance, against 90%. Per-layer constants cannot
-  reach it, because coupling is 16% to 59% of a net's capacitance (record R1). The setup WNS correlation is
-  also missed once the check times the flow's slow corner (record R2). Closure at both levels rests on the
-  repair stage on the routed database: the partition went from -0.665 to +0.040 ns there and the top from
-  -0.033 to +0.038 ns.
-- OpenROAD's `write_timing_model` drops a hard block's internal clock latency from the `clock_tree_path` arcs
-  that it writes, and every derate (`make views-model-case`, `signoff/pending`). The top's timing views are
-  written from the flat netlist to avoid it, and they carry no derates (`doc/integration.rst`).
+- RC correlation per net (`signoff/pending`): 55.2% of 2,049 of the partition's and 55.3% of 1,913 of the top's nets over 100 um
+  are within 10% of extracted capacitance, against 90%. Three attempts have missed it: layer RC fitted to
+  extraction (R1), the estimate scaled by global-route track usage (R3, R5, now the flow's), and double spacing
+  on long nets (R4). R4 was stopped in detailed routing and was never measured. Coupling to the actual
+  neighbours, which only the detailed route decides, is the main cause for most of the nets still outside
+  (`make rc-breakdown-LEVEL`, release 1.1 record). The WNS part of the target is met at both levels.
+- OpenSTA's `write_timing_model` drops a hard block's internal clock latency from the `clock_tree_path` arcs
+  that it writes, and every derate, also with one corner loaded (`make views-model-case`, `signoff/pending`).
+  The top's timing views are written from the flat netlist to avoid it, and they carry no derates
+  (`doc/integration.rst`).
 - The constraints and two flow hooks source the signoff command's `sdc.tcl` for port budgets that follow the
   built tree and for clock arrivals.
-- `make signoff`'s first own check, `cell-count`, failed in the release run for a folder that did not exist
-  yet; it was fixed in commit a06977c and run again on the release run's databases.
+- The partition's worst paths start at `u_input.run` and the top's at the register file's read multiplexer;
+  replicating `run` in each lane and registering the address decode are RTL changes left for a later release.
