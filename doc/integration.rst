@@ -3,15 +3,14 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the signed-off runs, P9 for the
-partition ``carrier_equalizer`` and T9 for the top, and each names its run. The release run (P10 and T10, a
-clean ``make signoff`` of commit 605ba12) rebuilt both layouts with the same global-route and repair figures
-and decap in the fill. Where decap changed a figure, the release run's value is given with P10 or T10.
+floorplan* derives the sizes and budgets used here. The figures come from the release 1.1 run, a clean
+``make signoff`` of commit 1d42111, P14 for the partition ``carrier_equalizer`` and T14 for the top, and each
+names its run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1,687.04 x 2,700.02 um (T9). Samples enter on the west edge and equalized outputs
+The block is a rectangle of 1,687.04 x 2,700.02 um (T14). Samples enter on the west edge and equalized outputs
 leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and
 the demapper to the east.
 
@@ -49,23 +48,23 @@ pins and at the ends of the TopMetal2 straps.
    :header-rows: 1
 
    * - Layer
-     - Routed wire in one partition (P9)
-     - Routed wire at the top (T9)
+     - Routed wire in one partition (P14)
+     - Routed wire at the top (T14)
    * - Metal2
-     - 277,827 um
-     - 463,602 um
+     - 280,120 um
+     - 462,270 um
    * - Metal3
-     - 373,898 um
-     - 330,619 um
+     - 378,396 um
+     - 331,521 um
    * - Metal4
-     - 119,005 um
-     - 252,729 um
+     - 115,781 um
+     - 262,328 um
    * - Metal5
-     - 129,367 um
-     - 149,765 um
+     - 124,852 um
+     - 148,510 um
    * - TopMetal1
      - none
-     - 26,746 um
+     - 18,323 um
    * - TopMetal2
      - none
      - none, power straps only
@@ -91,18 +90,18 @@ the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops
      - Run
    * - partition, from its TopMetal1 pins
      - 18 mV
-     - 1.14 mV
-     - 1.19 mV
-     - P10
-   * - top, from the strap ends, with each partition a 25.97 mW load
+     - 1.18 mV
+     - 1.25 mV
+     - P14
+   * - top, from the strap ends, with each partition a 25.95 mW load
      - 18 mV
      - 3.23 mV
-     - 3.44 mV
-     - T10
+     - 3.10 mV
+     - T14
 
 The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
 strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
-most 4.63 mV (0.39%), which leaves 31.4 mV (P10, T10). Both analyses are static and take ideal supplies at their pins. Sign-off
+most 4.42 mV (0.37%), which leaves 31.6 mV (P14, T14). Both analyses are static and take ideal supplies at their pins. Sign-off
 fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the northmost VSS strap at
 y = 2,677.34 um was not a feed point in that analysis.
 
@@ -123,29 +122,29 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Leakage
      - Run
    * - one partition
-     - 25.97 mW
+     - 25.95 mW
      - 4.38 mW
      - 7.09 mW, two lane memories
      - 18.8 uW
-     - P10
+     - P14
    * - the top's own cells
-     - 16.61 mW
-     - 7.83 mW
+     - 16.67 mW
+     - 7.86 mW
      - 1.18 mW, master memory
-     - 34.0 uW
-     - T10
+     - 33.9 uW
+     - T14
    * - the block, four partitions and the top
      - 120.5 mW
      -
      -
-     - 109.3 uW, four partitions and the top's cells added
-     - P10, T10
+     - 109.2 uW, four partitions and the top's cells added
+     - P14, T14
 
-Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 18.8 uW and the top's from
-2.51 uW (T9) to 34.0 uW. The top counts each partition with the 25.97 mW of the partition's own run, whose activity is carrier 0's in the
-same workload. Leakage has been analysed at the typical corner only, and no run reports it at the slow corner
-(125 C), where it is far higher. The kit's model of one lane memory alone gives 953 nW at slow against 159 nW
-at typical.
+Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 18.8 uW (P14) and the
+top's from 2.51 uW (T9) to 33.9 uW (T14). The top counts each partition with the 25.95 mW of the partition's
+own run, whose activity is carrier 0's in the same workload. Leakage has been analysed at the typical corner
+only, and no run reports it at the slow corner (125 C), where it is far higher. The kit's model of one lane
+memory alone gives 953 nW at slow against 159 nW at typical.
 
 Clocks
 ------
@@ -162,42 +161,42 @@ from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at m
      - Mean (sign-off)
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.485 ns
-     - 2.808 ns
-     - 2.407 ns
-     - 0.323 ns flat, 0.284 ns (sign-off)
+     - 2.454 ns
+     - 2.825 ns
+     - 2.389 ns
+     - 0.371 ns flat, 0.342 ns (sign-off)
    * - typical, 1.2 V, 25 C
-     - 1.465 ns
-     - 1.680 ns
-     - 1.526 ns
-     - 0.215 ns (timing view)
+     - 1.444 ns
+     - 1.695 ns
+     - 1.516 ns
+     - 0.251 ns (timing view)
    * - fast, 1.32 V, -40 C
-     - 1.010 ns
-     - 1.152 ns
-     - 1.050 ns
-     - 0.142 ns (timing view)
+     - 0.995 ns
+     - 1.174 ns
+     - 1.046 ns
+     - 0.179 ns (timing view)
 
 The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
-extracted, with the 5% derates (T9). Between the earliest early arrival and the latest late one the same check
-reads 0.560 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
-pins, among them the partitions' (T9). At typical and fast the least and most are the rising ``clk`` edge's
-``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T10); the
-views give 2.312 to 2.621 ns at slow, 2.752 ns at most with 5% of derate against the flat check's 2.808 ns,
+extracted, with the 5% derates (T14). Between the earliest early arrival and the latest late one the same check
+reads 0.605 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
+pins, among them the partitions' (T14). At typical and fast the least and most are the rising ``clk`` edge's
+``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T14); the
+views give 2.283 to 2.637 ns at slow, 2.769 ns at most with 5% of derate against the flat check's 2.825 ns,
 which also counts the driver on the ``clk`` pin. The flat check itself has
 not been run at those corners.
 
-Inside a partition its timing view gives 1.357 to 1.644 ns at slow, 0.863 to 1.040 ns at typical and 0.591 to
-0.706 ns at fast from the partition's clock pin (P9), and the top's trunk adds 0.965 to 0.970 ns at slow (T9,
-global route estimate). ``reg_clk`` reaches its registers at a mean of 1.641 ns at slow, 1.055 ns at typical
-and 0.738 ns at fast, with 0.155 ns of skew at its port registers (T9). The worst clock pin slew at typical is
-72.5 ps at the top (T9) and 84.8 ps in a partition (P9).
+Inside a partition its timing view gives 1.305 to 1.638 ns at slow, 0.844 to 1.040 ns at typical and 0.585 to
+0.715 ns at fast from the partition's clock pin (P14), and the top's trunk adds 1.032 to 1.040 ns at slow (T14,
+global route estimate). ``reg_clk`` reaches its registers at a mean of 1.641 ns at slow, 1.056 ns at typical
+and 0.738 ns at fast, with 0.176 ns of skew at its port registers (T14). The worst clock pin slew at typical is
+71.3 ps at the top (T14) and 81.0 ps in a partition (P14).
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
 a sink with the mean insertion above and delays the block's branch by the neighbours' insertion less that mean,
-or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.323 ns
+or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.371 ns
 over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
-2.808 ns of the 4.6 ns that the specification allows.
+2.825 ns of the 4.6 ns that the specification allows.
 
 The timing models give the insertion from the ``clk`` pin as ``clock_tree_path`` arcs, without derates. The
 top's model is written from the flat netlist of both levels, because OpenROAD's ``write_timing_model`` drops a
@@ -209,7 +208,7 @@ Port timing
 
 The budgets hold outside the block and count from the mean clock arrival at its registers, with 0 ns as the
 least delay. They assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The slacks are
-sign-off's worst over each group in the functional mode (T9).
+sign-off's worst over each group in the functional mode (T14).
 
 .. list-table::
    :header-rows: 1
@@ -222,28 +221,28 @@ sign-off's worst over each group in the functional mode (T9).
    * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
      - ``clk``
      - input 2.9 ns
-     - +2.129 ns
-     - +0.213 ns
+     - +2.144 ns
+     - +0.157 ns
    * - ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i``, ``cN_out_dec_q``, ``cN_out_valid``
      - ``clk``
      - output 3.6 ns
-     - +2.314 ns
-     - +0.258 ns
+     - +2.012 ns
+     - +0.275 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 9.0 ns
-     - +8.123 ns
-     - +0.239 ns
+     - +8.165 ns
+     - +0.235 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 9.0 ns
-     - +8.318 ns
-     - +0.133 ns
+     - +8.317 ns
+     - +0.137 ns
    * - ``scan_in``
      - ``clk``, ``reg_clk`` for ``scan_in[17]``
      - input 2.9 ns
-     - +1.844 ns
-     - +0.249 ns
+     - +1.573 ns
+     - +0.270 ns
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - input 2.9 ns
@@ -252,8 +251,8 @@ sign-off's worst over each group in the functional mode (T9).
    * - ``scan_out``
      - ``clk``, ``reg_clk`` for ``scan_out[17]``
      - output 3.6 ns
-     - +0.463 ns
-     - +0.299 ns
+     - +0.600 ns
+     - +0.343 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - asynchronous, see below
@@ -298,7 +297,7 @@ In test mode the flip-flops take their resets straight from the pins, so the tes
      - ``reg_clk``
      - 59 flip-flops
 
-Every chain shifts its pattern intact on the final netlists (T9, own check).
+Every chain shifts its pattern intact on the final netlists (T14, own check).
 
 Software
 --------
@@ -318,8 +317,9 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   comes from the kit's Liberty power tables. At the top each partition counts with its own run's figure, taken
   from carrier 0's activity, not from the partition's netlist in place.
 * The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
-  The flat timing and flat clock checks (T9) read both levels' netlists and extracted parasitics instead.
-* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.97 mW load.
+  The flat timing and flat clock checks (T14) read both levels' netlists and extracted parasitics instead.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.95 mW
+  load (T14).
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The top's antenna check reads each partition input's gate area from the
   abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each

@@ -144,8 +144,8 @@ next clock edge, and what it reaches in that time is replaced before any output 
   and the first sum after the reset starts from ``partial_start``, which discards the accumulator.
 
 Signoff's proof did not decide mutant 99 within its frame limit. For mutant 103 it reports a difference in the
-fourth frame of its own model, in which latches and kit-cell instances are cut out, and we did not trace which
-cut point that difference reaches. To test the reasoning, copies of the partition RTL with each lost reset (for
+fourth frame of its own model, in which latches and kit-cell instances are cut out; which cut point that
+difference reaches was not traced. To test the reasoning, copies of the partition RTL with each lost reset (for
 103 in both lanes) were compared with the unchanged RTL at every change of a port. The partition pins were driven
 with random samples, coefficients, STEP and QAM values, swaps and holding reads, and with 1,498 ``rst_n`` pulses
 of 8 to 30 cycles that fell and rose at random points of the clock cycle, a quarter of them in test mode, over
@@ -170,7 +170,7 @@ Other checks
      - passes, and ``make four-state-bad`` shows it failing on a reset stage without its clear
    * - scan shift through all 18 chains on the final netlists with ``rst_n`` high
      - ``make check-scan``
-     - 18 of 18 chains intact (run T9)
+     - 18 of 18 chains intact (run T14)
    * - netlist cells by role
      - ``flow/check_cells.py`` in every synthesis and placement target
      - passes, and ``make check-cells-bad`` shows it failing

@@ -1,11 +1,12 @@
-Release 1.1 (P11 to P13, T11 to T13)
+Release 1.1 (P11 to P14, T11 to T14)
 =====================================
 
 Release 1.1 puts the estimate scaled by global-route track usage into the flow at both levels, with the layer
 RC and model refitted on P10 and T10 (record R6 and R7). Each release run is ``make signoff`` from a fresh
-clone of one commit, with ``build/`` linked to an empty folder under /var/cache and 8 threads. Three were
-started; the first two each found one fault that the rebuild had brought out, and each fault was fixed before
-the next run.
+clone of one commit, with ``build/`` linked to an empty folder under /var/cache and 8 threads. Four were
+started. The first two each found one fault that the rebuild had brought out, and each fault was fixed before
+the next run. The third ended when its machine was shut down. The fourth, P14 and T14 from commit 1d42111, is
+the release run: SIGNOFF PASS at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,13 @@ the next run.
        stage, ratio 272.77 against 200. Every own check ran.
    * - P13, T13
      - 17ccf87
-     - the release run, below
+     - the partition's repair stage gave P12's setup slack (+0.188 ns); the run ended in the top's flow when its
+       machine was shut down, and nothing of it was kept.
+   * - P14, T14
+     - 1d42111
+     - the release run on a second machine: SIGNOFF PASS at both levels; ``signoff run --release`` SIGNOFF PASS at both levels.
+       Every own check passed but the RC check's per-net figure, which ``signoff/pending`` lists. The commit
+       holds 17ccf87 and the RC check's bad input read with the layer RC alone (7270355).
 
 Faults found and fixed
 ----------------------
@@ -46,7 +53,17 @@ buffer's input net ``net1989`` with 272.77 times its gate area of Metal2::
 
 One round of diodes and routing had not mended it, and the stage did not check again. Commit 17ccf87 repeats
 check and repair up to five times, as the stock detailed route step does. On T12's database a second pass left
-no violation (a scratch session, not part of the flow).
+no violation (a scratch session, not part of the flow). In T14 the stage's first round split four nets over
+the fanout limit and rebuffered 13 far clock registers, and the antenna loop then took two passes::
+
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 2 diodes.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    eco: 2 rounds of antenna repair
+
+Sign-off's antenna check passed at the top.
 
 Global route and the repair stage
 ---------------------------------
@@ -57,32 +74,44 @@ Global route and the repair stage
    * - Reading (slow corner, flow mode, capacitance 1.12)
      - P10
      - P12
+     - P14
      - T10
      - T12
+     - T14
    * - global route, after its repair (the flow's estimate)
      - -0.053 ns
      - +0.285 ns
+     - +0.285 ns
      - +0.252 ns
+     - +0.163 ns
      - +0.163 ns
    * - repair stage, first extraction
      - -0.665 ns
      - +0.188 ns
+     - +0.188 ns
      - -0.033 ns
+     - +0.061 ns
      - +0.061 ns
    * - repair stage, result
      - +0.040 ns
      - +0.188 ns
+     - +0.188 ns
      - +0.038 ns
+     - +0.060 ns
      - +0.060 ns
    * - sign-off, setup (func, slow, extracted)
      - +0.040 ns
      - +0.188 ns
+     - +0.188 ns
      - +0.038 ns
+     - +0.060 ns
      - +0.060 ns
    * - sign-off, hold (func, fast, extracted)
      - +0.052 ns
      - +0.059 ns
+     - +0.059 ns
      - +0.047 ns
+     - +0.117 ns
      - +0.117 ns
 
 ::
@@ -91,6 +120,9 @@ Global route and the repair stage
     congestion repair 3: nothing to repair
     stage slack: grt setup 0.285 ns, hold 0.057 ns (estimate scaled by track usage)
     eco 5_route_input: setup WNS 0.188 ns, TNS 0.000 ns; hold WNS 0.059 ns
+
+P14 repeats P12 in every figure, on another machine. T14 differs from T12 only in the antenna diodes of the
+repair stage's second pass.
 
 The partition's global-route repair now reaches its 0.20 ns margin in two rounds, where R6 stopped at +0.05 ns
 with the load limits repaired on the scaled estimate alone, and the routed database starts the repair stage
@@ -109,12 +141,12 @@ RC correlation
      - Global-route WNS
      - Extracted WNS
      - Difference (at most 0.22 ns)
-   * - carrier_equalizer (P12)
+   * - carrier_equalizer (P12, P14)
      - 55.2% of 2,049
      - +0.285 ns
      - +0.188 ns
      - 0.097 ns (pass)
-   * - equalizer (T12)
+   * - equalizer (T12, T14)
      - 55.3% of 1,913
      - +0.163 ns
      - +0.061 ns
@@ -126,7 +158,7 @@ capacitance is the sum of terms: guide against routed length, layer changes, cou
 (from the extraction's coupling capacitance), power straps beside or across the wire, pin-access vias, the
 layer constants against this run, and the estimate's scaling. The table counts, for the nets outside 10%, the
 nets for which each term is the largest in the direction of the error, and each term's share of the absolute
-error.
+error. P14 and T14 gave the same table, line for line.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +220,9 @@ only, since the extraction holds no supply nets.
 Own checks in P12 and T12
 -------------------------
 
+P14 and T14 gave the same figures in every check below, and ``checks-bad`` rejected every bad input,
+``check-rc-bad`` included.
+
 .. list-table::
    :header-rows: 1
 
@@ -216,5 +251,49 @@ Own checks in P12 and T12
        want of a track-usage model before the comparison; fixed in 7270355, where it reads the layer RC alone,
        and rejected on P12's databases
 
-The run took 2 h 33 min, and the checksums of the kit and the flow's platform folder were the same before and
-after it.
+P12 and T12 took 2 h 33 min, P14 and T14 1 h 29 min on the second machine; in both, the checksums of the kit
+and the flow's platform folder were the same before and after the run.
+
+Sign-off of the release run
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - carrier_equalizer (P14)
+     - equalizer (T14)
+   * - ``make signoff``'s ``signoff run``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+   * - ``signoff run --release``, afterwards
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, hold (extracted)
+     - +0.188 ns, +0.059 ns
+     - +0.060 ns, +0.117 ns
+   * - clock latency, skew, worst clock slew
+     - 1.614 ns, 0.174 ns, 81.0 ps
+     - 2.389 ns, 0.342 ns, 71.3 ps
+   * - static IR drop
+     - 1.25 mV (0.104%)
+     - 3.23 mV (0.269%)
+   * - power (typical corner, bench workload)
+     - 25.95 mW
+     - 120.49 mW with the four partitions
+   * - cell area, wire length
+     - 355,875 um2, 899,150 um
+     - 168,119 um2, 1,222,951 um
+   * - lines, branches
+     - 100%, 99.1%
+     - 99.9%, 99.4%
+   * - mutants, all and control
+     - 30 of 30, 18 of 20 (17 of 20 at ``--release``)
+     - 27 of 30, 20 of 20
+
+Not applicable at both levels: ``lock`` (no locked limits beside the checkout), ``frozen`` and ``rebuilt``
+(the configuration lists none) and ``faults`` (none listed); at the partition also ``levels`` (it holds no
+hardened block). At ``--release`` the partition bench does not count, so the three control survivors that
+``doc/verification.rst`` explains are all left, and the bar is still met. The ``record`` check passed at both
+levels against the figures recorded from P10, T10 and P11; the release run's figures were then recorded with
+``signoff run --record`` on the same databases.

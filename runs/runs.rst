@@ -341,6 +341,47 @@ run did not reach the stage that gives the figure.
      - 0
      - 168,113 (+ partitions and SRAM)
      - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - P13
+     - carrier_equalizer
+     - release run of 17ccf87, repair stage, with the same setup slack as P12; the run ended in the top's
+       flow when its machine was shut down, and nothing of it was kept
+     - +0.188 (own extraction)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - T13
+     - equalizer
+     - release run of 17ccf87, tree; ended with P13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - P14
+     - carrier_equalizer
+     - release run of 1d42111, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
+     - +0.188 (extracted)
+     - 0.00
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 355,875 (+ 192,533 SRAM)
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - T14
+     - equalizer
+     - release run of 1d42111, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
+     - +0.060 (extracted)
+     - 0.00
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 168,119 (+ partitions and SRAM)
+     - `release 1.1 <2026-12-21-release-1.1.rst>`_
 
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
@@ -419,6 +460,18 @@ routed database, after repair it is sign-off's.
      - +0.188
      - +0.188
    * - T12
+     - 55.3% of 1,913
+     - 0.102
+     - +0.070 (synthesis)
+     - +0.061
+     - +0.060
+   * - P14
+     - 55.2% of 2,049
+     - 0.097
+     - -0.055 (synthesis)
+     - +0.188
+     - +0.188
+   * - T14
      - 55.3% of 1,913
      - 0.102
      - +0.070 (synthesis)

@@ -9,16 +9,15 @@ time-shared coefficient update engine with its master coefficient memory, the me
 the register port. The design has 9 SRAM macros and 100,140 placed standard cells over both levels (decap,
 fill and antenna cells apart), against about 80,000 planned.
 
-![Routed top level, run T12](runs/equalizer_routed.png)
+![Routed top level, run T14](runs/equalizer_routed.png)
 
 Release 1.1 puts the global route's estimate scaled by track usage into the flow, so that the flow's timing
 after global route predicts the routed block (record `runs/2026-12-21-release-1.1.rst`). Its release run is
-`make signoff` from a clean checkout of commit eede9ea in an empty build folder (runs P12 and T12).
-In that run the partition gives SIGNOFF PASS and the top SIGNOFF FAIL on one antenna violation that the
-repair stage left. Commit 17ccf87 repeats the repair stage's antenna check and repair, and its release run
-(P13, T13) follows. The design is not signed off by the specification's definition, because the top's antenna
-item fails and the project's RC check misses its per-net target (`signoff/pending`). The run went through
-every check, so the figures below stand for P12 and T12.
+`make signoff` from a clean checkout of commit 1d42111 in an empty build folder, at 8 threads (runs P14 and
+T14). It gave SIGNOFF PASS at both levels, and `signoff run --release` afterwards gave SIGNOFF PASS at both
+levels too. Every own check passed but the RC check, which misses its per-net target after three attempts and
+is listed in `signoff/pending` with its figure and cause. Its WNS part is met. The design is therefore not
+signed off by its specification's definition, which wants every own check to pass as well.
 
 ## Targets and results
 
@@ -27,33 +26,33 @@ of earlier stages are the flow's estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.188 ns, hold +0.059 ns (fast), extracted | P12 |
-| Clock `clk`, top | as above | setup +0.060 ns, hold +0.117 ns (fast), extracted | T12 |
-| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T12 |
-| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T12 |
-| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T12 |
-| Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2; 22,487 placed | P12 |
-| Top size | about 10,000 cells | 7,960 after synthesis; 10,192 placed, and 100,140 with the four partitions | T12 |
-| Utilization in partitions | 54% | 53.6% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 64.1%) | P12 |
-| Channels between partitions | at most 20 um | 10.24 um | T12 |
-| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 602.12 um | T12 |
-| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T12 |
-| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | T12 |
-| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | insertion at most 2.825 ns, skew 0.371 ns over both levels (own flat check, slow with derates); sign-off at the top: latency 2.389 ns, skew 0.342 ns, worst clock pin slew 72.6 ps | T12 |
-| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.25 mV (0.104%), top 3.23 mV (0.269%) | P12, T12 |
-| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | WNS 0.097 ns (partition) and 0.102 ns (top) from extraction at the flow's slow corner; nets within 10% 55.2% of 2,049 and 55.3% of 1,913 (missed, listed in `signoff/pending`) | P12, T12 |
-| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | every stage within +0.070 ns at both levels, with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0.20 ns (global route) | P12, T12 |
-| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.4%, mutants 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 18 of 20 (17 of 20 at a release, where the partition bench does not count) | P12, T12 |
-| Flat timing over both levels | setup and hold met | setup +0.060 ns (slow), hold +0.059 ns (fast), own extraction at sign-off's capacitance scale | T12 |
-| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T12 |
-| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 19,699 decap and 11,326 fill cells in each partition, 40,684 and 6,631 at the top | P12, T12 |
-| Power | none set | partition 25.95 mW, top with four partitions 120.49 mW; leakage 18.8 uW a partition and 33.9 uW at the top's own cells (sign-off's typical corner) | P12, T12 |
-| Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract | P12, T12 |
-| Sign-off | SIGNOFF PASS at both levels and the own checks passing | partition PASS, top FAIL; RC correlation per net fails | P12, T12 |
+| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.188 ns, hold +0.059 ns (fast), extracted | P14 |
+| Clock `clk`, top | as above | setup +0.060 ns, hold +0.117 ns (fast), extracted | T14 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T14 |
+| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T14 |
+| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T14 |
+| Partition size | about 17,500 cells | 16,943 after synthesis, `LANES` = 2; 22,487 placed | P14 |
+| Top size | about 10,000 cells | 7,960 after synthesis; 10,192 placed, and 100,140 with the four partitions | T14 |
+| Utilization in partitions | 54% | 53.6% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 64.1%) | P14 |
+| Channels between partitions | at most 20 um | 10.24 um | T14 |
+| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 602.12 um | T14 |
+| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T14 |
+| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | T14 |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | insertion at most 2.825 ns, skew 0.371 ns over both levels (own flat check, slow with derates); sign-off at the top: latency 2.389 ns, skew 0.342 ns, worst clock pin slew 71.3 ps | T14 |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.25 mV (0.104%), top 3.23 mV (0.269%) | P14, T14 |
+| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | WNS 0.097 ns (partition) and 0.102 ns (top) from extraction at the flow's slow corner; nets within 10% 55.2% of 2,049 and 55.3% of 1,913 (missed, listed in `signoff/pending`) | P14, T14 |
+| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | every stage within +0.070 ns at both levels, with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0.20 ns (global route) | P14, T14 |
+| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.4%, mutants 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 18 of 20 (17 of 20 at a release, where the partition bench does not count) | P14, T14 |
+| Flat timing over both levels | setup and hold met | setup +0.060 ns (slow), hold +0.059 ns (fast), own extraction at sign-off's capacitance scale | T14 |
+| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T14 |
+| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 19,699 decap and 11,326 fill cells in each partition, 40,683 and 6,631 at the top | P14, T14 |
+| Power | none set | partition 25.95 mW, top with four partitions 120.49 mW; leakage 18.8 uW a partition and 33.9 uW at the top's own cells (sign-off's typical corner) | P14, T14 |
+| Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract | P14, T14 |
+| Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS at both levels, also with `--release`; every own check passes but the RC check's per-net figure (pending) | P14, T14 |
 
 ### Changes since 1.0
 
-| Figure | 1.0 (P10, T10) | 1.1 (P12, T12) |
+| Figure | 1.0 (P10, T10) | 1.1 (P14, T14) |
 |---|---|---|
 | Global-route WNS, the flow's estimate | partition -0.053 ns, top +0.252 ns | partition +0.285 ns, top +0.163 ns |
 | Repair stage, first extraction | -0.665 ns, -0.033 ns | +0.188 ns, +0.061 ns |
@@ -62,8 +61,8 @@ of earlier stages are the flow's estimates.
 | Long nets within 10% of extraction | 47.0%, 37.7% | 55.2% of 2,049, 55.3% of 1,913 |
 | Sign-off setup slack | +0.040 ns, +0.038 ns | +0.188 ns, +0.060 ns |
 | Placed standard cells (partition, top's own, all) | 22,444, 10,138, 99,914 | 22,487, 10,192, 100,140 |
-| Routed wire length | 900,098 um, 1,223,460 um | 899,150 um, 1,222,941 um |
-| `make signoff` from an empty build folder, 8 threads | 2 h 35 min | 2 h 33 min |
+| Routed wire length | 900,098 um, 1,223,460 um | 899,150 um, 1,222,951 um |
+| `make signoff` from an empty build folder, 8 threads | 2 h 35 min (1 h 29 min when rebuilt on another machine) | 1 h 29 min (P12 and T12: 2 h 33 min on an earlier machine) |
 
 ## Layout of the repository
 
@@ -105,7 +104,7 @@ scripts, with NumPy for the layer RC fit.
 
 A full `make signoff` starts with an empty `build/`. Runs use 8 threads (`NUM_CORES`), at which they repeat
 exactly: release 1.0 rebuilt P9 and T9 to the same global-route and repair-stage slacks, and release 1.1's
-partition came out of two runs with the same figures (P12, P13).
+partition came out of P12 and P14, on two machines, with the same figures in every check.
 
 ## Hand-off views
 
@@ -131,8 +130,8 @@ reading the LEF in OpenROAD and each Liberty in OpenSTA.
 The RTL was frozen at commit 6ae9347. Since then only the text of one assertion has changed (DR-22); release 1.1
 changes only the flow, the checks, the views and the bench.
 
-- RC correlation per net (`signoff/pending`): 55.2% of 2,049 of the partition's and 55.3% of 1,913 of the top's nets over 100 um
-  are within 10% of extracted capacitance, against 90%. Three attempts have missed it: layer RC fitted to
+- RC correlation per net (`signoff/pending`): 55.2% of 2,049 of the partition's and 55.3% of 1,913 of the top's
+  nets over 100 um are within 10% of extracted capacitance, against 90% (P14, T14). Three attempts have missed it: layer RC fitted to
   extraction (R1), the estimate scaled by global-route track usage (R3, R5, now the flow's), and double spacing
   on long nets (R4). R4 was stopped in detailed routing and was never measured. Coupling to the actual
   neighbours, which only the detailed route decides, is the main cause for most of the nets still outside
