@@ -215,8 +215,9 @@ nothing to repair, once a round gains under 5 ps, or after three repairs.
 Layer values alone put 46.8% of the partition's and 43.1% of the top's long nets within 10% of extraction on
 the runs that they were fitted on; with track usage 57.1% and 56.2%. On runs left out of the fit the figures
 are 50.2% and 58.1% (P6) and 44.7% and 55.1% (T5). What is left is coupling to the actual neighbours, which
-only the detailed route decides: it is the main cause for three quarters of the partition's nets still outside
-10% and for 83% of the top's (release 1.1 record). The specification's 90% stays in the pending list.
+only the detailed route decides. It is the main cause for 59.6% of the partition's nets still outside 10% and
+for 66.8% of the top's, and it makes up nearly all of their error (runs P14 and T14, release 1.1 record). The
+specification's 90% stays in the pending list.
 
 Flow configuration
 ------------------
