@@ -28,7 +28,7 @@ the release run: SIGNOFF PASS at both levels.
        machine was shut down, and nothing of it was kept.
    * - P14, T14
      - 1d42111
-     - the release run on a second machine: SIGNOFF PASS at both levels; ``signoff run --release`` SIGNOFF PASS at both levels.
+     - the release run, on a second machine. SIGNOFF PASS at both levels, also with ``signoff run --release``.
        Every own check passed but the RC check's per-net figure, which ``signoff/pending`` lists. The commit
        holds 17ccf87 and the RC check's bad input read with the layer RC alone (7270355).
 
