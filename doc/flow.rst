@@ -241,28 +241,32 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
      - ``hooks/synth_blackbox.tcl`` drops the black box's parameters, which the partition's Liberty cell does
        not have. ``check_cells.py`` reads the netlist.
    * - floorplan
-     - ``FLOORPLAN_UTILIZATION`` 0.54, ``FLOORPLAN_GROWTH`` 1.20, ``MACRO_HALO`` 25, ``DIE_MARGIN`` 10 in the
+     - ``FLOORPLAN_UTILIZATION`` 0.54, ``FLOORPLAN_GROWTH`` 1.12, ``MACRO_HALO`` 25, ``DIE_MARGIN`` 10 in the
        partition. ``DIE_ASPECT`` 1.6, ``CHANNEL_WIDTH`` 10, ``EAST_STRIP_WIDTH`` 20, ``SPINE_FILL`` 0.70,
-       ``SPINE_RESERVE`` 30, ``FRONT_END_HEIGHT`` 80 at the top. ``REMOVE_ABC_BUFFERS`` 1.
+       ``SPINE_RESERVE`` 30, ``FRONT_END_HEIGHT`` 80 at the top. ``REMOVE_ABC_BUFFERS`` 1,
+       ``SKIP_REPAIR_TIE_FANOUT`` 1 at both levels.
      - ``floorplan.py`` runs before the ORFS step and writes ``FLOORPLAN_DEF`` (outline, macros, blockages,
        pins by the sides in ``pins.py``). ``hooks/scan_swap.tcl`` swaps every flip-flop for its scan twin.
        ``LEVEL/pdn.tcl`` builds the grid.
    * - placement
      - ``PLACE_DENSITY`` 0.62 and 0.60, ``GPL_TIMING_DRIVEN`` 0, ``PLACE_SETUP_MARGIN`` 0.30. The top legalizes
        with a reach of 1,700 um (``LEGALIZE_DISPLACEMENT``).
-     - ``hooks/scan_stitch.tcl`` stitches the chains by location, one clock each (``SCAN_CHAIN_CLOCKS``).
-       ``hooks/place_repair.tcl`` repairs setup, which the stock flow does not do here.
+     - ``hooks/global_place_post.tcl`` runs ``hooks/scan_stitch.tcl``, which stitches the chains by location,
+       one clock each (``SCAN_CHAIN_CLOCKS``), and ``hooks/tie_plan.tcl``, which shares tie cells among
+       nearby loads (``TIE_MAX_LOADS`` 8, ``TIE_RADIUS`` 40 um). ``hooks/place_repair.tcl`` repairs setup,
+       which the stock flow does not do here.
    * - clock tree
      - ``CTS_SETUP_MARGIN`` 0.15, ``SKIP_CTS_REPAIR_TIMING`` 1, ``CTS_CLUSTER_SIZE`` 8. Partition:
        ``CTS_BUF_DISTANCE`` 150, ``CLOCK_LEAF_ARGS`` on ``sg13g2_buf_4``, ``CLOCK_MEMORY_LEAD`` 0.2,
-       ``HOLD_SLACK_MARGIN`` 0.05. Top: ``CTS_BUF_DISTANCE`` 100, ``HOLD_SLACK_MARGIN`` 0.15.
+       ``HOLD_SLACK_MARGIN`` 0.05. Top: ``CTS_BUF_DISTANCE`` 100, ``HOLD_SLACK_MARGIN`` 0.10.
      - ``hooks/partition_clock_trunk.tcl`` and ``hooks/top_clock_trunk.tcl`` build the trunks and hand the
-       leaf nets to the tree builder. ``hooks/cts_repair.tcl`` with ``partition_clock_balance.tcl``, and
+       leaf nets to the tree builder. In the partition ``hooks/clock_fanout.tcl`` clones a tree buffer that
+       drives more than eight loads. ``hooks/cts_repair.tcl`` with ``partition_clock_balance.tcl``, and
        ``hooks/top_cts.tcl`` with ``top_clock_report.tcl``, balance the branches, read the constraints again
        and repair.
    * - global route
-     - ``GRT_SETUP_MARGIN`` 0.20 at both levels. Repair keeps ``CAP_MARGIN`` 25% in the partition, 40% at the
-       top, and ``SLEW_MARGIN`` 30% at the top. ``SKIP_INCREMENTAL_REPAIR`` and ``SKIP_ANTENNA_REPAIR`` hand
+     - ``GRT_SETUP_MARGIN`` 0.20 at both levels. Repair keeps ``CAP_MARGIN`` 37% in the partition, 40% at the
+       top, and ``SLEW_MARGIN`` 30% at the top. The partition's margin also binds placement's repair. ``SKIP_INCREMENTAL_REPAIR`` and ``SKIP_ANTENNA_REPAIR`` hand
        both repairs to the hook, which scales the estimate by ``CONGESTION_CAPACITANCE_SCALE`` at each corner
        and repairs timing in at most ``CONGESTION_REPAIR_ROUNDS`` rounds less one.
      - ``hooks/grt_margin.tcl`` sets the margin. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5 and
@@ -297,6 +301,60 @@ The constraints stand in ``flow/constraints/LEVEL.sdc``, one file for every mode
 free, so that the shift paths get hold repair, and times it from its early arrival. The port budgets take the
 register nearest the mean clock arrival as their reference through the sign-off command's ``sdc.tcl``, so they
 follow the built tree, and the flow needs the installed command for that.
+
+Tie cells
+~~~~~~~~~
+
+Every flip-flop of the kit has a reset pin, so each one without a reset has its ``RESET_B`` tied high, and the
+memories have their delay, BIST and unused mask pins tied. That makes 3,217 tied pins in a partition (2,755 of
+them ``RESET_B``) and 529 at the top. Synthesis leaves one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for all
+of them. The stock floorplan step then gave every load its own tie cell, 3,217 cells (23,362 um2) in each
+partition in release 1.1 (P14, ``make cell-roles``).
+
+We skip that step (``SKIP_REPAIR_TIE_FANOUT``) and split the tie nets after global placement instead, so the
+clusters follow the placement. ``hooks/tie_plan.tcl`` takes the tied pins in rows from the south-west, gives
+each unassigned pin the nearest unassigned pins within ``TIE_RADIUS`` of it, up to ``TIE_MAX_LOADS`` in all,
+and places one tie cell at their centre. Detailed placement legalizes the new cells with the rest.
+
+* Largest cluster. The slow Liberty gives the tie cells no timing arc and no limit of their own, so the
+  library's defaults bind them, a fanout of 8, 0.3 pF and 2.507 ns. Sign-off holds every driver to the fanout
+  of 8, so a cluster has at most 8 loads.
+* Capacitance. Eight ``RESET_B`` pins take 39 fF (4.8 fF each on ``sg13g2_sdfrbpq_1``), which leaves 260 fF
+  for wire, about 1.6 mm at the slow corner's 0.16 fF/um on Metal2 and Metal3. A cluster's net is far
+  shorter.
+* Slew. With no arc the timer drives a tie net with an ideal edge, so only the wire degrades it. The worst
+  slew at a tie load was 6 ps in the partition and 0.31 ns at the top in release 1.1 (P14, T14), against
+  2.507 ns.
+* Antennas. A ``RESET_B`` gate has 0.3276 um2, so under the Metal2 ratio of 200 a piece of wire that is not
+  yet joined to the tie cell's drain may have 65.5 um2, 327 um of minimum-width Metal2. Once it is joined, the
+  drain's 0.39 um2 of diffusion lifts the ratio to several thousand. Every load lies within twice the radius of
+  every other in its cluster, so a radius under 160 um keeps even the worst piece within the rule.
+* Radius. Rows are 3.78 um apart and a scan flip-flop is 16.8 um wide, so a cluster of eight needs room in
+  several rows. On P14's global placement a radius of 20 um gave 1,004 tie cells in a partition (3.2 loads
+  each), 30 um gave 616, 40 um gave 466 (6.9 each) and 60 um gave 413. We take 40 um, about ten rows each
+  way, because a larger radius saves few cells for markedly longer nets.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each margin is the flow's estimate's measured optimism against sign-off's extraction, on the release 1.1
+databases (P14, T14).
+
+* Hold at the top, ``HOLD_SLACK_MARGIN`` 0.10 ns. The tree step's hold estimate at the fast corner, with
+  placement parasitics, was compared with sign-off's extracted hold slack endpoint by endpoint. Over the
+  endpoints behind a hold buffer or within 0.3 ns of the limit the estimate was at most 0.100 ns optimistic
+  (the SCD pin of a ``u_register_port`` read-data register). The largest differences come from later
+  resizing of the launching flip-flop, not from the parasitics. Repair at the tree step with 0.10 ns in place
+  of 0.15 ns inserted 132 hold buffers instead of 177 on T14's database.
+* Hold in the partition, ``HOLD_SLACK_MARGIN`` 0.05 ns, unchanged. The same comparison gives at most 0.076 ns
+  over those endpoints, but at most 0.015 ns over the endpoints that repair brings to its margin, and P14
+  signed off with 0.059 ns of hold slack. Raising the margin to 0.08 ns would add 14 hold buffers.
+* Capacitance in the partition, ``CAP_MARGIN`` 37%. Extraction read up to 58.8% more load than the global
+  route's estimate on long nets estimated at 100 fF or more (the RC check's lists of P14), and
+  0.588 / 1.588 is 37%. The memories' read-data nets read up to 49.3% more, so under their 64 fF limit the
+  estimate must stay below 42.9 fF, and 37% keeps it below 40.3 fF. They need no limit of their own. The
+  earlier 45% added 15 buffers on other pins and 41 on the memories' pins at placement against no margin.
+  Note that ``set_max_capacitance`` on a macro pin does not change the timer's limit for that pin.
 
 Make targets
 ------------
@@ -334,6 +392,9 @@ Make targets
      - ``signoff run --early``, and sign-off's function checks alone
    * - ``clock-report-carrier_equalizer``
      - the partition's clock insertion by group, one corner a session
+   * - ``cell-roles``
+     - the standard cells that each stage adds, removes and resizes, by role, and the final tie nets, as a
+       table in ``build/checks/cell_roles.rst`` (another build folder with ``BUILD=``)
 
 Runs use 8 threads (``NUM_CORES``), at which they repeat exactly.
 
@@ -369,7 +430,7 @@ Each check has a bad twin (``-bad``) that must fail on its case in ``tests/cases
 Notes for the next block
 ------------------------
 
-* The floorplan's area model (flip-flops at the scan twin's area, ABC's buffers left out, the growth of 1.20)
+* The floorplan's area model (flip-flops at the scan twin's area, ABC's buffers left out, the growth of 1.12)
   was measured on this design. A new block measures its own growth after its first tree.
 * The layer RC files belong to this design's nets. A new block keeps them for its first routed run and then
   runs ``make layer-rc`` on its own databases.
@@ -378,8 +439,8 @@ Notes for the next block
   memory drivers), which gives one centre buffer over at most eight taps. A larger partition gets more trunk
   levels, whose nets have no guides.
 * The tree builder takes its largest listed buffer for the root, the tree and the clusters unless
-  ``CLOCK_LEAF_ARGS`` says otherwise, and the buffer distance must keep every clock net within the kit's
-  fanout of 8.
+  ``CLOCK_LEAF_ARGS`` says otherwise. It gives a short H-tree branch no buffer, so a compact leaf net can
+  leave one buffer over the kit's fanout of 8, which ``hooks/clock_fanout.tcl`` mends in the partition.
 * Sign-off's capacitance scale of 1.12 and 0.88 appears in the layer RC corners, the repair stage, the views
   and the flat checks, and must change in all four together.
 * The top's hooks wrap ``detailed_placement`` so that every legalization in the tree and global-route steps

@@ -32,6 +32,13 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 export FILL_CELLS = $(KIT_FILLER_CELLS)
 export TIEHI_CELL_AND_PORT = $(KIT_TIEHI)
 export TIELO_CELL_AND_PORT = $(KIT_TIELO)
+# Synthesis leaves one tie cell for each constant, and the tie plan after global placement shares
+# tie cells among nearby loads (flow/hooks/tie_plan.tcl), in place of one tie cell for every load.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_PLAN_CELLS = $(KIT_TIEHI) $(KIT_TIELO)
+# The Liberty's default fanout of 8 binds the tie cells, and 40 um reaches about ten rows each way
+export TIE_MAX_LOADS = 8
+export TIE_RADIUS = 40
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 
 # SYNTHESIS
@@ -48,8 +55,9 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print (7.273 - $(SYNTH_SETU
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/carrier_equalizer.def
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_CELL_AREA ?=
-# The tree and the repairs add about 19% to the synthesized cells (runs P7 and P8)
-export FLOORPLAN_GROWTH = 1.20
+# The tree and the repairs add about 12% to the synthesized cells once tie cells are shared (release 1.1's
+# cell roles, less its per-load tie cells)
+export FLOORPLAN_GROWTH = 1.12
 export MACRO_HALO = 25
 export DIE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
@@ -66,7 +74,7 @@ export SCAN_PORT_OFFSET = 0
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 
 # CLOCK TREE
@@ -91,10 +99,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
-# The memories' read data pins drive wires of up to 300 um, and sign-off's extraction found 70.5 fF on one
-# where the global route's estimate gave 47.9 fF, against the pin's 64 fF (release run of 3321375). Repair
-# therefore keeps 45% of every limit in hand, 35 fF on these pins. Every standard cell allows 0.3 pF or more.
-export CAP_MARGIN = 45
+# Extraction read up to 59% more load than the estimate on long nets estimated at 100 fF or more, and up to
+# 49% more on the memories' read data nets (P14), so repair keeps 37% of every limit in hand. That holds the
+# read data pins to 40 fF of estimate against the 43 fF that their 64 fF limit allows.
+export CAP_MARGIN = 37
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/grt_margin.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
 export CONGESTION_POST_TCL = $(FLOW_SCRIPTS)/hooks/partition_trunk_guides.tcl

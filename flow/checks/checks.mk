@@ -4,7 +4,7 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
-	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad checks-bad
+	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
 
 # KIT AND DATABASES
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
@@ -211,6 +211,24 @@ cell-count-bad: technology
 	mkdir -p $(CHECKS)
 	$(call cell_count,$(CHECKS)/missing.odb) > $(CHECKS)/cell_count_bad.log 2>&1; test $$? -ne 0
 	grep -q "Failed to open" $(CHECKS)/cell_count_bad.log
+
+# CELL ROLES
+# What each stage adds, removes and resizes, by role, and the final tie nets, as a table. Another build folder
+# is read with BUILD=..., and its own cell roles are taken, since nothing is built or written there.
+CELL_ROLES_OUT ?= $(PROJECT)/build/checks/cell_roles.rst
+CELL_ROLES_SOURCE ?= the databases in $(BUILD)
+cell_roles = $(CHECK_PYTHON) flow/cell_roles.py --build $(BUILD) --level $(1) --libs $(call corner_libs,SLOW) $(2) \
+	--spef $(BUILD)/signoff/$(1).full/parasitics/slow_1p08V_125C.spef $(3) >> $(CELL_ROLES_OUT).part 2>&1
+
+cell-roles:
+	mkdir -p $(dir $(CELL_ROLES_OUT))
+	rm -f $(CELL_ROLES_OUT).part
+	$(call cell_roles,carrier_equalizer,,--source "$(CELL_ROLES_SOURCE)") \
+		&& $(call cell_roles,equalizer,$(BUILD)/carrier_equalizer/views/carrier_equalizer_slow.lib,--notes) \
+		|| { grep -v "^\[INFO\|^ *[0-9]*# " $(CELL_ROLES_OUT).part | tail -5; rm -f $(CELL_ROLES_OUT).part; exit 1; }
+	grep -v "^\[" $(CELL_ROLES_OUT).part > $(CELL_ROLES_OUT)
+	rm -f $(CELL_ROLES_OUT).part
+	@echo "cell roles: $(CELL_ROLES_OUT)"
 
 # ALL
 checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan

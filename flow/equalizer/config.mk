@@ -39,6 +39,13 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 export FILL_CELLS = $(KIT_FILLER_CELLS)
 export TIEHI_CELL_AND_PORT = $(KIT_TIEHI)
 export TIELO_CELL_AND_PORT = $(KIT_TIELO)
+# Synthesis leaves one tie cell for each constant, and the tie plan after global placement shares
+# tie cells among nearby loads (flow/hooks/tie_plan.tcl), in place of one tie cell for every load.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_PLAN_CELLS = $(KIT_TIEHI) $(KIT_TIELO)
+# The Liberty's default fanout of 8 binds the tie cells, and 40 um reaches about ten rows each way
+export TIE_MAX_LOADS = 8
+export TIE_RADIUS = 40
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
 
 # SYNTHESIS
@@ -81,7 +88,7 @@ export SCAN_PORT_OFFSET = 16
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 # Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row. Later
 # stages legalize their repairs with the same reach.
@@ -96,7 +103,8 @@ export CTS_SETUP_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_cts.tcl
-export HOLD_SLACK_MARGIN = 0.15
+# The tree step's hold estimate was up to 0.10 ns optimistic against extraction near the limit (T14)
+export HOLD_SLACK_MARGIN = 0.10
 # The partition's insertion comes from its view's clock_tree_path arcs. A placement-stage view has no tree,
 # and a run with one gives the partition's planned insertion, least and most, as PARTITION_CLOCK_INSERTION.
 

@@ -121,24 +121,37 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
         lassign [$iterm getAvgXY] found lx ly
         if {abs($lx - $dx) + abs($ly - $dy) > $reach} { lappend far $iterm }
     }
-    if {![llength $far]} continue
-    set buffer [odb::dbInst_create $block $clock_master eco_clock_$reached]
-    set output [odb::dbNet_create $block eco_clock_net_$reached]
-    $output setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $far {
-        lassign [$iterm getAvgXY] found px py
-        set x [expr {$x + $px / [llength $far]}]
-        set y [expr {$y + $py / [llength $far]}]
-        $iterm disconnect
-        $iterm connect $output
+
+    # Far registers can lie on both sides of the driver (run T15: one buffer between registers 1.8 mm
+    # apart), so each group within the reach of its first register gets a buffer of its own
+    set far [lsort -real -index 1 [lmap iterm $far { lassign [$iterm getAvgXY] found px py; list $px $py $iterm }]]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load px py
+            if {abs($px - $seed_x) + abs($py - $seed_y) <= $reach} { lappend group $load } else { lappend rest $load }
+        }
+        set far $rest
+        set buffer [odb::dbInst_create $block $clock_master eco_clock_$reached]
+        set output [odb::dbNet_create $block eco_clock_net_$reached]
+        $output setSigType CLOCK
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load px py iterm
+            set x [expr {$x + double($px) / [llength $group]}]
+            set y [expr {$y + double($py) / [llength $group]}]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr reached
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    incr reached
 }
 global_connect
 puts "eco: $reached clock buffers for registers beyond $::env(ECO_CLOCK_REACH) um of their leaf driver"
