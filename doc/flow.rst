@@ -308,13 +308,14 @@ Tie cells
 Every flip-flop of the kit has a reset pin, so each one without a reset has its ``RESET_B`` tied high, and the
 memories have their delay, BIST and unused mask pins tied. That makes 3,217 tied pins in a partition (2,755 of
 them ``RESET_B``) and 529 at the top. Synthesis leaves one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for all
-of them. The stock floorplan step then gave every load its own tie cell, 3,217 cells (23,362 um2) in each
+of them. The stock floorplan step then gave every load its own tie cell, 3,221 cells (23,362 um2) in each
 partition in release 1.1 (P14, ``make cell-roles``).
 
 We skip that step (``SKIP_REPAIR_TIE_FANOUT``) and split the tie nets after global placement instead, so the
 clusters follow the placement. ``hooks/tie_plan.tcl`` takes the tied pins in rows from the south-west, gives
 each unassigned pin the nearest unassigned pins within ``TIE_RADIUS`` of it, up to ``TIE_MAX_LOADS`` in all,
-and places one tie cell at their centre. Detailed placement legalizes the new cells with the rest.
+and places one tie cell at their centre. Detailed placement legalizes the new cells with the rest. The plan
+gives 457 tie cells in a partition and 138 at the top (P18, T18).
 
 * Largest cluster. The slow Liberty gives the tie cells no timing arc and no limit of their own, so the
   library's defaults bind them, a fanout of 8, 0.3 pF and 2.507 ns. Sign-off holds every driver to the fanout

@@ -3,14 +3,14 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the release 1.1 run, a clean
-``make signoff`` of commit 1d42111, P14 for the partition ``carrier_equalizer`` and T14 for the top, and each
+floorplan* derives the sizes and budgets used here. The figures come from the release 1.2 run, a clean
+``make signoff`` of commit 752fb5c, P18 for the partition ``carrier_equalizer`` and T18 for the top, and each
 names its run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1,687.04 x 2,700.02 um (T14). Samples enter on the west edge and equalized outputs
+The block is a rectangle of 1,687.04 x 2,700.02 um (T18). Samples enter on the west edge and equalized outputs
 leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and
 the demapper to the east.
 
@@ -48,23 +48,23 @@ pins and at the ends of the TopMetal2 straps.
    :header-rows: 1
 
    * - Layer
-     - Routed wire in one partition (P14)
-     - Routed wire at the top (T14)
+     - Routed wire in one partition (P18)
+     - Routed wire at the top (T18)
    * - Metal2
-     - 280,120 um
-     - 462,270 um
+     - 257,692 um
+     - 417,993 um
    * - Metal3
-     - 378,396 um
-     - 331,521 um
+     - 368,133 um
+     - 248,356 um
    * - Metal4
-     - 115,781 um
-     - 262,328 um
+     - 117,179 um
+     - 252,166 um
    * - Metal5
-     - 124,852 um
-     - 148,510 um
+     - 124,085 um
+     - 77,982 um
    * - TopMetal1
      - none
-     - 18,323 um
+     - 16,808 um
    * - TopMetal2
      - none
      - none, power straps only
@@ -90,20 +90,20 @@ the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops
      - Run
    * - partition, from its TopMetal1 pins
      - 18 mV
-     - 1.18 mV
-     - 1.25 mV
-     - P14
-   * - top, from the strap ends, with each partition a 25.95 mW load
+     - 1.55 mV
+     - 1.11 mV
+     - P18
+   * - top, from the strap ends, with each partition a 26.02 mW load
      - 18 mV
-     - 3.23 mV
-     - 3.10 mV
-     - T14
+     - 2.47 mV
+     - 1.98 mV
+     - T18
 
 The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
 strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
-most 4.42 mV (0.37%), which leaves 31.6 mV (P14, T14). Both analyses are static and take ideal supplies at their pins. Sign-off
-fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the northmost VSS strap at
-y = 2,677.34 um was not a feed point in that analysis.
+most 4.02 mV (0.33%), which leaves 32.0 mV (P18, T18). Both analyses are static and take ideal supplies at
+their pins. Sign-off fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the
+northmost VSS strap at y = 2,677.34 um was not a feed point in that analysis.
 
 Power
 -----
@@ -122,29 +122,32 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Leakage
      - Run
    * - one partition
-     - 25.95 mW
-     - 4.38 mW
+     - 26.02 mW
+     - 4.52 mW
      - 7.09 mW, two lane memories
-     - 18.8 uW
-     - P14
+     - 17.5 uW
+     - P18
    * - the top's own cells
-     - 16.67 mW
-     - 7.86 mW
-     - 1.18 mW, master memory
-     - 33.9 uW
-     - T14
+     - 15.99 mW
+     - 7.46 mW
+     - 1.17 mW, master memory
+     - 45.6 uW
+     - T18
    * - the block, four partitions and the top
-     - 120.5 mW
+     - 120.1 mW
      -
      -
-     - 109.2 uW, four partitions and the top's cells added
-     - P14, T14
+     - 115.6 uW, four partitions and the top's cells added
+     - P18, T18
 
-Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 18.8 uW (P14) and the
-top's from 2.51 uW (T9) to 33.9 uW (T14). The top counts each partition with the 25.95 mW of the partition's
-own run, whose activity is carrier 0's in the same workload. Leakage has been analysed at the typical corner
-only, and no run reports it at the slow corner (125 C), where it is far higher. The kit's model of one lane
-memory alone gives 953 nW at slow against 159 nW at typical.
+Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 17.5 uW (P18) and the
+top's from 2.51 uW (T9) to 45.6 uW (T18). The partition's fell from 18.8 uW (P14) because its outline is now
+lower, 1,500.80 x 571.88 um, and holds fewer decap cells (P18). The top's rose from 33.9 uW (T14) because the
+lower partitions leave a taller south band, which holds 55,742 decap cells (T18) against 40,683 (T14). The top
+counts each partition with the 26.02 mW of the partition's own run, whose activity is carrier 0's in the same
+workload. Leakage has been analysed at the typical corner only, and no run reports it at the slow corner
+(125 C), where it is far higher. The kit's model of one lane memory alone gives 953 nW at slow against 159 nW
+at typical.
 
 Clocks
 ------
@@ -161,42 +164,42 @@ from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at m
      - Mean (sign-off)
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.454 ns
-     - 2.825 ns
-     - 2.389 ns
-     - 0.371 ns flat, 0.342 ns (sign-off)
+     - 2.519 ns
+     - 2.930 ns
+     - 2.548 ns
+     - 0.411 ns flat, 0.311 ns (sign-off)
    * - typical, 1.2 V, 25 C
-     - 1.444 ns
-     - 1.695 ns
-     - 1.516 ns
-     - 0.251 ns (timing view)
+     - 1.504 ns
+     - 1.772 ns
+     - 1.622 ns
+     - 0.268 ns (timing view)
    * - fast, 1.32 V, -40 C
-     - 0.995 ns
-     - 1.174 ns
-     - 1.046 ns
-     - 0.179 ns (timing view)
+     - 1.040 ns
+     - 1.225 ns
+     - 1.121 ns
+     - 0.185 ns (timing view)
 
 The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
-extracted, with the 5% derates (T14). Between the earliest early arrival and the latest late one the same check
-reads 0.605 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
-pins, among them the partitions' (T14). At typical and fast the least and most are the rising ``clk`` edge's
-``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T14); the
-views give 2.283 to 2.637 ns at slow, 2.769 ns at most with 5% of derate against the flat check's 2.825 ns,
+extracted, with the 5% derates (T18). Between the earliest early arrival and the latest late one the same check
+reads 0.651 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
+pins, among them the partitions' (T18). At typical and fast the least and most are the rising ``clk`` edge's
+``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T18); the
+views give 2.346 to 2.738 ns at slow, 2.875 ns at most with 5% of derate against the flat check's 2.930 ns,
 which also counts the driver on the ``clk`` pin. The flat check itself has
 not been run at those corners.
 
-Inside a partition its timing view gives 1.305 to 1.638 ns at slow, 0.844 to 1.040 ns at typical and 0.585 to
-0.715 ns at fast from the partition's clock pin (P14), and the top's trunk adds 1.032 to 1.040 ns at slow (T14,
-global route estimate). ``reg_clk`` reaches its registers at a mean of 1.641 ns at slow, 1.056 ns at typical
-and 0.738 ns at fast, with 0.176 ns of skew at its port registers (T14). The worst clock pin slew at typical is
-71.3 ps at the top (T14) and 81.0 ps in a partition (P14).
+Inside a partition its timing view gives 1.351 to 1.719 ns at slow, 0.859 to 1.079 ns at typical and 0.594 to
+0.725 ns at fast from the partition's clock pin (P18), and the top's trunk adds 1.143 to 1.208 ns at slow (T18,
+global route estimate). ``reg_clk`` reaches its registers at a mean of 1.377 ns at slow, 0.879 ns at typical
+and 0.612 ns at fast, with 0.266 ns of skew at its port registers (T18). The worst clock pin slew at typical is
+66.4 ps at the top (T18) and 97.0 ps in a partition (P18).
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
 a sink with the mean insertion above and delays the block's branch by the neighbours' insertion less that mean,
-or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.371 ns
+or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.411 ns
 over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
-2.825 ns of the 4.6 ns that the specification allows.
+2.930 ns of the 4.6 ns that the specification allows.
 
 The timing models give the insertion from the ``clk`` pin as ``clock_tree_path`` arcs, without derates. The
 top's model is written from the flat netlist of both levels, because OpenROAD's ``write_timing_model`` drops a
@@ -208,7 +211,7 @@ Port timing
 
 The budgets hold outside the block and count from the mean clock arrival at its registers, with 0 ns as the
 least delay. They assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The slacks are
-sign-off's worst over each group in the functional mode (T14).
+sign-off's worst over each group in the functional mode (T18).
 
 .. list-table::
    :header-rows: 1
@@ -221,28 +224,28 @@ sign-off's worst over each group in the functional mode (T14).
    * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
      - ``clk``
      - input 2.9 ns
-     - +2.144 ns
-     - +0.157 ns
+     - +2.020 ns
+     - +0.128 ns
    * - ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i``, ``cN_out_dec_q``, ``cN_out_valid``
      - ``clk``
      - output 3.6 ns
-     - +2.012 ns
-     - +0.275 ns
+     - +2.041 ns
+     - +0.270 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 9.0 ns
-     - +8.165 ns
-     - +0.235 ns
+     - +8.822 ns
+     - +0.128 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 9.0 ns
-     - +8.317 ns
-     - +0.137 ns
+     - +7.968 ns
+     - +0.436 ns
    * - ``scan_in``
      - ``clk``, ``reg_clk`` for ``scan_in[17]``
      - input 2.9 ns
-     - +1.573 ns
-     - +0.270 ns
+     - +1.254 ns
+     - +0.294 ns
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - input 2.9 ns
@@ -251,8 +254,8 @@ sign-off's worst over each group in the functional mode (T14).
    * - ``scan_out``
      - ``clk``, ``reg_clk`` for ``scan_out[17]``
      - output 3.6 ns
-     - +0.600 ns
-     - +0.343 ns
+     - +1.047 ns
+     - +0.250 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - asynchronous, see below
@@ -297,7 +300,7 @@ In test mode the flip-flops take their resets straight from the pins, so the tes
      - ``reg_clk``
      - 59 flip-flops
 
-Every chain shifts its pattern intact on the final netlists (T14, own check).
+Every chain shifts its pattern intact on the final netlists (T18, own check).
 
 Software
 --------
@@ -317,9 +320,9 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   comes from the kit's Liberty power tables. At the top each partition counts with its own run's figure, taken
   from carrier 0's activity, not from the partition's netlist in place.
 * The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
-  The flat timing and flat clock checks (T14) read both levels' netlists and extracted parasitics instead.
-* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 25.95 mW
-  load (T14).
+  The flat timing and flat clock checks (T18) read both levels' netlists and extracted parasitics instead.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 26.02 mW
+  load (T18).
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The top's antenna check reads each partition input's gate area from the
   abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each

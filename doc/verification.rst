@@ -170,7 +170,7 @@ Other checks
      - passes, and ``make four-state-bad`` shows it failing on a reset stage without its clear
    * - scan shift through all 18 chains on the final netlists with ``rst_n`` high
      - ``make check-scan``
-     - 18 of 18 chains intact (run T14)
+     - 18 of 18 chains intact (run T18)
    * - netlist cells by role
      - ``flow/check_cells.py`` in every synthesis and placement target
      - passes, and ``make check-cells-bad`` shows it failing

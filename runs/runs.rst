@@ -383,6 +383,86 @@ run did not reach the stage that gives the figure.
      - 168,119 (+ partitions and SRAM)
      - `release 1.1 <2026-12-21-release-1.1.rst>`_
 
+   * - P15
+     - carrier_equalizer
+     - tie plan and lower outline, working tree at 8 threads, sign-off, SIGNOFF FAIL on ``electrical`` (a tree buffer with 16 loads) and ``record``
+     - +0.075 (extracted)
+     - 0.00
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 334,840 (+ 192,533 SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - T15
+     - equalizer
+     - on P15's views, sign-off, SIGNOFF FAIL on ``clocks`` (237 ps clock pin slew at typical), ``levels`` and ``record``
+     - +0.183 (extracted)
+     - 0.00
+     - +0.123 (fast)
+     - 0
+     - 0
+     - 160,970 (+ partitions and SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - P16
+     - carrier_equalizer
+     - both faults fixed, new margins, 4 threads, repair stage; sign-off's ``clocks``, ``electrical`` and ``slack`` alone pass
+     - +0.141 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - -
+     - -
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - T16
+     - equalizer
+     - on P15's views, as P16
+     - +0.095 (extracted)
+     - 0.00
+     - +0.091 (fast)
+     - 0
+     - -
+     - -
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - P17
+     - carrier_equalizer
+     - release run of 5b8c2ec, sign-off, SIGNOFF FAIL on ``record`` alone, which ``signoff run --record`` then renewed
+     - +0.141 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 335,005 (+ 192,533 SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - T17
+     - equalizer
+     - release run of 5b8c2ec, sign-off, SIGNOFF FAIL on ``levels`` and ``record`` alone, renewed as for P17
+     - +0.262 (extracted)
+     - 0.00
+     - +0.128 (fast)
+     - 0
+     - 0
+     - 160,264 (+ partitions and SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - P18
+     - carrier_equalizer
+     - release run of 752fb5c, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
+     - +0.141 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 335,005 (+ 192,533 SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - T18
+     - equalizer
+     - release run of 752fb5c, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
+     - +0.262 (extracted)
+     - 0.00
+     - +0.128 (fast)
+     - 0
+     - 0
+     - 160,264 (+ partitions and SRAM)
+     - `release 1.2 <2026-12-21-release-1.2.rst>`_
 
 Top-level figures of T1 to T4 rest on placement-stage views of the partition and are estimates.
 
@@ -477,3 +557,27 @@ routed database, after repair it is sign-off's.
      - +0.070 (synthesis)
      - +0.061
      - +0.060
+   * - P17
+     - 59.9% of 1,967
+     - 0.215
+     - -0.008 (synthesis)
+     - -0.004
+     - +0.141
+   * - T17
+     - 53.1% of 1,700
+     - -0.032
+     - -0.102 (tree)
+     - +0.261
+     - +0.262
+   * - P18
+     - 59.9% of 1,967
+     - 0.215
+     - -0.008 (synthesis)
+     - -0.004
+     - +0.141
+   * - T18
+     - 53.1% of 1,700
+     - -0.032
+     - -0.102 (tree)
+     - +0.261
+     - +0.262

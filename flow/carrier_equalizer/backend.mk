@@ -46,11 +46,12 @@ $(partition_final)/6_final.gds:
 	$(MAKE) eco-carrier_equalizer
 
 # LAYOUT PICTURE
-# At 0.4 um a pixel the 1,500 um wide partition comes to about 800 pixels
+# At 0.4 um a pixel the 1,500 um wide partition comes to about 800 pixels, cut to 64 colours to stay small
 picture-carrier_equalizer: $(partition_final)/6_final.gds
 	PICTURE_DB=$(partition_final)/6_final.odb PICTURE_FILE=$(BUILD)/carrier_equalizer/carrier_equalizer.png PICTURE_RESOLUTION=1.9 \
 		FLOW_SCRIPTS=$(PROJECT)/flow QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash $(PROJECT)/flow/hooks/partition_picture_session.tcl
+	convert $(BUILD)/carrier_equalizer/carrier_equalizer.png -colors 64 PNG8:$(BUILD)/carrier_equalizer/carrier_equalizer.png
 
 # SIGN-OFF
 signoff-carrier_equalizer: $(partition_final)/6_final.gds

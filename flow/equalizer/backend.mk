@@ -39,10 +39,12 @@ $(TOP_FINAL)/6_final.gds:
 	$(MAKE) eco-equalizer
 
 # LAYOUT PICTURE
+# Cut to 64 colours, so that the committed copy stays small
 picture-equalizer: $(TOP_FINAL)/6_final.gds
 	cd $(BUILD)/equalizer && QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/equalizer/equalizer.png PICTURE_DB=$(TOP_FINAL)/6_final.odb \
 		openroad -no_init -no_splash -exit $(PROJECT)/flow/equalizer/picture.tcl
 	test -s $(BUILD)/equalizer/equalizer.png
+	convert $(BUILD)/equalizer/equalizer.png -colors 64 PNG8:$(BUILD)/equalizer/equalizer.png
 
 # SIGN-OFF
 signoff-equalizer: $(TOP_FINAL)/6_final.gds
