@@ -61,13 +61,14 @@ instance, and counts what it adds, removes and resizes by role. On release 1.1 (
      - +77
      - +177
    * - global route and repair stage
-     - +25 buffers and hold buffers
-     - +71
+     - +26 buffers and hold buffers
+     - +71 buffers and hold buffers, +6 clock buffers
 
 Tie cells were the largest item with no function. The fanout buffers and the clock tree serve the kit's
-fanout limit of 8, which sign-off holds, and the scan enable's tree is most of the rest. Two margins were
-examined against their cause (doc/flow.rst, *Repair margins*): the top's hold margin of 0.15 ns, three times
-the hold uncertainty, and the partition's 45% load margin.
+fanout limit of 8, which sign-off holds. The split of the fanout buffers by net (``scan_en``, and 132 on
+``top_rst_n`` at the top) comes from a one-off query of P14's and T14's placement, not from the table. Two
+margins were examined against their cause (doc/flow.rst, *Repair margins*): the top's hold margin of 0.15 ns,
+three times the hold uncertainty, and the partition's 45% load margin.
 
 Tie cells by plan
 -----------------
@@ -222,6 +223,17 @@ Figures
 Over both levels the placed cells fell from 100,140 to 88,168, by 11,972. The tie cells account for 11,428
 of them (2,760 in each partition and 388 at the top), and fewer data, clock and hold buffers for the other
 544. The specification expected about 89,000.
+
+The RC check on partition output ports
+--------------------------------------
+
+Release 1.1 noted that ``flow/checks/rc_nets.tcl`` read about 10 fF less on nine partition output-port nets.
+On P14's ten output-port nets over 100 um the check's wire and pin figures agree within 0.01 fF, on both the
+estimated and the extracted side, with sign-off's slow SPEF, ``report_net``, the driver's load in
+``report_checks`` and the flow's own SPEF of the scaled estimate. The pin figure holds the constraints' 10 fF
+``set_load`` on both sides. The difference did not appear again. It equals that load, so the earlier reading
+most likely compared against figures without it. Neither the check nor the netlist showed a fault, and the
+check was left as it is. Its bad input still fails (P18).
 
 What got worse or was left unchecked
 ------------------------------------
