@@ -206,6 +206,8 @@ eco-%:
 -include flow/checks/checks.mk
 -include flow/checks/layer_rc.mk
 -include flow/views.mk
+-include flow/power/power.mk
+-include flow/power/corners.mk
 
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
@@ -228,6 +230,7 @@ signoff:
 	$(MAKE) -k checks; echo "own checks exit status $$?"
 	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"
 	$(MAKE) rc-breakdown-carrier_equalizer rc-breakdown-equalizer; echo "RC error by cause exit status $$?"
+	$(MAKE) power-table corner-power; echo "power by kind and unit, and at the corners, exit status $$?"
 	$(call kit_sums,$(BUILD)/kit_after.sha256)
 	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
 		|| echo "FAIL  kit files changed during the run"

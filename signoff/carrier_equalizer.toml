@@ -16,6 +16,12 @@ gds = "$final/6_final.gds"
 [power]
 workload = "test=workload"
 
+# The partition's share of the block's power budget of 114.0 mW, four times 25.0 mW with 14.0 mW left for
+# the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
 # PARTITION BENCH
 # Drives the partition's own pins, where cfg_step can change at a chosen edge. The top's register port gives no
 # cycle-exact control over cfg_step, so the STEP sampling edge is tested here.

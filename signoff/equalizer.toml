@@ -105,6 +105,13 @@ lef = "$partition/carrier_equalizer.lef"
 gds = "$partition/carrier_equalizer.gds"
 lib = { slow = "$partition/carrier_equalizer_slow.lib", typical = "$partition/carrier_equalizer_typ.lib", fast = "$partition/carrier_equalizer_fast.lib" }
 
+# POWER BUDGET
+# Release 1.2 signed off at 120.07 mW (T18); the block's power is held at least 5% below that, on the same
+# workload, with each partition counted at its own run's figure
+[[goal]]
+figure = "power_mw"
+max = 114.0
+
 # POWER
 # The top is fed at both ends of every TopMetal2 strap, on the east and west die edges
 [power]

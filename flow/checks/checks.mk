@@ -235,7 +235,7 @@ checks: cell-count floorplan-check-final check-outline check-flat-timing check-c
 
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
-	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad rc-breakdown-bad
+	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad
 
 # RC ERROR BY CAUSE
 # An analysis of check-rc's output, not a check. It reads the two databases that check-rc read, its extracted

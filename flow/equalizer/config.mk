@@ -99,6 +99,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_DISPLACEMENT)}
 # A scripted trunk reaches the partitions; the tree step builds only the top's own leaves and reg_clk
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The builder's own choice was sg13g2_buf_16 for every stage of the south band's tree (5.7 mW in T18). Leaves
+# on sg13g2_buf_4 and upper stages on sg13g2_buf_8 spread the top's registers over 0.21 ns; sg13g2_buf_4 on
+# every stage spread them over 0.27 ns and needed 33 more hold buffers at the tree step.
+export CLOCK_LEAF_ARGS = -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export CTS_SETUP_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/top_clock_trunk.tcl

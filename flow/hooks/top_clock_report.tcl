@@ -76,10 +76,32 @@ proc ::top_clock_report {arrivals stage} {
     close $handle
 }
 
-# Register and memory clock pins below a group's root, through the buffers that the tree step added
+# Register and memory clock pins below a group's root, through the buffers that the tree step added and
+# through clock gates
 proc ::top_group_sinks {root} {
-    set found {}
     set nets [list [[$root findITerm X] getNet]]
+
+    # Clock gates that climbed the root's padding hang on the padding's nets, some behind buffers of their own
+    set chain [$root getName]
+    set net [[$root findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && $driver ne ""} {
+        if {![string match [$root getName]_padding* [[$driver getInst] getName]]} break
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst getName] in $chain} continue
+            set output [$inst findITerm GCLK]
+            if {$output eq "NULL"} { set output [$inst findITerm X] }
+            if {$output ne "NULL"} { lappend nets [$output getNet] }
+        }
+        lappend chain [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [::top_net_sinks {*}$nets]
+}
+
+proc ::top_net_sinks {args} {
+    set found {}
+    set nets $args
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -87,8 +109,9 @@ proc ::top_group_sinks {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
+                if {[[$iterm getMTerm] getName] in {A CLK}} { lappend nets [$output getNet] }
             } elseif {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK}} {
                 lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
             }

@@ -134,9 +134,11 @@ foreach half {north south} first {0 2} {
         set tap_net [::trunk_drive $block $tap]
         $iterm connect $tap_net
         lappend trunk_buffers $tap
+        # A group beside a partition hangs on that partition's tap, not on the split, because a branch of
+        # the split's net delayed its half's two partitions by 0.06 ns against the other half (run T18)
         set partition [[$iterm getInst] getName]
         if {[dict exists $groups $partition]} {
-            lappend leaf_nets [::group_root $block $trunk_master $partition [dict get $groups $partition] $split_net]
+            lappend leaf_nets [::group_root $block $trunk_master $partition [dict get $groups $partition] $tap_net]
         }
     }
 }
@@ -184,12 +186,18 @@ foreach inst $trunk_buffers {
 }
 
 # LEAVES
-# Only the groups' nets and reg_clk get a tree; the trunk is not buffered again. The flags repeat the
-# flow's settings, since CTS_ARGS replaces them.
+# Only the groups' nets, the clock gates' nets and reg_clk get a tree; the trunk is not buffered again. A
+# gate's net is listed too, since the tree builder leaves an unlisted net behind a gate unbuffered. The flags
+# repeat the flow's settings, since CTS_ARGS replaces them.
 lappend leaf_nets $reg_root_net
-set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets { $net getName }] \
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} { lappend leaf_nets [$gated getNet] }
+}
+set ::env(CTS_ARGS) [list -clk_nets [join [lmap net $leaf_nets { $net getName }] " "] \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none \
+    {*}$::env(CLOCK_LEAF_ARGS)]
 puts "clock trunk: CTS_ARGS $::env(CTS_ARGS)"
 
 # LEGALIZATION REACH

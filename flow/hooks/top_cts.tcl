@@ -7,6 +7,33 @@ read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
+# REGISTER PORT CLOCK
+# The reg_clk tree spans the die's height. On sg13g2_buf_8 it gave 144 ps of slew at typical against the limit
+# of 150 ps (run T19), so its buffers take sg13g2_buf_16, as the builder's own choice had them (66 ps, T18).
+set db_master [[ord::get_db] findMaster sg13g2_buf_16]
+set nets [list [[[[ord::get_db_block] findInst clock_register_root] findITerm X] getNet]]
+set upsized 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set output [[$iterm getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_buf_16"} {
+            [$iterm getInst] swapMaster $db_master
+            incr upsized
+        }
+    }
+}
+puts "clock: $upsized buffers of the reg_clk tree upsized to sg13g2_buf_16"
+estimate_parasitics -placement
+
+# GATED BRANCHES
+set ::gate_balance_pass tree
+source $::env(FLOW_SCRIPTS)/hooks/top_gate_balance.tcl
+
 # BALANCE THE TOP WITH THE PARTITIONS
 # Each group of the top's own sinks must be reached when the partitions' flip-flops are, at the partition
 # pins' mean arrival plus the partitions' mean insertion. Buffers go in front of the group's root, first
@@ -45,6 +72,8 @@ foreach name $names {
     puts [format "clock: %-24s %4d sinks, %2d padding buffers, mean %.3f ns, target %.3f ns" \
         $name [llength $sinks] $padding [::top_group_mean $arrivals $sinks] $target]
 }
+set ::gate_balance_pass padding
+source $::env(FLOW_SCRIPTS)/hooks/top_gate_balance.tcl
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 estimate_parasitics -placement
 ::top_clock_report [::top_clock_arrivals] cts

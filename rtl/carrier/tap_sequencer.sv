@@ -110,8 +110,10 @@ module tap_sequencer (
       end
     end
 
+  // The memory reads only while the address walks, and before the first sample of a run. Resting on tap 0
+  // it keeps the word that the walk's last read gave, which no write reaches while the carrier runs.
   assign ready = read_tap == 3'd0;
-  assign read_enable = run;
+  assign read_enable = run && (fetching || epoch == 2'd0);
   assign read_address = {read_bank, read_tap};
   assign coef_bank = read_bank;
 

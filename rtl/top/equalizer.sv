@@ -256,6 +256,7 @@ module equalizer
   update_engine u_update_engine (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .acc_ready      (acc_ready),
     .acc_data       (acc_data),
     .coef_bank      (coef_bank),
@@ -284,6 +285,7 @@ module equalizer
   mse_monitor u_mse_monitor0 (
     .clk      (clk),
     .rst_n    (top_rst_n),
+    .scan_en  (scan_en),
     .run      (cfg_run[0]),
     .err_valid(err_valid[0]),
     .err_i    (err_i[0]),
@@ -295,6 +297,7 @@ module equalizer
   mse_monitor u_mse_monitor1 (
     .clk      (clk),
     .rst_n    (top_rst_n),
+    .scan_en  (scan_en),
     .run      (cfg_run[1]),
     .err_valid(err_valid[1]),
     .err_i    (err_i[1]),
@@ -306,6 +309,7 @@ module equalizer
   mse_monitor u_mse_monitor2 (
     .clk      (clk),
     .rst_n    (top_rst_n),
+    .scan_en  (scan_en),
     .run      (cfg_run[2]),
     .err_valid(err_valid[2]),
     .err_i    (err_i[2]),
@@ -317,6 +321,7 @@ module equalizer
   mse_monitor u_mse_monitor3 (
     .clk      (clk),
     .rst_n    (top_rst_n),
+    .scan_en  (scan_en),
     .run      (cfg_run[3]),
     .err_valid(err_valid[3]),
     .err_i    (err_i[3]),
@@ -329,6 +334,7 @@ module equalizer
   register_file u_register_file (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .request          (port_request),
     .request_tag      (port_request_tag),
     .request_write    (port_request_write),

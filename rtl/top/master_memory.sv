@@ -1,6 +1,8 @@
 // Master coefficient memory, one 256x48 single-port macro with registered read data.
 module master_memory (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        capture,     // read data used in the next cycle
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,6 +10,7 @@ module master_memory (
   output logic [47:0] read_data
 );
 
+  logic        capture_clk;
   logic [47:0] macro_data;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
@@ -31,7 +34,15 @@ module master_memory (
   );
 
   // Clock to DOUT leaves about 1.1 ns of the cycle, so DOUT goes into these flops with no logic between.
-  always_ff @(posedge clk) begin
+  // They are gated by clock for the same reason, not by a load enable.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 

@@ -2,6 +2,7 @@
 module mse_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        err_valid,
   input  logic [5:0]  err_i,
@@ -10,6 +11,8 @@ module mse_monitor (
   output logic [26:0] mse
 );
 
+  logic               error_clk;
+  logic               window_clk;
   logic               error_valid;
   logic signed [5:0]  error_i;
   logic signed [5:0]  error_q;
@@ -32,7 +35,17 @@ module mse_monitor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The errors and their squares are read only in the two cycles after err_valid, so they are taken only then.
+  // Both gates also open in reset, because a simulation that starts with rst_n already low resets the
+  // flip-flops behind them only on a clock edge.
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (err_valid || error_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     error_i <= err_i;
     error_q <= err_q;
   end
@@ -44,9 +57,15 @@ module mse_monitor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
-      square_sum <= '0;
     end else begin
       square_valid <= error_valid & run;
+    end
+  end
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_sum <= '0;
+    end else begin
       square_sum <= square_i + square_q;
     end
   end
@@ -55,7 +74,14 @@ module mse_monitor (
   assign last_count = 15'((32'd1 << window_taken) - 1);
   assign next_sum = (count == '0) ? 27'(square_sum) : sum + 27'(square_sum);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (square_valid || !run || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       window_taken <= '0;

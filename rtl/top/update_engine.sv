@@ -4,6 +4,7 @@ module update_engine
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [CARRIERS-1:0]            acc_ready,
   input  logic [CARRIERS-1:0][15:0]      acc_data,
@@ -67,6 +68,9 @@ module update_engine
   endfunction
 
   state_t                      state;
+  logic                        holding_clk;
+  logic                        merge_clk;
+  logic                        startup_clk;
   logic [CARRIERS-1:0]         ready_seen;
   logic [CARRIERS-1:0]         bank_previous;
   logic [CARRIERS-1:0][15:0]   holding;
@@ -152,7 +156,15 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Holding data are taken only for valid tokens, the only ones that the merge uses
+  clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (token_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     holding <= acc_data;
   end
 
@@ -160,7 +172,7 @@ module update_engine
   assign released = release_count == 9'(RUN_COUNT);
   assign partitions_ready = release_count >= 9'(START_COUNT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge startup_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_count <= '0;
     end else if (!released) begin
@@ -334,7 +346,15 @@ module update_engine
   assign leak_shifted = leak_input >>> service_leak;
   assign leak_term = (service_leak == 4'd0) ? 24'sd0 : leak_shifted;
 
-  always_ff @(posedge clk) begin
+  // The merge reads these only in the next cycle of a valid token
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (token_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     leaked <= leak_input - leak_term;
     update <= service_adapt ? holding[carrier] : '0;
   end
@@ -364,7 +384,16 @@ module update_engine
   // main tap is written alone. This keeps the start-up of four carriers inside the first 320 edges.
   assign master_remaining = startup_mask & ~((4'd2 << master_carrier) - 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The release count shares the gate, since it runs only before the first start-up. The gate also opens in
+  // reset, because a simulation that starts with rst_n already low resets these flip-flops only on a clock edge.
+  clock_gate u_startup_gate (
+    .clk         (clk),
+    .enable      (!released || start_startup || state == STARTUP || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (startup_clk)
+  );
+
+  always_ff @(posedge startup_clk or negedge rst_n) begin
     if (!rst_n) begin
       startup_mask <= '0;
       main_latched <= '0;
@@ -470,8 +499,11 @@ module update_engine
     end
   end
 
+  // The merge and the port read memory_data only in the cycle after token_valid[2] or port_pipe[1]
   master_memory u_master_memory (
     .clk       (clk),
+    .scan_en   (scan_en),
+    .capture   (token_valid[2] || port_pipe[1]),
     .read      (memory_read),
     .write     (memory_write),
     .address   (memory_address),
