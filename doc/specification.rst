@@ -308,9 +308,10 @@ Memories
      - Use
    * - lane memory, one per lane
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - words {bank, tap} at addresses 0 to 15. Port B reads the active bank every cycle while the carrier runs,
-       port A writes half words from the engine through the bit mask. The macro has no conflict handling, and
-       its wrapper asserts that the ports never address one word in the same cycle.
+     - words {bank, tap} at addresses 0 to 15. Port B reads the active bank while the tap address walks and,
+       after ``cfg_run`` rises, until the first sample. Resting on tap 0 it keeps the word last read. Port A
+       writes half words from the engine through the bit mask. The macro has no conflict handling, and its
+       wrapper asserts that the ports never address one word in the same cycle.
    * - master memory
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - word 32n + t holds tap t of carrier n, real in bits 23:0 and imaginary in bits 47:24. Words of taps

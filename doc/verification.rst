@@ -156,6 +156,33 @@ and neither copy differed from the RTL at any port. ``scan_en`` was held low. Th
 A release count with bit 3 inverted, which survived before DR-21, starts the start-up after ``rst_n`` four
 cycles early and latches MAIN_TAP before a write that waits through the reset. The ``reset`` run now catches it.
 
+Clock gates and the lane memory's read enable
+---------------------------------------------
+
+Release 1.3 puts 795 of the top's 1,105 flip-flops behind 14 clock gates and lets a lane memory read only while
+its tap address walks. The testbench is unchanged. Each gate opens on the condition under which its registers
+loaded before, or, for the monitors' errors and squares, the update engine's holding, merge and capture
+registers and the master memory's read data, on the valid flag of the only stage that reads them. Four gates
+also open while ``rst_n`` is low, because a simulation that starts with the reset already asserted resets the
+flip-flops behind a closed gate only at a clock edge.
+
+* The twelve runs pass on the RTL, and at the top the coverage is 99.9% of lines and 99.1% of branches. The
+  branch now missed is the implicit else of the monitor's ``else if (square_valid)``, which its gate makes
+  unreachable.
+* The mutant scores are those of the release run in the table of the README. A mutant that holds a gate's
+  enable high changes no output, so signoff's proof replaces it, as its help describes for power-saving enables.
+* The changed and the release 1.2 top were simulated side by side through the twelve runs outside the bench,
+  comparing every top output and the buses to the partitions at every clock edge, with no difference. The same
+  comparison with the holding gate's enable moved a stage early gave 613 differences. This comparison is not
+  part of the project's checks.
+* The lane memory's read port was enabled whenever the carrier ran, and re-read tap 0 while waiting for the next
+  sample. It is now enabled while the tap address walks and before a run's first sample. The macro keeps its
+  last read word while its read port is idle, so the word at rest is the one that the walk's last read gave. A
+  running carrier's coefficients are written only into the bank that it does not read, and the start-up writes
+  both banks before any read. In release 1.2, whose read port was enabled at rest, the memory's assertion
+  against a write to the word being read never fired in the twelve runs. The partition's runs, coverage and
+  mutants pass with the change.
+
 Other checks
 ------------
 

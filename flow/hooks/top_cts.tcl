@@ -7,6 +7,12 @@ read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
+# FANOUT
+# The builder can give a compact gated net one root for all its leaf clusters, 16 behind two of the
+# monitors' and the engine's gates (run T20), so such a buffer is cloned before the gates move
+source $::env(FLOW_SCRIPTS)/hooks/clock_fanout.tcl
+estimate_parasitics -placement
+
 # REGISTER PORT CLOCK
 # The reg_clk tree spans the die's height. On sg13g2_buf_8 it gave 144 ps of slew at typical against the limit
 # of 150 ps (run T19), so its buffers take sg13g2_buf_16, as the builder's own choice had them (66 ps, T18).
