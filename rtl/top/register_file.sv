@@ -4,7 +4,6 @@ module register_file
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           scan_en,
 
   input  logic                           request,
   input  logic                           request_tag,
@@ -49,8 +48,6 @@ module register_file
   localparam logic [15:0] IDENTITY = {8'hE4, 4'(LANES), 4'd1};
 
   state_t              state;
-  logic                request_clk;
-  logic                access_clk;
   logic                tag;
   logic                write;
   logic [9:0]          address;
@@ -73,17 +70,12 @@ module register_file
   // REQUEST CAPTURE
   // The front end holds tag, address and data stable while its request is high, so they are taken here only
   // when the synchronized request is first seen.
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (state == IDLE && request),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    write <= request_write;
-    address <= request_address;
-    data <= request_data;
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request) begin
+      write <= request_write;
+      address <= request_address;
+      data <= request_data;
+    end
   end
 
   // ADDRESS DECODE
@@ -179,17 +171,7 @@ module register_file
   assign memory_word = address[8:2];
   assign memory_write_data = {data[7:0], staging};
 
-  // READ DATA AND REGISTERS
-  // Registers change only in ACCESS and in the cycle that ends a master memory access. The gate also opens
-  // in reset, because a simulation that starts with rst_n already low resets them only on a clock edge.
-  clock_gate u_access_gate (
-    .clk         (clk),
-    .enable      (state == ACCESS || (state == MEMORY_BUSY && memory_done) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (access_clk)
-  );
-
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge clk) begin
     if (state == ACCESS) begin
       read_data <= register_value;
     end else if (state == MEMORY_BUSY && memory_done) begin
@@ -197,8 +179,12 @@ module register_file
     end
   end
 
-  always_ff @(posedge access_clk or negedge rst_n) begin
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      overrun_seen <= '0;
+      overrun <= '0;
+      restart <= '0;
       snapshot <= '0;
       staging <= '0;
       for (int n = 0; n < CARRIERS; n++) begin
@@ -210,6 +196,10 @@ module register_file
         mse_window[n] <= 4'd8;
       end
     end else begin
+      overrun_seen <= swap_overrun;
+      overrun <= overrun | overrun_seen;
+      restart <= '0;
+
       if (state == MEMORY_BUSY && memory_done && !write) begin
         snapshot <= memory_read_data[47:16];
       end
@@ -227,6 +217,14 @@ module register_file
         endcase
       end
 
+      if (state == ACCESS && write && is_global) begin
+        case (field)
+          2'd1: overrun <= (overrun & ~data[7:4]) | overrun_seen;
+          2'd2: restart <= data[3:0];
+          default: ;
+        endcase
+      end
+
       if (state == ACCESS && write && is_carrier) begin
         case (register_index)
           4'd0: begin
@@ -237,27 +235,6 @@ module register_file
           end
           4'd1: main_tap[carrier] <= data[4:0];
           4'd2: mse_window[carrier] <= data[3:0];
-          default: ;
-        endcase
-      end
-    end
-  end
-
-  // STATUS AND RESTART
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overrun_seen <= '0;
-      overrun <= '0;
-      restart <= '0;
-    end else begin
-      overrun_seen <= swap_overrun;
-      overrun <= overrun | overrun_seen;
-      restart <= '0;
-
-      if (state == ACCESS && write && is_global) begin
-        case (field)
-          2'd1: overrun <= (overrun & ~data[7:4]) | overrun_seen;
-          2'd2: restart <= data[3:0];
           default: ;
         endcase
       end
