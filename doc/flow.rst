@@ -335,6 +335,32 @@ gives 457 tie cells in a partition and 138 at the top (P18, T18).
   each), 30 um gave 616, 40 um gave 466 (6.9 each) and 60 um gave 413. We take 40 um, about ten rows each
   way, because a larger radius saves few cells for markedly longer nets.
 
+Clock gates and the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's registers hang on the south band's root, the master memory's root and the reg_clk root, and the tree
+builder makes only the leaves below them (``hooks/top_clock_trunk.tcl``). Given the kit's buffer list alone, it
+took ``sg13g2_buf_16`` for every stage, 186 buffers and 5.7 mW in the band (T18). ``CLOCK_LEAF_ARGS`` now gives
+it ``sg13g2_buf_8`` for the root and the branches and ``sg13g2_buf_4`` for the leaves. On ``sg13g2_buf_4``
+throughout, the top's registers spread over 0.27 ns at the tree step and needed 33 more hold buffers, against
+0.21 ns with the upper stages on ``sg13g2_buf_8`` (trials on T18's placement). The reg_clk tree spans the die's
+height and reached 144 ps of clock slew at typical on ``sg13g2_buf_8`` against the limit of 150 ps (T19), so its
+buffers are put back on ``sg13g2_buf_16`` after the tree step.
+
+The 14 clock gates of the top are sinks of the band's tree, and each gate's net gets a tree of its own, which
+the builder does not balance against the band. Its registers therefore arrive a gate and a few buffers later
+than the free ones, up to 0.38 ns in the first trial. ``hooks/top_gate_balance.tcl`` moves each gate's clock
+pin to the net above it whose arrival best matches that lateness, among the nets of the band's tree that drive
+fewer than eight loads. It runs once before the band's root is padded and once after, when the padding's nets
+are candidates too and a gate that ends early gets ``sg13g2_buf_2`` stages in front of its clock pin. On the
+trial placement every gate's registers ended within 0.06 ns of the free registers' mean, and the top's
+registers spread over 0.26 ns. The builder can give a compact gated net one root for all its leaf clusters,
+16 behind two gates in T20, so the partition's clone step (``hooks/clock_fanout.tcl``) runs first.
+
+A group of registers beside a partition hangs on that partition's tap rather than on the split above it. In
+T18 the southern split also drove that group's root, 400 um of wire away, and the two southern partitions were
+clocked 0.06 ns after the northern ones.
+
 Repair margins
 ~~~~~~~~~~~~~~
 

@@ -13,7 +13,7 @@ TOP_GROUPS = 25
 # CLOCK NETWORK NAMES
 # Padding is matched before the group roots, whose names it extends
 CLOCK_KINDS = [
-    ("padding", ["clock_group_*_padding*", "clock_pad_*"]),
+    ("padding", ["clock_group_*_padding*", "clock_pad_*", "*_u_cell_padding_*"]),
     ("trunk", ["clock_trunk*", "clock_root*", "clock_group_*", "clock_register_root"]),
     ("tree", ["clkbuf_*", "clkload*", "clock_leaf_*", "clock_memory_*", "eco_clock*"]),
 ]
