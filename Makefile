@@ -153,9 +153,9 @@ four-state-bad:
 	grep -q "c0_out_valid is .*x" $(BUILD)/four_state_bad.log
 
 # LAYOUT PICTURES
-# The committed pictures in runs/ are written by this target from the current databases
+# The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours
 picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit $(PROJECT)/flow/layout_picture.tcl
+	openroad -no_splash -exit $(PROJECT)/flow/layout_picture.tcl && convert $(2) -colors 64 $(2)
 
 picture-place-carrier_equalizer: place-carrier_equalizer
 	$(call picture,$(call results,carrier_equalizer)/3_place.odb,$(PROJECT)/runs/carrier_equalizer_place.png)

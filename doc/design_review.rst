@@ -248,10 +248,11 @@ review's findings.
 State at the release run
 ------------------------
 
-Release 1.2's run of commit 752fb5c (runs P18 and T18), ``make signoff`` from a clean checkout, ran every bench
+Release 1.3's run of commit fb36da2 (runs P21 and T23), ``make signoff`` from a clean checkout, ran every bench
 run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
-above name. All of them passed, with 27 of 30 top mutants and 18 of 20 partition control mutants caught, so
-the states above hold for the design of release 1.2. Both levels gave SIGNOFF PASS, and ``signoff run
+above name. All of them passed, with 27 of 30 top mutants and 19 of 20 partition control mutants caught (17
+without the partition bench), so the states above hold for the design of release 1.3, with its clock gates
+and the lane memory's read enable. Both levels gave SIGNOFF PASS, and ``signoff run
 --release`` gave SIGNOFF PASS at both levels afterwards. Of the project's own checks only the RC correlation
 check fails, on its per-net target, which ``signoff/pending`` lists with its figure and cause, so the design
 is not signed off by its specification's definition.

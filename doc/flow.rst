@@ -354,7 +354,8 @@ pin to the net above it whose arrival best matches that lateness, among the nets
 fewer than eight loads. It runs once before the band's root is padded and once after, when the padding's nets
 are candidates too and a gate that ends early gets ``sg13g2_buf_2`` stages in front of its clock pin. On the
 trial placement every gate's registers ended within 0.06 ns of the free registers' mean, and the top's
-registers spread over 0.26 ns. The builder can give a compact gated net one root for all its leaf clusters,
+registers spread over 0.26 ns. In T23 four gates stay 0.11 to 0.15 ns late, where the next net up lies a whole
+level away, and the top's registers spread over 0.34 ns at the tree step. The builder can give a compact gated net one root for all its leaf clusters,
 16 behind two gates in T20, so the partition's clone step (``hooks/clock_fanout.tcl``) runs first.
 
 A group of registers beside a partition hangs on that partition's tap rather than on the split above it. In

@@ -3,14 +3,14 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the release 1.2 run, a clean
-``make signoff`` of commit 752fb5c, P18 for the partition ``carrier_equalizer`` and T18 for the top, and each
+floorplan* derives the sizes and budgets used here. The figures come from the release 1.3 run, a clean
+``make signoff`` of commit fb36da2, P21 for the partition ``carrier_equalizer`` and T23 for the top, and each
 names its run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1,687.04 x 2,700.02 um (T18). Samples enter on the west edge and equalized outputs
+The block is a rectangle of 1,687.04 x 2,700.02 um (T23). Samples enter on the west edge and equalized outputs
 leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and
 the demapper to the east.
 
@@ -48,23 +48,23 @@ pins and at the ends of the TopMetal2 straps.
    :header-rows: 1
 
    * - Layer
-     - Routed wire in one partition (P18)
-     - Routed wire at the top (T18)
+     - Routed wire in one partition (P21)
+     - Routed wire at the top (T23)
    * - Metal2
-     - 257,692 um
-     - 417,993 um
+     - 259,695 um
+     - 451,406 um
    * - Metal3
-     - 368,133 um
-     - 248,356 um
+     - 370,261 um
+     - 267,127 um
    * - Metal4
-     - 117,179 um
-     - 252,166 um
+     - 114,362 um
+     - 239,783 um
    * - Metal5
-     - 124,085 um
-     - 77,982 um
+     - 122,825 um
+     - 83,013 um
    * - TopMetal1
      - none
-     - 16,808 um
+     - 16,050 um
    * - TopMetal2
      - none
      - none, power straps only
@@ -90,18 +90,18 @@ the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops
      - Run
    * - partition, from its TopMetal1 pins
      - 18 mV
-     - 1.55 mV
      - 1.11 mV
-     - P18
-   * - top, from the strap ends, with each partition a 26.02 mW load
+     - 0.82 mV
+     - P21
+   * - top, from the strap ends, with each partition a 24.30 mW load
      - 18 mV
-     - 2.47 mV
-     - 1.98 mV
-     - T18
+     - 1.55 mV
+     - 1.50 mV
+     - T23
 
 The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
 strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
-most 4.02 mV (0.33%), which leaves 32.0 mV (P18, T18). Both analyses are static and take ideal supplies at
+most 2.66 mV (0.22%), which leaves 33.3 mV (P21, T23). Both analyses are static and take ideal supplies at
 their pins. Sign-off fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the
 northmost VSS strap at y = 2,677.34 um was not a feed point in that analysis.
 
@@ -122,32 +122,63 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Leakage
      - Run
    * - one partition
-     - 26.02 mW
-     - 4.52 mW
-     - 7.09 mW, two lane memories
-     - 17.5 uW
-     - P18
+     - 24.30 mW
+     - 4.27 mW
+     - 5.63 mW, two lane memories
+     - 17.2 uW
+     - P21
    * - the top's own cells
-     - 15.99 mW
-     - 7.46 mW
-     - 1.17 mW, master memory
-     - 45.6 uW
-     - T18
+     - 9.74 mW
+     - 3.53 mW
+     - 1.18 mW, master memory
+     - 47.1 uW
+     - T23
    * - the block, four partitions and the top
-     - 120.1 mW
+     - 106.9 mW
      -
      -
-     - 115.6 uW, four partitions and the top's cells added
-     - P18, T18
+     - 116.0 uW, four partitions and the top's cells added
+     - P21, T23
 
-Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 17.5 uW (P18) and the
-top's from 2.51 uW (T9) to 45.6 uW (T18). The partition's fell from 18.8 uW (P14) because its outline is now
-lower, 1,500.80 x 571.88 um, and holds fewer decap cells (P18). The top's rose from 33.9 uW (T14) because the
-lower partitions leave a taller south band, which holds 55,742 decap cells (T18) against 40,683 (T14). The top
-counts each partition with the 26.02 mW of the partition's own run, whose activity is carrier 0's in the same
-workload. Leakage has been analysed at the typical corner only, and no run reports it at the slow corner
-(125 C), where it is far higher. The kit's model of one lane memory alone gives 953 nW at slow against 159 nW
-at typical.
+The top counts each partition with the 24.30 mW of the partition's own run, whose activity is carrier 0's in
+the same workload. ``make power-table`` splits these figures by kind, by unit and by register group
+(``runs/2026-12-21-power-P21-T23.rst``). 12 clock gates at the top and 48 in each partition hold 596 of the
+top's 1,105 and 2,679 of each partition's 2,881 flip-flops. Sign-off's power model takes a lane memory's
+``B_MEN`` and ``B_REN``, which are one signal, as independent, so it counts a read in 0.736 of the cycles where
+the workload reads in 0.858. At the kit's 26.0 pJ a read each lane memory then takes about 0.33 mW more than
+the table gives, and the block about 109.6 mW.
+
+Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 17.2 uW and the top's from
+2.51 uW (T9) to 47.1 uW. ``make corner-power`` repeats sign-off's analysis with each corner's Liberty and
+extraction on the final databases, and checks typical against sign-off within 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partition leakage
+     - Partition total
+     - Block leakage
+     - Block total
+   * - slow, 1.08 V, 125 C
+     - 24.2 uW
+     - 20.54 mW
+     - 118.6 uW
+     - 90.09 mW
+   * - typical, 1.2 V, 25 C
+     - 17.2 uW
+     - 24.30 mW
+     - 116.0 uW
+     - 106.92 mW
+   * - fast, 1.32 V, -40 C
+     - 57.1 uW
+     - 30.24 mW
+     - 399.7 uW
+     - 133.00 mW
+
+The kit characterizes its fast memories at -55 C, so the fast figures rest on that model and are estimates. At
+the slow corner the cells leak more, but the kit's ``sg13g2_decap_8`` leaks a quarter of its typical figure, so
+the block's leakage barely rises. The slow corner's lower supply lowers the dynamic power.
 
 Clocks
 ------
@@ -164,42 +195,44 @@ from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at m
      - Mean (sign-off)
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.519 ns
-     - 2.930 ns
-     - 2.548 ns
-     - 0.411 ns flat, 0.311 ns (sign-off)
+     - 2.262 ns
+     - 2.652 ns
+     - 2.326 ns
+     - 0.389 ns flat, 0.353 ns (sign-off)
    * - typical, 1.2 V, 25 C
-     - 1.504 ns
-     - 1.772 ns
-     - 1.622 ns
+     - 1.320 ns
+     - 1.588 ns
+     - 1.459 ns
      - 0.268 ns (timing view)
    * - fast, 1.32 V, -40 C
-     - 1.040 ns
-     - 1.225 ns
-     - 1.121 ns
-     - 0.185 ns (timing view)
+     - 0.900 ns
+     - 1.086 ns
+     - 0.984 ns
+     - 0.187 ns (timing view)
 
 The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
-extracted, with the 5% derates (T18). Between the earliest early arrival and the latest late one the same check
-reads 0.651 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
-pins, among them the partitions' (T18). At typical and fast the least and most are the rising ``clk`` edge's
-``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T18); the
-views give 2.346 to 2.738 ns at slow, 2.875 ns at most with 5% of derate against the flat check's 2.930 ns,
+extracted, with the 5% derates (T23). Between the earliest early arrival and the latest late one the same check
+reads 0.605 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
+pins, among them the partitions' (T23). At typical and fast the least and most are the rising ``clk`` edge's
+``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T23); the
+views give 2.100 to 2.471 ns at slow, 2.594 ns at most with 5% of derate against the flat check's 2.652 ns,
 which also counts the driver on the ``clk`` pin. The flat check itself has
 not been run at those corners.
 
-Inside a partition its timing view gives 1.351 to 1.719 ns at slow, 0.859 to 1.079 ns at typical and 0.594 to
-0.725 ns at fast from the partition's clock pin (P18), and the top's trunk adds 1.143 to 1.208 ns at slow (T18,
-global route estimate). ``reg_clk`` reaches its registers at a mean of 1.377 ns at slow, 0.879 ns at typical
-and 0.612 ns at fast, with 0.266 ns of skew at its port registers (T18). The worst clock pin slew at typical is
-66.4 ps at the top (T18) and 97.0 ps in a partition (P18).
+Inside a partition its timing view gives 1.259 to 1.583 ns at slow, 0.806 to 1.007 ns at typical and 0.558 to
+0.680 ns at fast from the partition's clock pin (P21), and the top's trunk adds 1.090 to 1.127 ns at slow (T23,
+global route estimate). ``reg_clk`` reaches its registers at a mean of 1.295 ns at slow, 0.827 ns at typical
+and 0.575 ns at fast, with 0.279 ns of skew at its port registers (T23). The worst clock pin slew at typical is
+109.5 ps at the top (T23) and 73.3 ps in a partition (P21). At the top 12 clock gates hold 596 of the 1,105
+flip-flops; each gate is clocked from the point of the tree that brings its registers to the free ones'
+arrival.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
 a sink with the mean insertion above and delays the block's branch by the neighbours' insertion less that mean,
-or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.411 ns
+or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.389 ns
 over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
-2.930 ns of the 4.6 ns that the specification allows.
+2.652 ns of the 4.6 ns that the specification allows.
 
 The timing models give the insertion from the ``clk`` pin as ``clock_tree_path`` arcs, without derates. The
 top's model is written from the flat netlist of both levels, because OpenROAD's ``write_timing_model`` drops a
@@ -211,7 +244,7 @@ Port timing
 
 The budgets hold outside the block and count from the mean clock arrival at its registers, with 0 ns as the
 least delay. They assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The slacks are
-sign-off's worst over each group in the functional mode (T18).
+sign-off's worst over each group in the functional mode (T23).
 
 .. list-table::
    :header-rows: 1
@@ -224,28 +257,28 @@ sign-off's worst over each group in the functional mode (T18).
    * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
      - ``clk``
      - input 2.9 ns
-     - +2.020 ns
-     - +0.128 ns
+     - +1.991 ns
+     - +0.163 ns
    * - ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i``, ``cN_out_dec_q``, ``cN_out_valid``
      - ``clk``
      - output 3.6 ns
-     - +2.041 ns
-     - +0.270 ns
+     - +1.819 ns
+     - +0.280 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 9.0 ns
-     - +8.822 ns
-     - +0.128 ns
+     - +8.269 ns
+     - +0.250 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 9.0 ns
-     - +7.968 ns
-     - +0.436 ns
+     - +7.889 ns
+     - +0.200 ns
    * - ``scan_in``
      - ``clk``, ``reg_clk`` for ``scan_in[17]``
      - input 2.9 ns
-     - +1.254 ns
-     - +0.294 ns
+     - +1.342 ns
+     - +0.145 ns
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - input 2.9 ns
@@ -254,8 +287,8 @@ sign-off's worst over each group in the functional mode (T18).
    * - ``scan_out``
      - ``clk``, ``reg_clk`` for ``scan_out[17]``
      - output 3.6 ns
-     - +1.047 ns
-     - +0.250 ns
+     - +0.988 ns
+     - +0.268 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - asynchronous, see below
@@ -300,7 +333,7 @@ In test mode the flip-flops take their resets straight from the pins, so the tes
      - ``reg_clk``
      - 59 flip-flops
 
-Every chain shifts its pattern intact on the final netlists (T18, own check).
+Every chain shifts its pattern intact on the final netlists (T23, own check).
 
 Software
 --------
@@ -316,13 +349,15 @@ Estimates
 
 The figures below rest on an abstract, a typical-only analysis or a simplified model, and are estimates.
 
-* Power and leakage are analysed at the typical corner only, with zero-delay activity. The memories' share
-  comes from the kit's Liberty power tables. At the top each partition counts with its own run's figure, taken
-  from carrier 0's activity, not from the partition's netlist in place.
+* Sign-off analyses power at the typical corner only, with zero-delay activity, and the slow and fast figures
+  come from the project's own analysis on the same activity. The memories' share comes from the kit's Liberty
+  power tables, with the lane memory's read counted as described under *Power*, and the fast memory model is
+  characterized at -55 C. At the top each partition counts with its own run's figure, taken from carrier 0's
+  activity, not from the partition's netlist in place.
 * The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
-  The flat timing and flat clock checks (T18) read both levels' netlists and extracted parasitics instead.
-* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 26.02 mW
-  load (T18).
+  The flat timing and flat clock checks (T23) read both levels' netlists and extracted parasitics instead.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 24.30 mW
+  load (T23).
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The top's antenna check reads each partition input's gate area from the
   abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each

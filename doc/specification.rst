@@ -331,7 +331,7 @@ synchronizers, with the clock root below the mid-south pins. A strip east of the
 pins' buffers.
 
 The floorplan script computes every size from the netlist and the flow's settings, so the sizes follow the RTL.
-The table gives them as built in runs P18 (partition) and T18 (top).
+The table gives them as built in runs P21 (partition) and T23 (top).
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +340,7 @@ The table gives them as built in runs P18 (partition) and T18 (top).
      - Size
      - Holds
    * - partition, four times
-     - 1,500.80 x 571.88 um
+     - 1,500.80 x 568.10 um
      - one ``carrier_equalizer`` each, orientation R0, so its pins keep their sides
    * - spine
      - 145.92 um wide
@@ -353,7 +353,7 @@ The table gives them as built in runs P18 (partition) and T18 (top).
      - 20 um wide
      - the output pins' buffers and repeaters
    * - south band
-     - 359.10 um high
+     - 374.22 um high
      - the engine, the master memory, the monitors, the register file, the reset synchronizers, the clock root
    * - die
      - 1,687.04 x 2,700.02 um
@@ -373,22 +373,23 @@ We size the partition as follows.
   on the site grid.
 * The height gives the standard cells 54% of the core less the lane memories. The floorplan script measures the
   synthesized cells with each flip-flop at the area of its scan twin and without the buffers that ABC leaves,
-  298,808 um2. Release 1.1 grew that by 19% to 355,782 um2 on its final database (P14), of which 23,348 um2
-  were 3,217 tie cells, one for each tied pin. Shared tie cells (about 460, 3,300 um2) bring the growth to
-  12%, so the flow plans for 1.12 times the measured area, 334,665 um2.
-* At 54% those cells need 619,750 um2. With the 192,533 um2 of the lane memories the core is 548.5 um high,
-  which is rounded up to 146 rows of 3.78 um, 551.88 um.
-* A 10 um margin on every side gives the outline of 1,500.80 x 571.88 um, 30.24 um lower than release 1.1's.
+  298,300 um2 (P21). Release 1.1 grew the measured area by 19% to 355,782 um2 on its final database (P14), of
+  which 23,348 um2 were 3,217 tie cells, one for each tied pin. Shared tie cells (about 460, 3,300 um2) bring
+  the growth to 12%, so the flow plans for 1.12 times the measured area, 334,096 um2.
+* At 54% those cells need 618,696 um2. With the 192,533 um2 of the lane memories the core is 547.8 um high,
+  which is rounded up to 145 rows of 3.78 um, 548.10 um.
+* A 10 um margin on every side gives the outline of 1,500.80 x 568.10 um, 34.02 um lower than release 1.1's.
+  Release 1.2's partition measured 298,808 um2 and took one row more.
 
-On the final database the cells take 54.1% of the core less the lane memories (P18, own floorplan check).
-Sign-off's ``utilisation_pct`` counts the macros too and reads 65.0%. The outline's goal in the sign-off limits
-is 912,000 um2, and the built die has 858,278 um2.
+On the final database the cells take 54.5% of the core less the lane memories (P21, own floorplan check).
+Sign-off's ``utilisation_pct`` counts the macros too and reads 65.3%. The outline's goal in the sign-off limits
+is 912,000 um2, and the built die has 852,604 um2.
 
 Top-level outline
 ~~~~~~~~~~~~~~~~~
 
 * Spine. Every net between the top's logic and a partition runs up the spine, except the samples and outputs,
-  which cross from the west and east pins, and the clock, which has its own trunk. T18 has 236 such nets. The
+  which cross from the west and east pins, and the clock, which has its own trunk. T23 has 236 such nets. The
   vertical layers Metal2 and Metal4 give 2.92 tracks per um after the global router's 30% adjustment, and the
   nets may fill 70% of them, which takes 115.6 um. Another 30 um hold the clock trunk with its
   ``sg13g2_buf_16`` stages, the bus repeaters and a pair of straps, so the spine is 145.92 um wide on the site
@@ -399,12 +400,12 @@ Top-level outline
   2,700.02 um (1.6004).
 * Channels. The partitions stand on the row grid with 10 um asked between them, which comes to 10.24 um
   against the specification's 20 um. A placement blockage keeps cells out of each channel.
-* South band. The stacked partitions leave 359.10 um at the south, 120.96 um more than with release 1.1's
-  partitions. At the floorplan the top's 127,023 um2 of cells have 963,741 um2 of free area (T18), against
-  782,204 um2 before, so the band's logic spreads at 13.2% in place of 16.2%. The top's routed wire fell from
-  1,222,951 um (T14) to 1,013,305 um (T18), and its placement repair added 988 buffers in place of 1,147. The
-  master memory lies in the band's south-west corner, flipped so that its pins face north to the engine, and
-  the middle of the south edge stays free for the clock root.
+* South band. The stacked partitions leave 374.22 um at the south, 136.08 um more than with release 1.1's
+  partitions. At the floorplan the top's 127,122 um2 of cells have 986,433 um2 of free area (T23), against
+  782,204 um2 in release 1.1 (T14), so the band's logic spreads at 12.9% in place of 16.2%. The top's routed
+  wire was 1,222,951 um in T14 and is 1,057,379 um in T23. The master memory lies in the band's south-west
+  corner, flipped so that its pins face north to the engine, and the middle of the south edge stays free for
+  the clock root.
 * East strip. It was 10 um wide until a repeater there found no free site (T7) and is now 20 um.
 * Keep-outs. Soft blockages keep global placement out of the spine, except for 80 um at its north end for the
   register port front end, and out of the east strip, so both stay free for repeaters and pin buffers. Without
@@ -425,14 +426,18 @@ At the top a ``sg13g2_buf_16`` root under the ``clk`` pin drives a repeater on t
 buffer in the spine. The centre drives one buffer midway between each pair of partition clock pins, and each of
 those drives one buffer beside each of its two pins. The stages stand up to about 1 mm apart, and the trunk is
 routed on Metal5 and TopMetal1. The split is symmetric, so the four partition pins were reached within 8 ps of
-each other without padding (T14). In T18 the southern branch also feeds the padded root of the top's
-registers beside ``u_carrier3``, and the two southern partitions are clocked 0.06 ns after the northern
-ones.
+each other without padding (T14). A group of the top's registers beside a partition takes its clock from that
+partition's tap. In T18 it hung on the southern split, whose branch then clocked the two southern partitions
+0.06 ns after the northern ones.
 
 The top's own registers form groups (the south band, the master memory, and the registers up the spine beside
 a partition). Each group has its own root, padded with ``sg13g2_buf_2`` stages so that its registers are
 clocked with the partitions' flip-flops. The padding is set at the tree step and trimmed again on the global
-routes, where the trunk's upper layers are known. ``reg_clk`` has a root of its own beside its pin.
+routes, where the trunk's upper layers are known. The band's tree is built on ``sg13g2_buf_8`` with
+``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops, and each gate
+hangs on the net of the band's tree or of its root's padding that clocks its registers with the free ones
+(the flow notes, *Clock gates and the top's tree*). ``reg_clk`` has a root of its own beside its pin and a tree
+on ``sg13g2_buf_16``.
 
 In a partition the clock enters at the middle of the west edge.
 
@@ -450,8 +455,9 @@ The tree builder's own choice of ``sg13g2_buf_16`` throughout took 47,069 um2 an
 (P6). On ``sg13g2_buf_4`` at 300 um spacing the tree took 12,184 um2 (P7), but the root of a large leaf tree
 then drove 16 buffers, over the kit's fanout limit of 8 (P8). At 150 um no clock net drove more than 8
 (15,718 um2 in the trial on P8's placement) until release 1.2's lower outline, where a compact leaf net's root
-drove 16 again (P15). The tree step now clones such a buffer, so each copy drives eight (P16 on). The trunk keeps the default rule because the repair stage's
-incremental route left wires with a double-width rule open (P8).
+drove 16 again (P15). The tree step now clones such a buffer, so each copy drives eight (P16 on). The trunk
+keeps the default rule because the repair stage's incremental route left wires with a double-width rule open
+(P8).
 
 We budget the insertion from the measured parts, all at the slow corner with 5% derates.
 
@@ -462,23 +468,24 @@ We budget the insertion from the measured parts, all at the slow corner with 5% 
      - Measured
      - Run
    * - ``clk`` pin to the partitions' clock pins
-     - 1.143 to 1.208 ns
-     - T18, global route
+     - 1.090 to 1.127 ns
+     - T23, global route
    * - partition clock pin to its flip-flops and memories
-     - 1.351 to 1.719 ns
-     - P18, the partition's timing view
-   * - ``clk`` pin to the top's own registers, padded
-     - 2.585 to 2.735 ns
-     - T18, global route
+     - 1.259 to 1.583 ns
+     - P21, the partition's timing view
+   * - ``clk`` pin to the top's own registers, padded and gated
+     - 2.339 to 2.709 ns
+     - T23, global route
    * - both levels, flat, extracted
-     - 2.519 to 2.930 ns, skew 0.411 ns
-     - T18, own check
+     - 2.262 to 2.652 ns, skew 0.389 ns
+     - T23, own check
 
 The first budget gave about 1.0 ns to the top's trunk and 2.2 ns to a partition. The trunk takes at most
-1.21 ns and a partition at most 1.72 ns, so the flat design stays 1.67 ns below the 4.6 ns limit and 0.19 ns
-below the skew limit. Sign-off reads a mean latency of 1.641 ns and a skew of 0.270 ns in the partition (P18),
-2.548 ns and 0.311 ns at the top (T18), and a worst clock pin slew at typical of 97.0 ps and 66.4 ps against
-its 150 ps.
+1.13 ns and a partition at most 1.59 ns, so the flat design stays 1.95 ns below the 4.6 ns limit and 0.21 ns
+below the skew limit. The southern partitions' pins are reached 0.036 ns after the northern ones at global
+route, against 0.065 ns in T18. Sign-off reads a mean latency of 1.546 ns and a skew of 0.175 ns in the
+partition (P21), 2.326 ns and 0.353 ns at the top (T23), and a worst clock pin slew at typical of 73.3 ps and
+109.5 ps against its 150 ps.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

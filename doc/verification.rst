@@ -159,22 +159,24 @@ cycles early and latches MAIN_TAP before a write that waits through the reset. T
 Clock gates and the lane memory's read enable
 ---------------------------------------------
 
-Release 1.3 puts 795 of the top's 1,105 flip-flops behind 14 clock gates and lets a lane memory read only while
+Release 1.3 puts 596 of the top's 1,105 flip-flops behind 12 clock gates and lets a lane memory read only while
 its tap address walks. The testbench is unchanged. Each gate opens on the condition under which its registers
 loaded before, or, for the monitors' errors and squares, the update engine's holding, merge and capture
-registers and the master memory's read data, on the valid flag of the only stage that reads them. Four gates
-also open while ``rst_n`` is low, because a simulation that starts with the reset already asserted resets the
-flip-flops behind a closed gate only at a clock edge.
+registers and the master memory's read data, on the valid flag of the only stage that reads them. The monitors'
+gates and the start-up gate also open while ``rst_n`` is low, because a simulation that starts with the reset
+already asserted resets the flip-flops behind a closed gate only at a clock edge.
 
-* The twelve runs pass on the RTL, and at the top the coverage is 99.9% of lines and 99.1% of branches. The
-  branch now missed is the implicit else of the monitor's ``else if (square_valid)``, which its gate makes
-  unreachable.
-* The mutant scores are those of the release run in the table of the README. A mutant that holds a gate's
-  enable high changes no output, so signoff's proof replaces it, as its help describes for power-saving enables.
-* The changed and the release 1.2 top were simulated side by side through the twelve runs outside the bench,
-  comparing every top output and the buses to the partitions at every clock edge, with no difference. The same
-  comparison with the holding gate's enable moved a stage early gave 613 differences. This comparison is not
-  part of the project's checks.
+* The twelve runs pass on the RTL, and at the top the coverage is 99.9% of lines (826 of 827) and 99.1% of
+  branches (320 of 323). The branch newly missed is the implicit else of the monitor's
+  ``else if (square_valid)``, which its gate makes unreachable.
+* The mutant scores are those of the release run in the table of the README. A mutant that only holds a
+  gate's enable high changes no output, and signoff's proof replaces such a mutant by its own description of
+  power-saving enables.
+* A version with two more gates in the register file and the release 1.2 top were simulated side by side
+  through the twelve runs outside the bench, comparing every top output and the buses to the partitions at
+  every clock edge, with no difference. The same comparison with the holding gate's enable moved a stage early
+  gave 613 differences. The register file's gates were taken out afterwards for timing, and the comparison was
+  not repeated. It is not part of the project's checks.
 * The lane memory's read port was enabled whenever the carrier ran, and re-read tap 0 while waiting for the next
   sample. It is now enabled while the tap address walks and before a run's first sample. The macro keeps its
   last read word while its read port is idle, so the word at rest is the one that the walk's last read gave. A
@@ -197,7 +199,7 @@ Other checks
      - passes, and ``make four-state-bad`` shows it failing on a reset stage without its clear
    * - scan shift through all 18 chains on the final netlists with ``rst_n`` high
      - ``make check-scan``
-     - 18 of 18 chains intact (run T18)
+     - 18 of 18 chains intact (run T23)
    * - netlist cells by role
      - ``flow/check_cells.py`` in every synthesis and placement target
      - passes, and ``make check-cells-bad`` shows it failing

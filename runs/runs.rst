@@ -443,6 +443,86 @@ run did not reach the stage that gives the figure.
      - 0
      - 160,264 (+ partitions and SRAM)
      - `release 1.2 <2026-12-21-release-1.2.rst>`_
+   * - T19
+     - equalizer
+     - top tree on smaller buffers, on P18; sign-off's slack, clocks, power and electrical, 116.45 mW, clock slew 143.6 ps at a reg_clk register
+     - +0.111 (extracted)
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - -
+     - -
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - P19
+     - carrier_equalizer
+     - lane memory read enable, working tree at 6 threads; SIGNOFF FAIL on record alone (power 24.30 mW)
+     - +0.040 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 333,960 (+ 192,533 SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - T20
+     - equalizer
+     - 14 clock gates and the new tree, working tree; SIGNOFF FAIL on electrical (two gated roots drove 16), levels and record; 105.25 mW
+     - +0.097 (extracted)
+     - 0.00
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 158,127 (+ partitions and SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - P20
+     - carrier_equalizer
+     - release flow of 4b2de5f; SIGNOFF FAIL on record alone
+     - +0.040 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 333,960 (+ 192,533 SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - T21
+     - equalizer
+     - release flow of 4b2de5f; SIGNOFF FAIL on levels and record, RC WNS difference 0.329 ns and placement optimism 0.190 ns (own checks); 105.27 mW
+     - +0.064 (extracted)
+     - 0.00
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 158,294 (+ partitions and SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - T22
+     - equalizer
+     - register file ungated, 2abb905 on P20; SIGNOFF FAIL on levels and record alone; 106.92 mW
+     - +0.167 (extracted)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 158,020 (+ partitions and SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - P21
+     - carrier_equalizer
+     - release run of fb36da2, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS; 24.30 mW
+     - +0.040 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 333,960 (+ 192,533 SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - T23
+     - equalizer
+     - release run of fb36da2, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS; 106.92 mW
+     - +0.167 (extracted)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 158,020 (+ partitions and SRAM)
+     - `release 1.3 <2026-12-21-release-1.3.rst>`_
    * - P18
      - carrier_equalizer
      - release run of 752fb5c, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
@@ -581,3 +661,33 @@ routed database, after repair it is sign-off's.
      - -0.102 (tree)
      - +0.261
      - +0.262
+   * - P20
+     - 56.7% of 1,982
+     - 0.120
+     - +0.093 (synthesis)
+     - +0.047
+     - +0.040
+   * - T21
+     - 54.5% of 1,797
+     - 0.329 (missed)
+     - +0.190 (placement, missed)
+     - -0.087
+     - +0.064
+   * - T22
+     - 53.8% of 1,836
+     - 0.054
+     - +0.002 (placement)
+     - +0.167
+     - +0.167
+   * - P21
+     - 56.7% of 1,982
+     - 0.120
+     - +0.093 (synthesis)
+     - +0.047
+     - +0.040
+   * - T23
+     - 53.8% of 1,836
+     - 0.054
+     - +0.002 (placement)
+     - +0.167
+     - +0.167
