@@ -208,6 +208,7 @@ eco-%:
 -include flow/views.mk
 -include flow/power/power.mk
 -include flow/power/corners.mk
+-include eco/eco1/*.mk
 
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
