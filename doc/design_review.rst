@@ -245,6 +245,79 @@ review's findings.
        ``reg_clk``, four of them in test mode, each followed by a write in the next cycle and its read-back
      - bench passes. With the earlier assertion the run stops at its first test-mode pulse.
 
+The MSE_NEW change of release 1.4
+----------------------------------
+
+Release 1.4 adds a flag per carrier in STATUS that a published MSE sum sets and a read of MSE_LOW clears, as a
+functional ECO on the frozen RTL (``eco/eco1/``). Its meetings were worked through cycle by cycle on the RTL patch
+and the interface. The states come from ``make function-equalizer_eco1``, which runs the patched bench, coverage
+and mutants on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-23
+     - A window's sum is published in the cycle in which a read of MSE_LOW n takes its snapshot, so the read
+       returns the older sum. If the read's clear won, the flag would end clear and the new sum would never be
+       announced, and software that polls by the flag would skip it.
+     - medium
+     - The publish wins over the read, so the flag stays set for the new sum. A read one cycle later returns the
+       new sum and clears the flag. The interface gives both outcomes.
+     - bench run ``register_map``: for every carrier, ten points that move the window's end by one cycle
+       against an MSE_LOW read timed from the ports. At each point the flag must be set exactly when the read
+       returned the older sum, and over the ten points the newer sum must come back up to one point and the
+       older sum from the next on.
+     - bench passes, newer sum at five points and older at five for every carrier. A copy of the RTL with the
+       read winning fails at one point only (``make eco1-bench-bad``).
+   * - DR-24
+     - A restart of carrier n falls in the cycle in which carrier n publishes a sum, which the run that the
+       restart ends formed. If the publish won, the flag would announce that sum after the restart, and
+       software would take it for the new run's first window.
+     - medium
+     - The restart wins. A window that would end after the restart's cycle is dropped, and the flag stays clear
+       until the first window of the new run ends.
+     - bench run ``register_map``: ten points for every carrier that move the window's end against a timed
+       RESTART write. Every flag must be clear after each restart, MSE n must hold the older or the newer sum,
+       and the newer sum must be kept up to one point and the older from the next on. The same run checks the
+       flag clear within the first window of 8 symbols after a restart and set at its end.
+     - bench passes, newer sum kept at five points and older at five for every carrier. A copy of the RTL with
+       the publish winning fails at one point only (``make eco1-bench-bad``).
+   * - DR-25
+     - ``reg_rst_n`` pulses while a read of MSE_LOW n is in flight. A read that reached the ``clk`` domain takes
+       its snapshot and clears the flag, but the host never receives the sum.
+     - low
+     - None in the RTL, since the access takes effect once or not at all like any other. The interface tells
+       software to read MSE_LOW n after such a reset whatever the flag shows.
+     - no test. Whether the cut read reached the ``clk`` domain depends on the synchronizers and shows at the
+       ports only through the flag.
+     - not run
+   * - DR-26
+     - ``rst_n`` or ``reg_rst_n`` alone in mid-traffic with flags set, and an access in the first cycle after
+       each. A flag cleared by ``reg_rst_n`` would hide a sum that software never read, and one left by ``rst_n``
+       would announce a sum that the reset cleared.
+     - low
+     - The flags are kept in the ``clk`` domain's register file and reset only by ``rst_n``. A STATUS read in the
+       first cycle after ``rst_n`` reads 0, and one after ``reg_rst_n`` reads the flags as they were.
+     - bench run ``reset``: ``rst_n`` in mid-traffic with every flag set and a STATUS read raised in the first
+       ``reg_clk`` cycle after it. Run ``port_reset``: ``reg_rst_n`` pulses in mid-traffic and in a hold, each
+       followed by an MSE_LOW or STATUS read in the first cycle, with STATUS read in the hold after.
+     - bench passes
+   * - DR-27
+     - Software clears OVERRUN by writing ones to STATUS. If MSE_NEW took such a write, a write of 0xFFFF would
+       clear the flags of sums not yet read.
+     - low
+     - MSE_NEW is read only, and a STATUS write changes only the OVERRUN bits that it writes with 1.
+     - bench run ``register_map``: STATUS written with 0xFFFF, and MSE_LOW of every carrier written, with every
+       flag set, then STATUS read
+     - bench passes
+
 State at the release run
 ------------------------
 

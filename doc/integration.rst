@@ -344,6 +344,15 @@ coefficient set exactly, it clears ADAPT, writes the four halves of each master 
 ADAPT again once the set has reached the filter two blocks later. RESTART runs one carrier's start-up again,
 for instance with a new MAIN_TAP.
 
+Release 1.4 reads 2 in the REVISION field of ID (0xE422 with two lanes), where release 1.3 reads 1, and adds the
+MSE_NEW flags in STATUS[15:12]. Software that follows the error level of the carriers polls STATUS, and for each
+set MSE_NEW bit reads MSE_LOW n and then MSE_HIGH n. The MSE_LOW read clears the bit and takes a snapshot of the
+whole sum, so the two halves belong together. A sum published while they are read sets the bit again for the
+next poll. No other wide read may come between the two halves, because the block has one snapshot register. A
+set bit says that at least one sum was published since the last read, and a sum that was not read before the
+next one is overwritten, so software polls at least once per window. After a ``reg_rst_n`` that cut an MSE_LOW
+read, software reads that carrier's MSE_LOW whatever its bit shows, because the cut read may have cleared it.
+
 Estimates
 ---------
 

@@ -143,11 +143,12 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
    * - 0x000
      - ID
      - read
-     - [15:8] 0xE4, [7:4] LANES, [3:0] 1
+     - [15:8] 0xE4, [7:4] LANES, [3:0] REVISION, 2 in release 1.4 (1 before)
    * - 0x001
      - STATUS
      - read, write 1 to clear OVERRUN
-     - [3:0] RUN per carrier, [7:4] OVERRUN per carrier (sticky), [11:8] BANK per carrier
+     - [3:0] RUN per carrier, [7:4] OVERRUN per carrier (sticky), [11:8] BANK per carrier, [15:12] MSE_NEW per
+       carrier (read only)
    * - 0x002
      - RESTART
      - write, reads 0
@@ -190,7 +191,18 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
      - [7:0] holds bits 23:16, [15:8] reads as the sign. A write commits the whole word.
 
 Reset values: CONTROL 0x0082 (16-QAM, adaptation off, s = 8, no leakage), MAIN_TAP 4, MSE_WINDOW 8, STATUS
-0, BANK 0 after start-up. The master memory holds the start-up set after a start-up.
+0, BANK 0 after start-up. The master memory holds the start-up set after a start-up. ID reads 0xE422 with
+``LANES`` = 2.
+
+New MSE sums
+~~~~~~~~~~~~
+
+STATUS bit 12 + n (MSE_NEW n) tells software that carrier n's monitor has published a window's sum that no read
+of MSE_LOW n has returned yet. The bit is set at the ``clk`` edge at which the monitor loads the new sum into MSE
+n. It is cleared at the edge at which a read of MSE_LOW n takes its snapshot, by the restart of carrier n and by
+``rst_n``. Nothing else clears it, neither a read of another carrier's MSE_LOW, of MSE_HIGH n or of STATUS, nor a
+write to STATUS or to MSE_LOW n, nor ``reg_rst_n``. A set bit means that at least one sum has been published since
+the last read. The block does not count sums that were never read.
 
 Wide values
 ~~~~~~~~~~~
@@ -245,3 +257,23 @@ Concurrent requests
    * - ``reg_rst_n`` during a register access
      - The access takes effect once or not at all, also for a pulse shorter than a ``reg_clk`` cycle, and the
        host must lower ``reg_req`` during the reset.
+   * - a sum of carrier n published in the cycle in which a read of MSE_LOW n takes its snapshot
+     - The read returns the older sum, and MSE_NEW n stays set for the new one. A read that takes its snapshot one
+       cycle later returns the new sum and clears MSE_NEW n. The cycle in which a read reaches the ``clk`` domain
+       depends on the synchronizers, so software sees either outcome, and in both the set bit and the sum agree.
+   * - a restart of carrier n and a sum of carrier n published in the restart's cycle
+     - The sum was formed by the run that the restart ends. MSE n takes it, and MSE_NEW n is cleared all the
+       same. A sum that would be published after the restart's cycle is dropped with the window in progress.
+       MSE_NEW n stays clear until the first window of the new run ends.
+   * - ``rst_n`` alone, with MSE_NEW bits set or a sum about to be published
+     - Every MSE_NEW bit and every MSE sum is cleared, and windows in progress are dropped. A STATUS read raised
+       in the first ``reg_clk`` cycle after ``rst_n`` rises completes after the reset and reads 0.
+   * - ``reg_rst_n`` alone, with MSE_NEW bits set
+     - The bits keep their values, and windows go on. A read raised in the first ``reg_clk`` cycle after the
+       reset is served normally, and a read of MSE_LOW n there clears only MSE_NEW n.
+   * - ``reg_rst_n`` during a read of MSE_LOW n
+     - A read that reached the ``clk`` domain before the reset takes its snapshot and clears MSE_NEW n, although
+       the host never receives the sum. After a ``reg_rst_n`` that cut such a read, software reads MSE_LOW n
+       whatever the bit shows.
+   * - a write to STATUS with MSE_NEW bits set
+     - The write clears only the OVERRUN bits that it writes with 1. MSE_NEW is read only and keeps its value.

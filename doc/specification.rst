@@ -223,9 +223,9 @@ stops accepting samples within 8 cycles of the write's acknowledge, its delay li
 block counter and MSE window in progress are cleared as after reset, samples accepted before the restart
 still give their outputs 9 cycles later, and its run resumes within 400 cycles of
 the acknowledge as above, with x(-1) the first sample accepted after that. The MSE register keeps its last
-value. A restart requested before edge 320 takes effect from edge 320. A restart clears the carrier's pending
-update and pending swap, whichever bank is active, and its first update after the restart is used from symbol
-64 as after reset. STATUS.RUN shows when a carrier is
+value, and the carrier's MSE_NEW flag is cleared. A restart requested before edge 320 takes effect from edge 320.
+A restart clears the carrier's pending update and pending swap, whichever bank is active, and its first update
+after the restart is used from symbol 64 as after reset. STATUS.RUN shows when a carrier is
 running. A pending update of the restarted carrier is dropped.
 
 Mean-square-error monitor
@@ -234,6 +234,20 @@ Mean-square-error monitor
 For each carrier the top sums e_i^2 + e_q^2 over windows of 2^w symbols, w from 0 to 15 (the MSE_WINDOW
 field). Windows follow each other from x(0), and w is taken when a window's first error arrives. At the end of
 each window the sum is latched into the carrier's MSE register, which reads 0 until the first window ends.
+
+From release 1.4 the monitor also tells software that a sum is new. The edge that latches a sum sets the
+carrier's MSE_NEW flag in STATUS, and the edge at which a read of MSE_LOW takes its snapshot clears it:
+
+* A sum latched at the edge of the clearing read's snapshot leaves the flag set, because that read returns the
+  older sum. A read whose snapshot comes one cycle later returns the new sum and clears the flag.
+* A restart of the carrier clears the flag, also against a sum latched at the same edge, which the ending run
+  formed. A window that would end later is dropped, and the flag stays clear until the first window of the new
+  run ends.
+* ``rst_n`` clears the flags with the sums. ``reg_rst_n`` leaves them, since they are kept in the ``clk``
+  domain.
+
+Reads of other registers, MSE_HIGH and other carriers' MSE_LOW leave the flag, and so does a write to STATUS.
+The interface gives the fields and the outcome of each meeting.
 
 Latency and throughput
 ----------------------

@@ -185,6 +185,86 @@ already asserted resets the flip-flops behind a closed gate only at a clock edge
   against a write to the word being read never fired in the twelve runs. The partition's runs, coverage and
   mutants pass with the change.
 
+MSE_NEW in release 1.4
+----------------------
+
+Release 1.4 adds the MSE_NEW flags as a functional ECO. The released RTL, bench, model and vectors stay as they
+are, and ``make function-equalizer`` still runs the twelve runs, coverage and mutants of release 1.3 on them.
+``make eco1-source`` copies them to ``build/eco1/source``, applies the patches in ``eco/eco1/`` (RTL, model and
+bench) and runs the patched ``model/make_cases.py`` there, which writes the copy's vectors. Then
+``make function-equalizer_eco1`` runs sign-off's bench, coverage and mutants on the copy with
+``signoff/equalizer_eco1.toml``.
+
+The patched model predicts STATUS in full. A window's end sets its carrier's flag, and a read of MSE_LOW, a restart
+and ``rst_n`` clear it. The bench's polls read MSE_LOW at times that the vectors do not fix, so after a polled
+segment a flag that a window may have set is unknown, and the generator refuses a STATUS read until a read of that
+carrier's MSE_LOW, a restart or a reset has made it known again. The existing runs keep their vectors but for the
+new header field and the expected values that the change moves: ID reads 0xE422 in ``register_map``, and the two
+STATUS reads of ``port_reset`` expect every flag set by the windows that end with x(255) and x(511). The runs stay
+the twelve of the release, and three of them get the new checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New checks
+   * - ``register_map``
+     - windows of 1, 2, 4 and 8 symbols set every carrier's flag, each carrier's MSE_LOW read clears its own flag
+       and no other, and reads of MSE_HIGH, MSE_WINDOW, a coefficient and STATUS, writes of STATUS (0xFFFF) and of
+       MSE_LOW leave the flags. A restart of carriers 0 and 2 clears only theirs, which stay clear in the first
+       window of 8 symbols and are set at its end. MSE_WINDOW written to 0 four symbols into a window of 8
+       leaves that window whole, and every window of one symbol after it sets the flag again. The two sweeps of
+       DR-23 and DR-24, and ID.
+   * - ``reset``
+     - ``rst_n`` falls in mid-traffic with every flag set, two cycles after carrier 0 accepts the last sample of
+       a window. A STATUS read raised in the first ``reg_clk`` cycle after the reset reads 0, and the flags stay
+       clear in the traffic after it.
+   * - ``port_reset``
+     - with every flag set, two ``reg_rst_n`` pulses in mid-traffic are each followed by an MSE_LOW read in the
+       first ``reg_clk`` cycle, and two more in a hold by a STATUS and an MSE_LOW read. Only the carriers that
+       were read lose their flags.
+
+The sweeps need an access to reach the ``clk`` domain in a known cycle, which the two clocks' drift and the
+synchronizers decide, and the bench must not look inside the design. A segment with timed requests therefore
+starts at the edge where the first request's second rising ``reg_clk`` edge after ``reg_req`` rises, at which
+the front end passes it on, falls 2.5 to 4.5 ns into its ``clk`` cycle. Later timed requests of that segment
+stand a multiple of 11 ``clk`` cycles (four ``reg_clk`` cycles) away and keep at least 1 ns from every ``clk``
+edge, which the bench checks. Each request then reaches the register file in the same cycle of its segment in
+every run. The window's last sample moves by one cycle from point to point over ten points, and the bench
+requires each carrier's outcomes to change exactly once, from the newer sum to the older. The flag must agree
+with the outcome at every point of the read sweep and be clear at every point of the restart sweep. A probe
+outside the project's checks looked at the publish pulse, the register file's state and the restart pulse. Over
+the read sweep's points the publish fell from 5 cycles before to 4 cycles after the read's snapshot, and over the
+restart sweep's from 4 cycles before to 5 cycles after the restart, so both sweeps include the meeting cycle.
+
+In the ECO's function run (``make function-equalizer_eco1``) the twelve runs pass in 5.4 s of RTL simulation,
+and every sweep of every carrier reads the newer sum at five points and the older at five. Coverage is 99.9% of
+lines (831 of 832) and 99.1% of branches (320 of 323), with the points that the release leaves. Mutants are
+drawn only in the modules that the ECO changes (``equalizer``, ``register_file`` and ``mse_monitor``), since the
+others keep their release 1.3 results. 27 of 30 are caught and 15 of 20 in control logic, and one more in
+control logic is proved equivalent. The eight survivors change no output that the specification defines, or
+only one that it leaves open:
+
+* three clock gate enables in the monitors (``!rst_n`` held at 0 in the error gate, ``!rst_n`` held at 1 and
+  ``scan_en`` inverted in the window gate) change only when the gated flip-flops are clocked. Clocked more often
+  they hold their values, and those behind the error gate, left unclocked in reset, are loaded before they are
+  read,
+* the lost reset of a monitor's ``square_valid``, and ``run`` held at 1 in its ``error_valid & run``, matter
+  only while ``run`` is low, when the window logic is cleared and no sum is published,
+* the lost reset of the register file's ``acknowledge_tag``, since the request tag is redundant at the
+  specified clocks (see the mutants of release 1.3 above),
+* the register file's write data taken in every cycle but the one that sees the request, since the front end
+  holds the data stable from before the synchronized request rises until the acknowledge,
+* ``test_mode`` held at 0 at the top's reset synchronizer, which changes only how the top leaves reset when
+  ``rst_n`` rises with ``test_mode`` high. No run releases ``rst_n`` in test mode, and in scan shift, the only
+  mode with ``test_mode`` high, ``rst_n`` is held high.
+
+``make eco1-bench-bad`` builds the patched bench in Verilator on two copies of the ECO's RTL with the
+priorities of DR-23 and DR-24 reversed (``tests/cases/eco1/``). The ``register_map`` run fails on each with
+exactly one error, the STATUS read of the sweep point where the publish meets the read or the restart. The
+four-state simulation runs on the copy with ``make four-state-eco1``, and the model's 27 unit tests with
+``make model-test-eco1``. Gate-level simulation of the ECO's netlists was not run with these checks.
+
 Other checks
 ------------
 

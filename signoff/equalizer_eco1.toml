@@ -107,6 +107,33 @@ lef = "$partition/carrier_equalizer.lef"
 gds = "$partition/carrier_equalizer.gds"
 lib = { slow = "$partition/carrier_equalizer_slow.lib", typical = "$partition/carrier_equalizer_typ.lib", fast = "$partition/carrier_equalizer_fast.lib" }
 
+# MUTANTS
+# Mutants are drawn only in the modules that the ECO changes: equalizer, register_file and mse_monitor. A kept
+# module keeps the modules inside it, so only the modules that the changed ones hold are listed.
+[[mutants.keep]]
+module = "carrier_equalizer"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
+[[mutants.keep]]
+module = "reset_stage"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
+[[mutants.keep]]
+module = "register_port"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
+[[mutants.keep]]
+module = "reset_synchronizer"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
+[[mutants.keep]]
+module = "update_engine"
+reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
+
 # POWER BUDGET
 # Release 1.2 signed off at 120.07 mW (T18); the block's power is held at least 5% below that, on the same
 # workload, with each partition counted at its own run's figure
@@ -191,3 +218,10 @@ sources.VSS = [
     ["TopMetal2", 3.0, 2526.14], ["TopMetal2", 1673.96, 2526.14],
     ["TopMetal2", 3.0, 2601.74], ["TopMetal2", 1673.96, 2601.74],
 ]
+
+# FROZEN LAYOUT
+[frozen]
+start = "$frozen/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_register_file.mse_new[*]$_DFF_PN0_"]
+reason = "the functional ECO adds its cells on the released top's layout and moves nothing; the four MSE_NEW flip-flops are new sinks of the clock tree, each on the nearest leaf that clocks the register file"

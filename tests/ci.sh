@@ -11,6 +11,10 @@ steps=(
   check-cells-bad
   function-equalizer
   function-carrier_equalizer
+  model-test-eco1
+  function-equalizer_eco1
+  four-state-eco1
+  eco1-bench-bad
   ci-flow
   ci-flow-bad
   place-carrier_equalizer
