@@ -212,7 +212,8 @@ eco-%:
 
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
-# then the signoff command at both levels, the hand-off views and the project's own checks. It takes hours and
+# the top's functional ECO eco1, then the signoff command at both levels and on the ECO'd top, the hand-off
+# views and the project's own checks. It takes hours and
 # runs outside CI. The partition's sign-off runs beside the top's flow, which reads only its views.
 kit_sums = find $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 -type f -print0 | sort -z | xargs -0 sha256sum > $(1)
 
@@ -225,15 +226,18 @@ signoff:
 	$(MAKE) views-carrier_equalizer
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) signoff-carrier_equalizer > $(BUILD)/signoff/carrier_equalizer.make.log 2>&1 & partition=$$!; \
-		$(MAKE) final-equalizer && $(MAKE) eco-equalizer; top=$$?; wait $$partition; exit $$top
-	$(MAKE) signoff-equalizer SIGNOFF_CORES=$(NUM_CORES)
+		$(MAKE) final-equalizer && $(MAKE) eco-equalizer && $(MAKE) eco1-equalizer; top=$$?; wait $$partition; exit $$top
+	$(MAKE) signoff-equalizer_eco1 SIGNOFF_CORES=$$(( $(NUM_CORES) / 2 )) > $(BUILD)/signoff/equalizer_eco1.make.log 2>&1 & eco1=$$!; \
+		$(MAKE) signoff-equalizer SIGNOFF_CORES=$$(( $(NUM_CORES) / 2 )); wait $$eco1
 	$(MAKE) views; echo "views exit status $$?"
 	$(MAKE) -k checks; echo "own checks exit status $$?"
+	$(MAKE) -k checks-eco1; echo "own checks of the ECO eco1 exit status $$?"
 	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"
 	$(MAKE) rc-breakdown-carrier_equalizer rc-breakdown-equalizer; echo "RC error by cause exit status $$?"
 	$(MAKE) power-table corner-power; echo "power by kind and unit, and at the corners, exit status $$?"
 	$(call kit_sums,$(BUILD)/kit_after.sha256)
 	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
 		|| echo "FAIL  kit files changed during the run"
-	grep -h "^SIGNOFF" $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log
-	test $$(cat $(BUILD)/signoff/carrier_equalizer.full.log $(BUILD)/signoff/equalizer.full.log | grep -c "^SIGNOFF PASS") -eq 2
+	grep -h "^SIGNOFF" $(foreach name,carrier_equalizer equalizer equalizer_eco1,$(BUILD)/signoff/$(name).full.log)
+	test $$(cat $(foreach name,carrier_equalizer equalizer equalizer_eco1,$(BUILD)/signoff/$(name).full.log) \
+		| grep -c "^SIGNOFF PASS") -eq 3

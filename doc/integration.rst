@@ -378,8 +378,10 @@ that its fast view is characterized at -55 C, against -40 C for the standard cel
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from their final databases (the flow variant ``eco``) into
-``build/views/carrier_equalizer`` and ``build/views/equalizer``:
+``make views`` writes the views of both levels from their final databases into
+``build/views/carrier_equalizer`` and ``build/views/equalizer``. The partition's database is the flow variant
+``eco`` and the top's is ``eco1``, the top after its functional ECO. ``VIEWS_VARIANT_equalizer=eco`` gives the
+frozen top's views instead.
 
 .. list-table::
    :header-rows: 1

@@ -134,6 +134,31 @@ reason = "unchanged by the ECO; its mutants run in the released configuration, s
 module = "update_engine"
 reason = "unchanged by the ECO; its mutants run in the released configuration, signoff/equalizer.toml"
 
+# ECO SIZE
+# The patch's synthesis has 13 cells more than release 1.3's (7,978 against 7,965), sharing the address decode
+# that synthesis rebuilt. Beside the frozen decode the script adds 4 flip-flops and 34 gates, and the router
+# rebuilds the 73 nets whose pins change and moves some of their neighbours. Nothing is removed, resized or
+# moved.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 # POWER BUDGET
 # Release 1.2 signed off at 120.07 mW (T18); the block's power is held at least 5% below that, on the same
 # workload, with each partition counted at its own run's figure

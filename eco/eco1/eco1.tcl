@@ -23,6 +23,15 @@ proc ::eco1_net_pins {net} {
     return [lsort $pins]
 }
 
+# METAL FILL
+# The finish step draws it again around the new wires, so the frozen database's fill is taken out
+set fills 0
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+    incr fills
+}
+puts "eco1: $fills metal fill shapes removed"
+
 # STATE BEFORE
 set nets_before {}
 foreach net [$block getNets] {
@@ -31,6 +40,27 @@ foreach net [$block getNets] {
 
 # The global router follows the edits from here, so that the new and changed nets get guides
 global_route -start_incremental
+
+# NEW CELLS
+# One cell a line: name, master, then pin and net pairs. A net that is not yet in the block is created. A gate
+# takes the prefix u_ before its name, which its output net has bare, since a netlist may not give both one name.
+set ::new_cells {}
+proc ::eco1_cell {name master args} {
+    set block [ord::get_db_block]
+    if {[string first / $name] < 0} { set name u_$name }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { utl::error FLW 964 "eco1: can't create $name" }
+    foreach {pin net} $args {
+        if {![string match *dbNet* $net]} {
+            set net_name $net
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    lappend ::new_cells $inst
+    return $inst
+}
 
 # EXISTING NETS
 # Register outputs by register name. The state machine is one-hot, and state[3] is ACCESS (it loads
@@ -48,16 +78,21 @@ proc ::eco1_pin_net {name pin} {
 }
 
 # New loads go on the copy of a signal, behind the register or one of its buffers, that has the most setup
-# slack. Four gates on address[5] itself took 0.14 ns off an unchanged read-data path.
-proc ::eco1_tap {net} {
+# slack and room under the kit's fanout limit of 8. Four gates on address[5] itself took 0.14 ns off an
+# unchanged read-data path, and on a full leaf of its buffer tree they broke the limit, so a signal with more
+# than one new load gets a buffer of its own on that copy.
+proc ::eco1_tap {net loads label} {
     set best ""
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        set fanout 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr fanout } }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} {
+                if {$fanout >= 8} continue
                 set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
                 if {$best eq "" || $slack > $best_slack} {
                     set best $net
@@ -68,17 +103,21 @@ proc ::eco1_tap {net} {
             }
         }
     }
-    return $best
+    if {$best eq ""} { utl::error FLW 969 "eco1: no copy of $label has room for a load" }
+    if {$loads == 1} { return $best }
+    ::eco1_cell eco1_copy_$label sg13g2_buf_1 A $best X eco1_$label
+    return [[ord::get_db_block] findNet eco1_$label]
 }
 
 set register u_register_file
-set access [::eco1_tap [::eco1_pin_net "$register/state\\\[3\\\]\$_DFF_PN0_" Q]]
-set write [::eco1_tap [::eco1_pin_net "$register/memory_write\$_DFFE_PP_" Q]]
-for {set bit 0} {$bit < 10} {incr bit} {
-    set address($bit) [::eco1_tap [::eco1_pin_net "$register/address\\\[$bit\\\]\$_DFFE_PP_" Q]]
+set access [::eco1_tap [::eco1_pin_net "$register/state\\\[3\\\]\$_DFF_PN0_" Q] 1 access]
+set write [::eco1_tap [::eco1_pin_net "$register/memory_write\$_DFFE_PP_" Q] 1 write]
+# New loads on each address bit, from the decode below
+foreach bit {0 1 2 3 4 5 6 7 8 9} loads {3 2 1 1 4 4 3 1 1 1} {
+    set address($bit) [::eco1_tap [::eco1_pin_net "$register/address\\\[$bit\\\]\$_DFFE_PP_" Q] $loads address_$bit]
 }
 for {set n 0} {$n < 4} {incr n} {
-    set restart($n) [::eco1_tap [::eco1_pin_net "$register/restart\\\[$n\\\]\$_DFF_PN0_" Q]]
+    set restart($n) [::eco1_tap [::eco1_pin_net "$register/restart\\\[$n\\\]\$_DFF_PN0_" Q] 1 restart_$n]
 }
 
 # Each monitor loads mse through a multiplexer that holds it while its select is high. The select's root is
@@ -108,31 +147,12 @@ for {set n 0} {$n < 4} {incr n} {
     }
     set roots [lsort -unique $roots]
     if {[llength $roots] != 1} { utl::error FLW 963 "eco1: monitor $n has hold selects $roots" }
-    set hold($n) [::eco1_tap [$block findNet [lindex $roots 0]]]
+    set hold($n) [::eco1_tap [$block findNet [lindex $roots 0]] 1 hold_$n]
     puts "eco1: monitor $n publishes when [$hold($n) getName] is low"
 }
 
-# NEW LOGIC
-# One cell a line: name, master, then pin and net pairs. A net that is not yet in the block is created. A gate
-# is named u_ and its output net, so that the written netlist keeps instances and wires apart.
-set ::new_cells {}
-proc ::eco1_cell {name master args} {
-    set block [ord::get_db_block]
-    if {[string first / $name] < 0} { set name u_$name }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} { utl::error FLW 964 "eco1: can't create $name" }
-    foreach {pin net} $args {
-        if {![string match *dbNet* $net]} {
-            set net_name $net
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
-        }
-        [$inst findITerm $pin] connect $net
-    }
-    lappend ::new_cells $inst
-    return $inst
-}
 
+# NEW LOGIC
 # Address decode: ACCESS with address[9:7] and [3:2] zero, then STATUS (0x001), ID (0x000) and MSE_LOW n
 # (0x013 + 16n, reads only)
 ::eco1_cell eco1_high_zero sg13g2_nor3_1 A $address(9) B $address(8) C $address(7) Y eco1_high_zero

@@ -6,7 +6,7 @@ ECO1_RESULTS = $(BUILD)/equalizer/results/ihp-sg13g2/equalizer/eco1
 ECO1_LOGS = $(BUILD)/equalizer/logs/ihp-sg13g2/equalizer/eco1
 eco1_orfs = $(call orfs,equalizer) FLOW_VARIANT=eco1
 
-.PHONY: eco1-synth eco1-equalizer
+.PHONY: eco1-synth eco1-equalizer signoff-equalizer_eco1
 eco1-synth: eco1-source
 	$(eco1_orfs) RTL_FILES="$$(echo $(ECO1_SOURCE)/rtl/common/*.sv $(ECO1_SOURCE)/rtl/top/*.sv)" synth
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk --clock reg_clk \
@@ -21,3 +21,12 @@ eco1-equalizer: eco1-synth $(TOP_FINAL)/6_final.gds
 	$(eco1_orfs) run RUN_SCRIPT=$(PROJECT)/flow/hooks/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco1_after \
 		ECO_DATABASE=6_final $(ECO_SETTINGS)
 	grep -h "^eco" $(ECO1_LOGS)/5_eco1.log $(ECO1_LOGS)/6_eco1_after.log
+
+# SIGN-OFF
+signoff-equalizer_eco1: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/equalizer_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/equalizer_eco1.full \
+		| tee $(BUILD)/signoff/equalizer_eco1.full.log
+
+$(ECO1_RESULTS)/6_final.gds:
+	$(MAKE) eco1-equalizer

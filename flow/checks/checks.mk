@@ -3,15 +3,24 @@ CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
-	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
+.PHONY: checks checks-eco1 check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
+	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad check-scan-plain-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
 
 # KIT AND DATABASES
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
 kit = $(shell sed -n 's/^export $(1) = //p' $(TECHNOLOGY)/technology.mk)
 corner_libs = $(call kit,KIT_$(1)_LIBS) $(call kit,LANE_SRAM_$(1)_LIB) $(call kit,MASTER_SRAM_$(1)_LIB)
-stage_odb = $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb) \
-	$(call eco_results,$(1))/6_final.odb))
+
+# The top's final database comes from the flow variant TOP_VARIANT and its synthesis from TOP_SYNTH_VARIANT.
+# Any variant but the repair stage's is read from its final database alone, so that a missing ECO database
+# fails the check instead of leaving it an earlier stage of the frozen top.
+TOP_VARIANT ?= eco
+TOP_SYNTH_VARIANT ?= base
+final_variant = $(if $(filter equalizer,$(1)),$(TOP_VARIANT),eco)
+final_odb = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call final_variant,$(1))/6_final.odb
+top_synthesis = $(BUILD)/equalizer/results/ihp-sg13g2/equalizer/$(TOP_SYNTH_VARIANT)/1_2_yosys.v
+stage_odb = $(if $(filter eco,$(call final_variant,$(1))),$(lastword $(wildcard \
+	$(foreach stage,3_place 4_cts 6_final,$(call results,$(1))/$(stage).odb) $(call final_odb,$(1)))),$(call final_odb,$(1)))
 # The correlation and the layer RC fit take the routed database before the repair stage, whose netlist is
 # the global route's
 routed_odb = $(firstword $(wildcard $(foreach stage,6_final 5_route,$(call results,$(1))/$(stage).odb)))
@@ -23,7 +32,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # FLAT TIMING
 # Each level's netlist and SPEF are written from its latest database: OpenRCX on a final database, else the
 # placement estimate. The clocks are propagated once both levels have their tree.
-level_parasitics = odb=$(call stage_odb,$(1)); test -n "$$odb" || { echo "FAIL  $(1) has no database"; exit 1; }; \
+level_parasitics = odb=$(call stage_odb,$(1)); test -f "$$odb" || { echo "FAIL  $(1) has no database $$odb"; exit 1; }; \
 	kind=placement; case $$odb in *6_final.odb) kind=extracted;; esac; \
 	echo "$(1): $$kind parasitics of $$odb"; \
 	if [ $(CHECKS)/flat/$(1).spef -nt $$odb ] && [ $(CHECKS)/flat/$(1).spef -nt flow/checks/parasitics.tcl ] \
@@ -84,7 +93,7 @@ check-clock-bad: flat-parasitics
 # OUTLINE, CHANNELS AND PINS
 check-outline:
 	mkdir -p $(CHECKS)
-	odb=$(call stage_odb,equalizer); test -n "$$odb" || { echo "FAIL  the top has no database"; exit 1; }; \
+	odb=$(call stage_odb,equalizer); test -f "$$odb" || { echo "FAIL  the top has no database $$odb"; exit 1; }; \
 		$(CHECK_PYTHON) flow/checks/outline.py --odb $$odb > $(CHECKS)/outline.log 2>&1; status=$$?; \
 		grep "^FIGURE\|^FAIL\|^pass\|^outline" $(CHECKS)/outline.log; exit $$status
 
@@ -195,11 +204,18 @@ check-scan-bad: flat-parasitics
 	grep "^FAIL\|^scan\|^case" $(CHECKS)/scan_bad.log
 	grep -q "^scan shift: 14 of 18 chains intact" $(CHECKS)/scan_bad.log
 
+# A scan flip-flop at the top swapped for its twin without scan
+check-scan-plain-bad: flat-parasitics
+	$(scan_shift) --work $(CHECKS)/scan_plain_bad --case tests/cases/checks/scan_plain.json > $(CHECKS)/scan_plain_bad.log 2>&1; \
+		test $$? -eq 1
+	grep "^FAIL\|^scan\|^case" $(CHECKS)/scan_plain_bad.log
+	grep -q "^FAIL  1 flip-flops and latches without a scan input (top 1, partition 0)" $(CHECKS)/scan_plain_bad.log
+
 # PLACED CELLS
 # Standard cells of both final databases beside the synthesized ones, with decap, fill and antenna cells apart
 cell_count = $(CHECK_PYTHON) flow/checks/cell_count.py --roles $(TECHNOLOGY)/cells.json \
 	--partition-odb $(1) --partition-netlist $(call results,carrier_equalizer)/1_2_yosys.v \
-	--top-odb $(call eco_results,equalizer)/6_final.odb --top-netlist $(call results,equalizer)/1_2_yosys.v
+	--top-odb $(call final_odb,equalizer) --top-netlist $(top_synthesis)
 
 cell-count: technology
 	mkdir -p $(CHECKS)
@@ -233,9 +249,20 @@ cell-roles:
 # ALL
 checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan
 
+# FUNCTIONAL ECO eco1
+# The checks that read the top's final database, on the ECO'd top and the patched synthesis, in a folder of
+# their own, and the four-state simulation of the patched sources. The RC correlation and the stage margins
+# judge the global route and the stages before sign-off, which the ECO does not run again, so they stay with
+# the frozen top's checks. Run it in a make of its own, because a check that two goals share is made once,
+# with the variables of whichever goal reaches it first.
+checks-eco1: CHECKS = $(BUILD)/checks_eco1
+checks-eco1: TOP_VARIANT = eco1
+checks-eco1: TOP_SYNTH_VARIANT = eco1
+checks-eco1: cell-count check-outline check-flat-timing check-clock check-scan four-state-eco1
+
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
-	check-rc-congestion-bad check-margins-bad check-scan-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad
+	check-rc-congestion-bad check-margins-bad check-scan-bad check-scan-plain-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad
 
 # RC ERROR BY CAUSE
 # An analysis of check-rc's output, not a check. It reads the two databases that check-rc read, its extracted

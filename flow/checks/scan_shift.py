@@ -48,6 +48,17 @@ if "#0.1" not in "".join(models):
     print("FAIL  the cell models were not prepared for Icarus")
     sys.exit(1)
 
+# Flip-flops and latches without a scan input, clock gates aside
+plain_cells = []
+for module in models:
+    name = re.search(r"^\s*module\s+(sg13g2_\w+)", module, re.M)
+    if name and re.search(r"\bihp_(dff|latch)", module) and not re.search(r"\binput\b[^;]*\bSCD\b", module) \
+            and "lgcp" not in name.group(1):
+        plain_cells.append(name.group(1))
+if not plain_cells:
+    print("FAIL  the cell models list no flip-flop without a scan input")
+    sys.exit(1)
+
 # NETLISTS
 netlists = {"top": open(arguments.top_netlist).read(), "partition": open(arguments.partition_netlist).read()}
 scan_flops = {level: len(re.findall(r"\.SCD\s*\(", text)) for level, text in netlists.items()}
@@ -61,6 +72,18 @@ if arguments.case:
     case = json.load(open(arguments.case))
     for edit in case["edits"]:
         text = netlists[edit["netlist"]]
+        if "cell" in edit:
+            instances = list(re.finditer(r"^\s*%s\s+[^;]*?\);" % edit["cell"], text, re.M | re.S))
+            if len(instances) <= edit["index"]:
+                print(f"FAIL  the case's edit {edit} matches no cell")
+                sys.exit(1)
+            instance = instances[edit["index"]]
+            body = instance.group(0).replace(edit["cell"], edit["replacement"], 1)
+            for pin in edit["drop"]:
+                body = re.sub(r",?\s*\.%s\s*\([^()]*\)" % pin, "", body)
+            netlists[edit["netlist"]] = text[:instance.start()] + body + text[instance.end():]
+            print(f"case: {edit['netlist']} cell {edit['cell']} number {edit['index']} made {edit['replacement']}")
+            continue
         pins = list(re.finditer(r"\.%s\s*\(([^()]*)\)" % edit["pin"], text))
         if len(pins) <= edit["index"]:
             print(f"FAIL  the case's edit {edit} matches no pin")
@@ -71,6 +94,14 @@ if arguments.case:
         print(f"case: {edit['netlist']} pin {edit['pin']} number {edit['index']} tied to {edit['net']}")
 for level, text in netlists.items():
     open(work(f"{level}.v"), "w").write(text)
+
+# STORAGE OUTSIDE THE CHAINS
+# A flip-flop without a scan input, as an ECO might add, changes no chain's length, so it is counted here
+plain = {level: len(re.findall(r"^\s*(%s)\s" % "|".join(plain_cells), text, re.M)) for level, text in netlists.items()}
+for level, count in plain.items():
+    print(f"FIGURE plain_flops_{level} {count}")
+print(("FAIL  " if any(plain.values()) else "pass  ") + f"{sum(plain.values())} flip-flops and latches without a scan "
+      f"input (top {plain['top']}, partition {plain['partition']})")
 
 # PORTS OF THE TOP
 header = re.search(r"module\s+equalizer\s*\((.*?)\);(.*?)(?=\n\s*(wire|sg13g2|RM_|carrier_equalizer|assign)\b)",
@@ -148,7 +179,7 @@ if len(trace) != cycles or any(len(line) != CHAINS for line in trace):
     sys.exit(1)
 
 # CHAINS
-failures = 0
+failures = 1 if any(plain.values()) else 0
 lengths = {}
 for chain in range(CHAINS):
     seen = [line[CHAINS - 1 - chain] for line in trace]

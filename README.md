@@ -111,6 +111,7 @@ scripts, with NumPy for the layer RC fit.
 | `make views` | the hand-off views of both levels in `build/views/`, read back by the views check |
 | `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, the project's own checks and their bad inputs, the RC error by cause and the power tables, with the kit's checksums before and after (about an hour at 8 threads) |
 | `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
+| `make -k checks-eco1` | the checks that read the top's final database, on the top after the functional ECO eco1 (flow variant `eco1`), and the four-state simulation of the patched sources, in `build/checks_eco1/` |
 | `make checks-bad` | each own check on its bad input, which it must reject |
 | `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl`, with the track-usage model, to OpenRCX on the current routed databases |
 | `make rc-breakdown-LEVEL` | splits the per-net capacitance error that the RC check leaves by cause (an analysis, not a check) |
@@ -127,8 +128,10 @@ P21 and T23 with P20 and T22, whose sign-off figures they repeat but for the RTL
 
 ## Hand-off views
 
-`make views` writes each level's views into `build/views/LEVEL/` and checks them. `doc/integration.rst`
-describes them for the modem top's integrator.
+`make views` writes each level's views into `build/views/LEVEL/` and checks them. The partition's come from
+its final database (flow variant `eco`) and the top's from the database after the functional ECO eco1 (flow
+variant `eco1`). `make views VIEWS_VARIANT_equalizer=eco` writes the frozen top's views in their place.
+`doc/integration.rst` describes them for the modem top's integrator.
 
 | View | Files |
 |---|---|
