@@ -360,7 +360,7 @@ while {[llength $pending]} {
     set pending $next
 }
 
-# Clock last, once the flip-flops have their sites
+# Clock last, once the flip-flops have their sites. A leaf takes a flag only below the fanout limit of 8.
 set leaves {}
 foreach source $sources {
     set net [[$source findITerm CLK] getNet]
@@ -369,9 +369,20 @@ foreach source $sources {
     }
 }
 foreach n {0 1 2 3} {
-    set nearest [lindex [lsort -integer -index 0 [lmap {name driver} $leaves { list [::eco1_distance $flop($n) $driver] $name }]] 0 1]
-    [$flop($n) findITerm CLK] connect [$block findNet $nearest]
-    puts "eco1: [$flop($n) getName] clocked by $nearest"
+    set order [lsort -integer -index 0 [lmap {name driver} $leaves { list [::eco1_distance $flop($n) $driver] $name }]]
+    set nearest ""
+    foreach item $order {
+        set net [$block findNet [lindex $item 1]]
+        set fanout 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr fanout } }
+        if {$fanout < 8} {
+            set nearest $net
+            break
+        }
+    }
+    if {$nearest eq ""} { utl::error FLW 970 "eco1: no leaf of the register file's tree has room for a flag" }
+    [$flop($n) findITerm CLK] connect $nearest
+    puts "eco1: [$flop($n) getName] clocked by [$nearest getName] ([expr {$fanout + 1}] sinks)"
 }
 
 # SCAN

@@ -6,7 +6,7 @@ ECO1_RESULTS = $(BUILD)/equalizer/results/ihp-sg13g2/equalizer/eco1
 ECO1_LOGS = $(BUILD)/equalizer/logs/ihp-sg13g2/equalizer/eco1
 eco1_orfs = $(call orfs,equalizer) FLOW_VARIANT=eco1
 
-.PHONY: eco1-synth eco1-equalizer signoff-equalizer_eco1
+.PHONY: eco1-synth eco1-equalizer signoff-equalizer_eco1 picture-eco1
 eco1-synth: eco1-source
 	$(eco1_orfs) RTL_FILES="$$(echo $(ECO1_SOURCE)/rtl/common/*.sv $(ECO1_SOURCE)/rtl/top/*.sv)" synth
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk --clock reg_clk \
@@ -30,3 +30,10 @@ signoff-equalizer_eco1: $(ECO1_RESULTS)/6_final.gds
 
 $(ECO1_RESULTS)/6_final.gds:
 	$(MAKE) eco1-equalizer
+
+# PICTURE
+# The ECO's cells highlighted among the cells around them, cut to 64 colours for the runs records
+picture-eco1:
+	PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_PNG=$(PROJECT)/runs/equalizer_eco1_cells.png PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/eco1/picture.tcl
+	convert runs/equalizer_eco1_cells.png -colors 64 PNG8:runs/equalizer_eco1_cells.png
