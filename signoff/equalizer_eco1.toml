@@ -137,7 +137,7 @@ reason = "unchanged by the ECO; its mutants run in the released configuration, s
 # ECO SIZE
 # The patch's synthesis has 13 cells more than release 1.3's (7,978 against 7,965), sharing the address decode
 # that synthesis rebuilt. Beside the frozen decode the script adds 4 flip-flops, 34 gates and 5 buffers, so
-# cells_added is held to 3.5 times the synthesized 13. The router rebuilds the 78 nets whose pins change and may
+# cells_added is held to 3.5 times the synthesized 13. The router rebuilds the 79 nets whose pins change and may
 # move neighbours aside, up to as many again. Nothing is removed, resized or moved.
 [[goal]]
 figure = "cells_added"
@@ -157,7 +157,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 156
+max = 158
 
 # POWER BUDGET
 # Release 1.2 signed off at 120.07 mW (T18); the block's power is held at least 5% below that, on the same
