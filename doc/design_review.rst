@@ -321,11 +321,11 @@ and mutants on the patched copy.
 State at the release run
 ------------------------
 
-Release 1.3's run of commit fb36da2 (runs P21 and T23), ``make signoff`` from a clean checkout, ran every bench
-run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
-above name. All of them passed, with 27 of 30 top mutants and 19 of 20 partition control mutants caught (17
-without the partition bench), so the states above hold for the design of release 1.3, with its clock gates
-and the lane memory's read enable. Both levels gave SIGNOFF PASS, and ``signoff run
---release`` gave SIGNOFF PASS at both levels afterwards. Of the project's own checks only the RC correlation
-check fails, on its per-net target, which ``signoff/pending`` lists with its figure and cause, so the design
-is not signed off by its specification's definition.
+Release 1.4's run of commit 6a12415 (runs P22, T24 and E3), ``make signoff`` from a clean checkout, ran every
+bench run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
+above name, the frozen ones on release 1.3's RTL and bench and DR-23 to DR-27 on the patched copy. All of them
+passed. The partition and the frozen top repeat release 1.3's databases byte for byte, and the top after the ECO
+caught 27 of 30 mutants and 15 of 20 control mutants drawn in the changed modules. All three configurations
+gave SIGNOFF PASS, and ``signoff run --release`` gave SIGNOFF PASS on each afterwards. Of the project's own
+checks only the RC correlation check fails, on its per-net target, which ``signoff/pending`` lists with its
+figure and cause, so the design is not signed off by its specification's definition.

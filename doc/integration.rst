@@ -3,9 +3,42 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the release 1.3 run, a clean
-``make signoff`` of commit fb36da2, P21 for the partition ``carrier_equalizer`` and T23 for the top, and each
-names its run.
+floorplan* derives the sizes and budgets used here. The figures come from the release 1.4 run, a clean
+``make signoff`` of commit 6a12415: P22 for the partition ``carrier_equalizer``, T24 for the frozen top and E3 for
+the top after its functional ECO, which is the top that ships. P22 and T24 repeat release 1.3's P21 and T23 byte
+for byte in their final databases, so a figure that names P21 or T23 holds for them. The section *Release 1.4*
+gives the figures that the ECO moved.
+
+Release 1.4
+-----------
+
+The ECO adds 43 cells to the top (4 flip-flops, 34 gates and 5 buffers) and one antenna diode on sites of fill and decap, and moves,
+removes and resizes none. The outline, pins, partitions and clock tree are those of release 1.3, with the four
+new flip-flops on existing leaves. Sign-off's figures of the top before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T24 (frozen)
+     - E3 (shipped)
+   * - Setup slack, slow; hold slack, fast
+     - +0.167 ns, +0.055 ns
+     - +0.165 ns, +0.055 ns
+   * - ``clk`` latency and skew at the top's registers, slow
+     - 2.326 ns, 0.353 ns
+     - 2.327 ns, 0.353 ns
+   * - Static IR drop at the top
+     - 1.55 mV
+     - 1.55 mV
+   * - Power, block
+     - 106.92 mW
+     - 106.95 mW
+   * - Registers at the top, sign-off's placed cells at the top
+     - 1,105, 10,290
+     - 1,109, 10,334
+
+The hand-off views of the top (``build/views/equalizer``) come from E3.
 
 Outline and pins
 ----------------

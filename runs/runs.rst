@@ -523,6 +523,60 @@ run did not reach the stage that gives the figure.
      - 0
      - 158,020 (+ partitions and SRAM)
      - `release 1.3 <2026-12-21-release-1.3.rst>`_
+   * - E1
+     - equalizer_eco1
+     - functional ECO on T23's database, commit 7a3da13's script; SIGNOFF FAIL on routing (48 shorts to the old
+       metal fill), lvs, drc (259 fill rule errors), electrical (7 pins over fanout 8) and record
+     - +0.132
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 259
+     - -
+     - `release 1.4 <2026-12-22-release-1.4.rst>`_
+   * - E2
+     - equalizer_eco1
+     - functional ECO on T23's database, commit bb70a67's script, fill removed first; SIGNOFF PASS, recorded
+     - +0.165 (extracted)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 158,611 (+ partitions and SRAM)
+     - `release 1.4 <2026-12-22-release-1.4.rst>`_
+   * - P22
+     - carrier_equalizer
+     - release run of 6a12415, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS; final
+       database byte for byte that of P21
+     - +0.040 (extracted)
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 333,960 (+ 192,533 SRAM)
+     - `release 1.4 <2026-12-22-release-1.4.rst>`_
+   * - T24
+     - equalizer
+     - release run of 6a12415, the frozen top, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF
+       PASS; final database byte for byte that of T23
+     - +0.167 (extracted)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 158,020 (+ partitions and SRAM)
+     - `release 1.4 <2026-12-22-release-1.4.rst>`_
+   * - E3
+     - equalizer_eco1
+     - release run of 6a12415, the top after the functional ECO, sign-off, SIGNOFF PASS, and ``signoff run
+       --release`` SIGNOFF PASS; 106.95 mW
+     - +0.165 (extracted)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 158,611 (+ partitions and SRAM)
+     - `release 1.4 <2026-12-22-release-1.4.rst>`_
    * - P18
      - carrier_equalizer
      - release run of 752fb5c, sign-off, SIGNOFF PASS, and ``signoff run --release`` SIGNOFF PASS
@@ -686,6 +740,18 @@ routed database, after repair it is sign-off's.
      - +0.047
      - +0.040
    * - T23
+     - 53.8% of 1,836
+     - 0.054
+     - +0.002 (placement)
+     - +0.167
+     - +0.167
+   * - P22
+     - 56.7% of 1,982
+     - 0.120
+     - +0.093 (synthesis)
+     - +0.047
+     - +0.040
+   * - T24
      - 53.8% of 1,836
      - 0.054
      - +0.002 (placement)

@@ -245,6 +245,8 @@ sources.VSS = [
 ]
 
 # FROZEN LAYOUT
+# The 64 fill and decap cells that the new cells replace need no entry: the placement item counted no change for
+# them (run E2). Metal fill is drawn again by the finish step, and no layer is frozen.
 [frozen]
 start = "$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

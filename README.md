@@ -1,6 +1,6 @@
 # Four-carrier LMS equalizer
 
-Version 1.3.
+Version 1.4.
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
 modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
@@ -11,15 +11,25 @@ fill and antenna cells apart), against about 80,000 planned.
 
 ![Routed top level, run T23](runs/equalizer_routed.png)
 
-Release 1.3 recovers power that served no function, on the testbench's unchanged workload: 12 clock gates
-hold 596 of the top's 1,105 flip-flops, the top's clock tree is built on smaller buffers, and a lane memory no
-longer re-reads its resting word (record `runs/2026-12-21-release-1.3.rst`). The block signs off at 106.92 mW
-against 120.07 mW in release 1.2. The testbench is that of release 1.1. Its release run is `make signoff` from
-a clean checkout of commit fb36da2 in an empty build folder, at 8 threads (runs P21 and T23). It gave SIGNOFF
-PASS at both levels, and `signoff run --release` afterwards gave SIGNOFF PASS at both levels too. Every own
-check passed but the RC check, which misses its per-net target and is listed in `signoff/pending` with its
-figure and cause. Its WNS part is met. The design is therefore not signed off by its specification's
-definition, which wants every own check to pass as well.
+Release 1.4 adds a new-sum flag for each carrier's mean-square error, MSE_NEW in STATUS[15:12], and reads 2 in
+the ID's REVISION field (`doc/interface.rst`). It was asked for after release 1.3 and is made as a functional ECO
+named eco1 on release 1.3's routed top. The frozen RTL, testbench and flow scripts are unchanged, so `make` still
+builds release 1.3's databases. The RTL, model and testbench changes are patches in `eco/eco1/` that make applies
+to a copy, and `eco/eco1/eco1.tcl` adds 43 cells and one antenna diode on sites of fill and decap and moves no other cell
+(`doc/flow.rst`, record `runs/2026-12-22-release-1.4.rst`). The partitions, the top's ports, pins and outline
+are those of release 1.3. Sign-off of the ECO'd top has its own configuration, `signoff/equalizer_eco1.toml`,
+with the top's limits, a `[frozen]` table and goals on the ECO's size.
+
+![Cells added by the functional ECO, run E3](runs/equalizer_eco1_cells.png)
+
+The release run of 1.4 is `make signoff` from a clean checkout of commit 6a12415 in an empty build folder, at
+8 threads: runs P22 (partition), T24 (frozen top) and E3 (the top after eco1). It gave SIGNOFF PASS for
+`carrier_equalizer`, `equalizer` and `equalizer_eco1`, and `signoff run --release` afterwards gave SIGNOFF PASS
+for all three. Every own check passed on the design that ships but the RC check, which misses its per-net
+target and is listed in `signoff/pending` with its figure and cause. The RC check and the stage margins judge
+the global route and the stages before sign-off, which the ECO does not run again, so they keep the frozen
+run's figures. The design is therefore not signed off by its specification's definition, which wants every
+own check to pass as well.
 
 ## Targets and results
 
@@ -28,55 +38,53 @@ of earlier stages are the flow's estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.040 ns, hold +0.043 ns (fast), extracted | P21 |
-| Clock `clk`, top | as above | setup +0.167 ns, hold +0.055 ns (fast), extracted | T23 |
-| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T23 |
-| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T23 |
-| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T23 |
-| Partition size | about 17,500 cells | 16,851 after synthesis, `LANES` = 2; 19,526 placed | P21 |
-| Top size | about 10,000 cells | 7,965 after synthesis; 9,681 placed, and 87,785 with the four partitions | T23 |
-| Utilization in partitions | 54% | 54.5% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 65.3%) | P21 |
-| Channels between partitions | at most 20 um | 10.24 um | T23 |
-| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 568.10 um | T23 |
-| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | T23 |
-| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | T23 |
-| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | insertion at most 2.652 ns, skew 0.389 ns over both levels (own flat check, slow with derates); sign-off at the top: latency 2.326 ns, skew 0.353 ns, worst clock pin slew 109.5 ps | T23 |
-| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.11 mV (0.092%), top 1.55 mV (0.129%) | P21, T23 |
-| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | WNS 0.120 ns (partition) and 0.054 ns (top) from extraction at the flow's slow corner; nets within 10% 56.7% of 1,982 and 53.8% of 1,836 (missed, listed in `signoff/pending`) | P21, T23 |
-| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | at most +0.093 ns (the partition's synthesis) and +0.002 ns (the top's placement), with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0.20 ns (global route) | P21, T23 |
-| Bench, coverage and mutants | sign-off's bars | 12 runs pass; top lines 99.9%, branches 99.1%, mutants 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 19 of 20 with the partition bench (17 of 20 without it) | P21, T23 |
-| Flat timing over both levels | setup and hold met | setup +0.040 ns (slow), hold +0.055 ns (fast), own extraction at sign-off's capacitance scale | T23 |
-| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists | T23 |
-| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 17,652 decap and 9,376 fill cells in each partition, 57,710 and 6,504 at the top | P21, T23 |
-| Power | at most 114.0 mW for the block and 25.0 mW for a partition (release 1.3's goals, in sign-off's configuration) | block 106.92 mW, partition 24.30 mW, top's own cells 9.74 mW; leakage 17.2 uW a partition and 47.1 uW at the top's own cells (sign-off's typical corner; slow and fast in `doc/integration.rst`) | P21, T23 |
-| Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract | P21, T23 |
-| Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS at both levels, also with `--release`; every own check passes but the RC check's per-net figure (pending) | P21, T23 |
+| Clock `clk`, partition | 137.5 MHz (7.273 ns), setup uncertainty 0.22 ns, hold 50 ps, slow corner with 5% OCV | setup +0.040 ns, hold +0.043 ns (fast), extracted | P22 |
+| Clock `clk`, top | as above | setup +0.165 ns, hold +0.055 ns (fast), extracted | E3 |
+| Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | E3 |
+| Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`, patched bench on the patched RTL) | E3 |
+| Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | E3 |
+| Partition size | about 17,500 cells | 16,851 after synthesis, `LANES` = 2; 19,526 placed | P22 |
+| Top size | about 10,000 cells | 7,965 after synthesis and 43 added by the ECO (7,978 in the patched RTL's synthesis); 9,724 placed, and 87,828 with the four partitions | E3 |
+| Utilization in partitions | 54% | 54.5% of the core less the lane memories on the final database (own floorplan check; sign-off's `utilisation_pct`, macros included, 65.3%) | P22 |
+| Channels between partitions | at most 20 um | 10.24 um | E3 |
+| Outline | height 1.6 times width, partitions stacked north to south | 1,687.04 x 2,700.02 um (1.600); partition 1,500.80 x 568.10 um | E3 |
+| Pins | samples west and outputs east in carrier order, register port north, clock and scan mid-south | all groups on their sides and in order (own outline check) | E3 |
+| Port budgets | samples 2.9 ns, outputs 3.6 ns, register port 9 ns | in the constraints of every mode, met in sign-off and in the hand-off timing views at every corner | E3 |
+| `clk` insertion delay and skew | at most 4.6 ns, skew at most 0.6 ns | insertion at most 2.652 ns, skew 0.388 ns over both levels (own flat check, slow with derates); sign-off at the top: latency 2.327 ns, skew 0.353 ns, worst clock pin slew 109.5 ps | E3 |
+| Static IR drop | 36 mV (3%) per rail, 1.5% per level | partition 1.11 mV (0.092%), top 1.55 mV (0.130%) | P22, E3 |
+| RC correlation after global route | 90% of nets over 100 um within 10%, WNS within 0.22 ns | WNS 0.120 ns (partition) and 0.054 ns (top) from extraction at the flow's slow corner; nets within 10% 56.7% of 1,982 and 53.8% of 1,836 (missed, listed in `signoff/pending`); the ECO runs no global route, so the frozen top's figures stand | P22, T24 |
+| Stage margins | no stage optimistic by more than 0.15 ns against sign-off | at most +0.093 ns (the partition's synthesis) and +0.002 ns (the top's placement), with margins of 1.20 ns (synthesis), 0.30 (placement), 0.15 (tree) and 0.20 ns (global route); the frozen top's stages, which the ECO does not run again | P22, T24 |
+| Bench, coverage and mutants | sign-off's bars | 12 runs pass on the patched RTL, lines 99.9%, branches 99.1%, mutants drawn in the changed modules 27 of 30 and 15 of 20; on the released RTL and bench 27 of 30 and 20 of 20; partition lines 100%, branches 99.1%, mutants 30 of 30 and 19 of 20 with the partition bench (17 of 20 without it) | E3, T24, P22 |
+| Flat timing over both levels | setup and hold met | setup +0.040 ns (slow), hold +0.055 ns (fast), own extraction at sign-off's capacitance scale | E3 |
+| Scan | four chains per partition, two at the top | 18 of 18 chains shift intact on the final netlists, the four new flip-flops in top chain 16 | E3 |
+| Decoupling | decap among the technology set-up's roles | decap first in every gap, plain fill in the rest: 17,652 decap and 9,376 fill cells in each partition, 57,654 and 6,535 at the top | P22, E3 |
+| Power | at most 114.0 mW for the block and 25.0 mW for a partition (release 1.3's goals, in sign-off's configurations) | block 106.95 mW, partition 24.30 mW; leakage 17.2 uW a partition and 47.0 uW at the top's own cells (sign-off's typical corner; slow and fast in `doc/integration.rst`, for release 1.3's top) | P22, E3 |
+| Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract; the ECO repaired one net | P22, E3 |
+| Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS for the partition, the frozen top and the ECO'd top, also with `--release`; every own check passes but the RC check's per-net figure (pending) | P22, T24, E3 |
 
-### Changes since 1.2
+### Changes since 1.3
 
-Power by kind comes from `make power-table` on sign-off's folders (`runs/2026-12-21-power-P18-T18.rst` and
-`runs/2026-12-21-power-P21-T23.rst`), at the typical corner.
+The partition and the frozen top of 1.4 (P22, T24) are release 1.3's (P21, T23) byte for byte, so the table sets
+the frozen top against the ECO'd one (E3). Sign-off's figures are extracted, at the slow corner for setup and
+the fast one for hold.
 
-| Figure | 1.2 (P18, T18) | 1.3 (P21, T23) |
+| Figure | 1.3 (T23, as T24) | 1.4 (E3) |
 |---|---|---|
-| Power, block | 120.07 mW | 106.92 mW |
-| Power, partition: clock network, register clock pins, other register power, combinational, memories, leakage | 4.524, 4.725, 5.090, 4.580, 7.088, 0.017 mW (26.02) | 4.265, 4.727, 5.085, 4.578, 5.629, 0.017 mW (24.30) |
-| Power, top's own cells: clock network, register clock pins, other register power, combinational, memories, leakage | 7.461, 5.553, 0.527, 1.235, 1.174, 0.046 mW (15.99) | 3.535, 3.132, 0.550, 1.298, 1.175, 0.047 mW (9.74) |
-| Clock gates and flip-flops behind one (partition; top) | 48, 2,679 of 2,881; none | 48, 2,679 of 2,881; 12, 596 of 1,105 |
-| Clock buffers and gates (partition; top) | 1,176; 343 | 1,127; 455 |
-| Placed standard cells (partition, top's own, all) | 19,657, 9,540, 88,168 | 19,526, 9,681, 87,785 |
-| Sign-off setup, hold (partition; top) | +0.141, +0.043 ns; +0.262, +0.128 ns | +0.040, +0.043 ns; +0.167, +0.055 ns |
-| `clk` insertion and skew, flat; sign-off latency and skew at the top | 2.930 ns, 0.411 ns; 2.548 ns, 0.311 ns | 2.652 ns, 0.389 ns; 2.326 ns, 0.353 ns |
-| Static IR drop (partition, top) | 1.55 mV, 2.47 mV | 1.11 mV, 1.55 mV |
-| Long nets within 10%, WNS difference (partition; top) | 59.9% of 1,967, 0.215 ns; 53.1% of 1,700, 0.032 ns | 56.7% of 1,982, 0.120 ns; 53.8% of 1,836, 0.054 ns |
-| Worst stage optimism against sign-off (partition, top) | -0.008 ns (synthesis), -0.102 ns (tree) | +0.093 ns (synthesis), +0.002 ns (placement) |
-| Partition outline, utilization (own check) | 1,500.80 x 571.88 um, 54.1% | 1,500.80 x 568.10 um, 54.5% |
-| `make signoff` from an empty build folder, 8 threads | 1 h 27 min | 1 h 04 min |
+| Cells added, removed, resized and moved by the ECO (sign-off's `frozen` figures) | - | 43, 0, 0, 0 (goals 45, 0, 0, 0) |
+| Nets rerouted | - | 149 (goal 158), of which the script routes 79 |
+| Registers at the top, placed cells of the top's own (own count) | 1,105, 9,681 | 1,109, 9,724 |
+| Decap and fill cells at the top | 57,710, 6,504 | 57,654, 6,535 |
+| Sign-off setup and hold slack | +0.167, +0.055 ns | +0.165, +0.055 ns |
+| Flat timing over both levels, setup and hold | +0.040, +0.055 ns | +0.040, +0.055 ns |
+| `clk` insertion and skew, flat; sign-off latency and skew at the top | 2.652 ns, 0.389 ns; 2.326 ns, 0.353 ns | 2.652 ns, 0.388 ns; 2.327 ns, 0.353 ns |
+| Static IR drop at the top | 1.55 mV (0.129%) | 1.55 mV (0.130%) |
+| Power, block | 106.92 mW | 106.95 mW |
+| Scan | 18 of 18 chains intact, top chain 16 of 1,046 flip-flops | 18 of 18 chains intact, top chain 16 of 1,050 |
+| `make signoff` from an empty build folder, 8 threads | 1 h 04 min (two levels) | 1 h 38 min (two levels and the ECO, with the two tops' sign-off side by side at 4 threads each) |
 
-The partition's setup slack fell on its known `u_input.run` fanout path, and the top's hold slack fell from
-+0.128 to +0.055 ns, for a cause not traced; both stay met. Sign-off's model counts the lane memory's chip and read enables, which are
-one signal, as independent, so part of the partition's lower memory power is the model's (release record).
-Counted at the kit's energy per read, the block takes about 109.6 mW.
+The ECO's own step, `make eco1-equalizer`, takes about 8 minutes: the patched synthesis, the edit, incremental
+global and detailed routing of 79 nets with one antenna repair, fill, finish and GDS. Its sign-off ran beside
+the frozen top's.
 
 ## Layout of the repository
 
@@ -84,6 +92,7 @@ Counted at the kit's energy per read, the block takes about 109.6 mW.
 |---|---|
 | `doc/` | specification (with the floorplan and clocking derivations), interface, integration notes, flow notes (technology set-up and flow configuration), verification notes and the design review (reStructuredText) |
 | `rtl/` | SystemVerilog: `common/` (package and partition wrappers), `carrier/` (partition), `top/` (top level) |
+| `eco/eco1/` | the functional ECO of release 1.4: patches of the RTL, model and testbench, the design description of the patched copy, the ECO script on the top's database and its make targets |
 | `model/` | bit-exact reference model in Python and the generator of the test vectors |
 | `tb/` | the self-checking top-level testbench and the four-state simulation |
 | `tests/cases/` | generated vectors and the bad inputs that the project's own checks must reject |
@@ -119,12 +128,19 @@ scripts, with NumPy for the layer RC fit.
 | `make corner-power` | each level's leakage and total power at the slow, typical and fast corners on sign-off's workload, typical checked against sign-off |
 | `make cell-roles` | tables the standard cells that each stage adds, removes and resizes, by role, and the tie nets, from the current databases or another build folder (`BUILD=`) |
 | `python3 model/make_cases.py` | regenerates the vectors under `tests/cases/` |
+| `make eco1-source` | copies the released RTL, testbench, model and vectors to `build/eco1/source`, applies the patches of `eco/eco1/` and writes the copy's vectors |
+| `make eco1-equalizer` | the patched RTL's synthesis and the functional ECO on the frozen top's final database, to GDS (flow variant `eco1`) |
+| `make signoff-equalizer_eco1` | `signoff run` on the ECO'd top with `signoff/equalizer_eco1.toml` |
+| `make function-equalizer_eco1`, `make four-state-eco1`, `make model-test-eco1` | sign-off's function checks, the four-state simulation and the model's tests on the patched copy |
+| `make eco1-bench-bad` | the patched bench on two copies of the RTL with the flag's priorities turned round, which it must reject |
+| `make picture-eco1` | the picture of the ECO's cells in `runs/` |
 
 A full `make signoff` starts with an empty `build/`. Runs use 8 threads (`NUM_CORES`), at which they repeat
 exactly: release 1.0 rebuilt P9 and T9 to the same global-route and repair-stage slacks, release 1.1's
 partition came out of P12 and P14, on two machines, with the same figures in every check, release 1.2's
 release run P18 and T18 repeated P17 and T17 byte for byte in both final databases, and so did release 1.3's
-P21 and T23 with P20 and T22, whose sign-off figures they repeat but for the RTL simulation's run time.
+P21 and T23 with P20 and T22, whose sign-off figures they repeat but for the RTL simulation's run time, and
+release 1.4's P22 and T24 repeated P21 and T23 byte for byte, and its E3 repeated the trial E2.
 
 ## Hand-off views
 
@@ -151,10 +167,12 @@ reading the LEF in OpenROAD and each Liberty in OpenSTA.
 
 The RTL was frozen at commit 6ae9347. Releases 1.1 and 1.2 changed only the flow, the checks, the views and
 (in 1.1) the bench, besides the text of one assertion (DR-22). Release 1.3 adds clock gates at the top and the
-lane memory's read enable, each called for by a line of the power table; the testbench is unchanged.
+lane memory's read enable, each called for by a line of the power table; the testbench is unchanged. Release 1.4
+changes the function through the ECO eco1, whose RTL and testbench changes stay patches in `eco/eco1/`, so the
+locked `rtl/` and `tb/` are release 1.3's.
 
 - RC correlation per net (`signoff/pending`): 56.7% of 1,982 of the partition's and 53.8% of 1,836 of the top's
-  nets over 100 um are within 10% of extracted capacitance, against 90% (P21, T23). Three attempts have missed
+  nets over 100 um are within 10% of extracted capacitance, against 90% (P22, T24). Three attempts have missed
   it: layer RC fitted to extraction (R1), the estimate scaled by global-route track usage (R3, R5, now the
   flow's), and double spacing on long nets (R4). R4 was stopped in detailed routing and was never measured.
   Coupling to the actual neighbours, which only the detailed route decides, is the main cause for most of the
@@ -174,3 +192,10 @@ lane memory's read enable, each called for by a line of the power table; the tes
   memories' figure; the release record gives the block's power at the kit's energy per read, about 109.6 mW.
 - The southern partitions' clock pins are still reached 0.036 ns after the northern ones at global route
   (0.065 ns in T18).
+- The top's hold slack fell from +0.128 (T18) to +0.055 ns (T23) because the repair stage's clock reach step
+  hung `reg_rdata[5]` 0.178 ns late on a buffer behind a long low-metal wire, on a scan path with no hold buffer
+  (release 1.4 record). It stays met, and the repair stage is unchanged.
+- DR-25, a `reg_rst_n` that cuts an MSE_LOW read which has reached the `clk` domain, clears the flag without
+  the host receiving the sum. The interface tells software to read MSE_LOW again after such a reset. There is no
+  test, since the ports show whether the read got there only through the flag.
+- The ECO's mutants are drawn in the changed modules; the unchanged modules' run in the released configuration.
