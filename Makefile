@@ -152,6 +152,31 @@ four-state-bad:
 		> $(BUILD)/four_state_bad.log 2>&1; test $$? -eq 1
 	grep -q "c0_out_valid is .*x" $(BUILD)/four_state_bad.log
 
+# The bench must fail on RTL that lets a sum published in the cycle of a clearing MSE_LOW read, or of a
+# restart, come out the other way round. Each bad copy fails only at the point of its sweep where the two meet.
+BENCH_BAD = $(BUILD)/bench_bad
+BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+.PHONY: bench-bad-mse-new
+bench-bad-mse-new:
+	for case in read_priority restart_priority; do \
+		rm -rf $(BENCH_BAD)/$$case && mkdir -p $(BENCH_BAD)/$$case && cp -r rtl $(BENCH_BAD)/$$case/ && \
+		patch -p1 -s -d $(BENCH_BAD)/$$case < tests/cases/mse_new/$$case.patch && \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(SIGNOFF_CORES) \
+			--top-module equalizer_tb --Mdir $(BENCH_BAD)/$$case/obj -o bench $(BENCH_MODELS) \
+			$(BENCH_BAD)/$$case/rtl/common/*.sv $(BENCH_BAD)/$$case/rtl/carrier/*.sv $(BENCH_BAD)/$$case/rtl/top/*.sv \
+			tb/equalizer_tb.sv > $(BENCH_BAD)/$$case/build.log 2>&1 || exit 1; \
+		$(BENCH_BAD)/$$case/obj/bench +test=register_map > $(BENCH_BAD)/$$case/register_map.log 2>&1; \
+		grep "^ERROR\|^BENCH" $(BENCH_BAD)/$$case/register_map.log; \
+	done
+	grep -q "^BENCH FAIL 1 errors" $(BENCH_BAD)/read_priority/register_map.log
+	grep -q "^ERROR .*read 0x001: 0x000f, expected 0xf00f where the older sum came back" $(BENCH_BAD)/read_priority/register_map.log
+	grep -q "^BENCH FAIL 1 errors" $(BENCH_BAD)/restart_priority/register_map.log
+	grep -q "^ERROR .*read 0x001: 0xf00f, expected 0x000f" $(BENCH_BAD)/restart_priority/register_map.log
+
 # LAYOUT PICTURES
 # The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours
 picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
@@ -208,12 +233,10 @@ eco-%:
 -include flow/views.mk
 -include flow/power/power.mk
 -include flow/power/corners.mk
--include eco/eco1/*.mk
 
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS and its repair, the partition's routed views before the top reads them,
-# the top's functional ECO eco1, then the signoff command at both levels and on the ECO'd top, the hand-off
-# views and the project's own checks. It takes hours and
+# then the signoff command at both levels, the hand-off views and the project's own checks. It takes hours and
 # runs outside CI. The partition's sign-off runs beside the top's flow, which reads only its views.
 kit_sums = find $(PDK_ROOT)/ihp-sg13g2 $(FLOW_HOME)/platforms/ihp-sg13g2 -type f -print0 | sort -z | xargs -0 sha256sum > $(1)
 
@@ -226,18 +249,16 @@ signoff:
 	$(MAKE) views-carrier_equalizer
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) signoff-carrier_equalizer > $(BUILD)/signoff/carrier_equalizer.make.log 2>&1 & partition=$$!; \
-		$(MAKE) final-equalizer && $(MAKE) eco-equalizer && $(MAKE) eco1-equalizer; top=$$?; wait $$partition; exit $$top
-	$(MAKE) signoff-equalizer_eco1 SIGNOFF_CORES=$$(( $(NUM_CORES) / 2 )) > $(BUILD)/signoff/equalizer_eco1.make.log 2>&1 & eco1=$$!; \
-		$(MAKE) signoff-equalizer SIGNOFF_CORES=$$(( $(NUM_CORES) / 2 )); wait $$eco1
+		$(MAKE) final-equalizer && $(MAKE) eco-equalizer; top=$$?; wait $$partition; exit $$top
+	$(MAKE) signoff-equalizer
 	$(MAKE) views; echo "views exit status $$?"
 	$(MAKE) -k checks; echo "own checks exit status $$?"
-	$(MAKE) -k checks-eco1; echo "own checks of the ECO eco1 exit status $$?"
 	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"
 	$(MAKE) rc-breakdown-carrier_equalizer rc-breakdown-equalizer; echo "RC error by cause exit status $$?"
 	$(MAKE) power-table corner-power; echo "power by kind and unit, and at the corners, exit status $$?"
 	$(call kit_sums,$(BUILD)/kit_after.sha256)
 	cmp -s $(BUILD)/kit_before.sha256 $(BUILD)/kit_after.sha256 && echo "kit files unchanged by the run" \
 		|| echo "FAIL  kit files changed during the run"
-	grep -h "^SIGNOFF" $(foreach name,carrier_equalizer equalizer equalizer_eco1,$(BUILD)/signoff/$(name).full.log)
-	test $$(cat $(foreach name,carrier_equalizer equalizer equalizer_eco1,$(BUILD)/signoff/$(name).full.log) \
-		| grep -c "^SIGNOFF PASS") -eq 3
+	grep -h "^SIGNOFF" $(foreach name,carrier_equalizer equalizer,$(BUILD)/signoff/$(name).full.log)
+	test $$(cat $(foreach name,carrier_equalizer equalizer,$(BUILD)/signoff/$(name).full.log) \
+		| grep -c "^SIGNOFF PASS") -eq 2

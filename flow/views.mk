@@ -4,9 +4,7 @@
 views_home := $(BUILD)/views
 VIEWS_VARIANT_carrier_equalizer ?= eco
 
-# The top is handed off after its functional ECO eco1. VIEWS_VARIANT_equalizer=eco writes the frozen top's
-# views into the same folder.
-VIEWS_VARIANT_equalizer ?= eco1
+VIEWS_VARIANT_equalizer ?= eco
 views_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(VIEWS_VARIANT_$(1))
 views_logs := $(views_home)/logs
 views_work := $(views_home)/work

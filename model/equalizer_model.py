@@ -8,7 +8,8 @@ RUN_EDGE = 320
 MASTER_WORDS = 32
 
 ONE = 1 << 22
-ID_VALUE = 0xE400 | (LANES << 4) | 1
+REVISION = 2
+ID_VALUE = 0xE400 | (LANES << 4) | REVISION
 CONTROL_RESET = 0x0082
 MAIN_TAP_RESET = 4
 MSE_WINDOW_RESET = 8
@@ -209,6 +210,7 @@ class EqualizerModel:
         self.main_tap = [MAIN_TAP_RESET] * CARRIERS
         self.mse_window = [MSE_WINDOW_RESET] * CARRIERS
         self.mse = [0] * CARRIERS
+        self.mse_new = [0] * CARRIERS
         self.overrun = 0
         self.running = [False] * CARRIERS
         self.master = [[None] * MASTER_WORDS for _ in range(CARRIERS)]
@@ -286,6 +288,7 @@ class EqualizerModel:
         carrier.window_count += 1
         if carrier.window_count == carrier.window_length:
             self.mse[n] = carrier.window_sum
+            self.mse_new[n] = 1
             self.mse_history[n].append(carrier.window_sum)
             carrier.window_count = 0
             carrier.window_length = None
@@ -345,8 +348,11 @@ class EqualizerModel:
     def status(self):
         value = 0
         for n in range(CARRIERS):
+            if self.mse_new[n] is None:
+                raise ValueError("MSE_NEW of carrier %d depends on when the bench polled its MSE" % n)
             value |= int(self.running[n]) << n
             value |= self.carriers[n].bank << (8 + n)
+            value |= self.mse_new[n] << (12 + n)
         return value | (self.overrun << 4)
 
     def read(self, address):
@@ -365,7 +371,10 @@ class EqualizerModel:
             if field == MSE_WINDOW:
                 return self.mse_window[n]
             if field == MSE_LOW:
+                if self.mse[n] is None:
+                    raise ValueError("MSE of carrier %d depends on the order of a restart and a window's end" % n)
                 self.snapshot = ("mse", n, self.mse[n])
+                self.mse_new[n] = 0
                 return self.mse[n] & 0xFFFF
             if field == MSE_HIGH:
                 kind, word, value = self.snapshot
@@ -420,6 +429,7 @@ class EqualizerModel:
 
     def restart(self, n):
         self.running[n] = False
+        self.mse_new[n] = 0
         self.start_up(n)
 
     def quiet(self, n):

@@ -175,6 +175,36 @@ def test_mse_windows():
     assert model.read(eq.mse_address(3)) == 64
 
 
+def test_mse_new_set_by_window_and_cleared_by_own_low_half():
+    model = eq.EqualizerModel()
+    model.write(eq.mse_window_address(3), 1)
+    model.accept(3, 0, 0)
+    model.accept(3, 100, 100)
+    assert model.read(eq.STATUS) >> 12 == 0
+    model.accept(3, 100, 100)
+    assert model.read(eq.STATUS) >> 12 == 0b1000
+    model.read(eq.mse_address(2))
+    model.read(eq.mse_address(2) + 1)
+    model.write(eq.STATUS, 0xFFFF)
+    model.write(eq.mse_address(3), 0xFFFF)
+    assert model.read(eq.STATUS) >> 12 == 0b1000
+    model.read(eq.mse_address(3))
+    assert model.read(eq.STATUS) >> 12 == 0
+
+
+def test_mse_new_cleared_by_restart_and_reset():
+    model = eq.EqualizerModel()
+    for n in range(eq.CARRIERS):
+        model.write(eq.mse_window_address(n), 0)
+        model.accept(n, 0, 0)
+        model.accept(n, 100, 100)
+    assert model.read(eq.STATUS) >> 12 == 0b1111
+    model.write(eq.RESTART, 0b0101)
+    assert model.read(eq.STATUS) >> 12 == 0b1010
+    model.reset()
+    assert model.read(eq.STATUS) >> 12 == 0
+
+
 # SAMPLE ACCEPTANCE
 
 
@@ -195,7 +225,7 @@ def test_acceptance_from_edge_320_and_spacing():
 
 def test_reset_values_and_fields():
     model = eq.EqualizerModel()
-    assert model.read(eq.ID) == 0xE421
+    assert model.read(eq.ID) == 0xE422
     assert model.read(eq.STATUS) == 0
     assert model.read(eq.control_address(0)) == 0x0082
     assert model.read(eq.main_tap_address(3)) == 4

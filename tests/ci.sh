@@ -11,10 +11,7 @@ steps=(
   check-cells-bad
   function-equalizer
   function-carrier_equalizer
-  model-test-eco1
-  function-equalizer_eco1
-  four-state-eco1
-  eco1-bench-bad
+  bench-bad-mse-new
   ci-flow
   ci-flow-bad
   place-carrier_equalizer

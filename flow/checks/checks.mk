@@ -3,7 +3,7 @@ CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks checks-eco1 check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
+.PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
 	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad check-scan-plain-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
 
 # KIT AND DATABASES
@@ -248,17 +248,6 @@ cell-roles:
 
 # ALL
 checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan
-
-# FUNCTIONAL ECO eco1
-# The checks that read the top's final database, on the ECO'd top and the patched synthesis, in a folder of
-# their own, and the four-state simulation of the patched sources. The RC correlation and the stage margins
-# judge the global route and the stages before sign-off, which the ECO does not run again, so they stay with
-# the frozen top's checks. Run it in a make of its own, because a check that two goals share is made once,
-# with the variables of whichever goal reaches it first.
-checks-eco1: CHECKS = $(BUILD)/checks_eco1
-checks-eco1: TOP_VARIANT = eco1
-checks-eco1: TOP_SYNTH_VARIANT = eco1
-checks-eco1: cell-count check-outline check-flat-timing check-clock check-scan four-state-eco1
 
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \

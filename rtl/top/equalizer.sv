@@ -81,6 +81,7 @@ module equalizer
   logic [CARRIERS-1:0][4:0]  main_tap;
   logic [CARRIERS-1:0][3:0]  mse_window;
   logic [CARRIERS-1:0][26:0] mse;
+  logic [CARRIERS-1:0]       mse_publish;
   logic [CARRIERS-1:0]       bank;
 
   logic                      port_request;
@@ -291,7 +292,8 @@ module equalizer
     .err_i    (err_i[0]),
     .err_q    (err_q[0]),
     .window   (mse_window[0]),
-    .mse      (mse[0])
+    .mse      (mse[0]),
+    .publish  (mse_publish[0])
   );
 
   mse_monitor u_mse_monitor1 (
@@ -303,7 +305,8 @@ module equalizer
     .err_i    (err_i[1]),
     .err_q    (err_q[1]),
     .window   (mse_window[1]),
-    .mse      (mse[1])
+    .mse      (mse[1]),
+    .publish  (mse_publish[1])
   );
 
   mse_monitor u_mse_monitor2 (
@@ -315,7 +318,8 @@ module equalizer
     .err_i    (err_i[2]),
     .err_q    (err_q[2]),
     .window   (mse_window[2]),
-    .mse      (mse[2])
+    .mse      (mse[2]),
+    .publish  (mse_publish[2])
   );
 
   mse_monitor u_mse_monitor3 (
@@ -327,7 +331,8 @@ module equalizer
     .err_i    (err_i[3]),
     .err_q    (err_q[3]),
     .window   (mse_window[3]),
-    .mse      (mse[3])
+    .mse      (mse[3]),
+    .publish  (mse_publish[3])
   );
 
   // REGISTERS
@@ -347,6 +352,7 @@ module equalizer
     .bank             (bank),
     .swap_overrun     (swap_overrun),
     .mse              (mse),
+    .mse_publish      (mse_publish),
     .restart          (restart),
     .qam              (cfg_qam),
     .adapt            (adapt),

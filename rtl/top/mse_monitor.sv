@@ -1,4 +1,4 @@
-// Mean-square error of one carrier over windows of 2^w symbols.
+// Mean-square error of one carrier over windows of 2^w symbols, with a pulse for each published sum.
 module mse_monitor (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +8,8 @@ module mse_monitor (
   input  logic [5:0]  err_i,
   input  logic [5:0]  err_q,
   input  logic [3:0]  window,
-  output logic [26:0] mse
+  output logic [26:0] mse,
+  output logic        publish
 );
 
   logic               error_clk;
@@ -71,6 +72,8 @@ module mse_monitor (
   end
 
   // WINDOW
+  // publish is high in the cycle whose edge loads mse with a sum
+  assign publish = run && square_valid && ((count == '0 && window == '0) || (count != '0 && count == last_count));
   assign last_count = 15'((32'd1 << window_taken) - 1);
   assign next_sum = (count == '0) ? 27'(square_sum) : sum + 27'(square_sum);
 

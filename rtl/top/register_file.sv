@@ -19,6 +19,7 @@ module register_file
   input  logic [CARRIERS-1:0]            bank,
   input  logic [CARRIERS-1:0]            swap_overrun,
   input  logic [CARRIERS-1:0][26:0]      mse,
+  input  logic [CARRIERS-1:0]            mse_publish,
   output logic [CARRIERS-1:0]            restart,
   output logic [CARRIERS-1:0][2:0]       qam,
   output logic [CARRIERS-1:0]            adapt,
@@ -45,7 +46,8 @@ module register_file
     ACKNOWLEDGE
   } state_t;
 
-  localparam logic [15:0] IDENTITY = {8'hE4, 4'(LANES), 4'd1};
+  localparam logic [3:0]  REVISION = 4'd2;
+  localparam logic [15:0] IDENTITY = {8'hE4, 4'(LANES), REVISION};
 
   state_t              state;
   logic                tag;
@@ -54,6 +56,8 @@ module register_file
   logic [15:0]         data;
   logic [CARRIERS-1:0] overrun_seen;
   logic [CARRIERS-1:0] overrun;
+  logic [CARRIERS-1:0] mse_new;
+  logic [CARRIERS-1:0] mse_read;
   logic [47:16]        snapshot;
   logic [39:0]         staging;
 
@@ -89,6 +93,14 @@ module register_file
   assign carrier_mse = mse[carrier];
   assign memory_access = is_coefficient && ((!write && field == 2'd0) || (write && field == 2'd3));
 
+  // MSE_LOW reads
+  // A read that takes its snapshot clears its carrier's MSE_NEW
+  always_comb begin
+    for (int n = 0; n < CARRIERS; n++) begin
+      mse_read[n] = state == ACCESS && !write && is_carrier && register_index == 4'd3 && carrier == 2'(n);
+    end
+  end
+
   always_comb begin
     register_value = '0;
     if (is_coefficient) begin
@@ -101,7 +113,7 @@ module register_file
     end else if (is_global) begin
       case (field)
         2'd0: register_value = IDENTITY;
-        2'd1: register_value = {4'd0, bank, overrun, run};
+        2'd1: register_value = {mse_new, bank, overrun, run};
         default: register_value = '0;
       endcase
     end else if (is_carrier) begin
@@ -184,6 +196,7 @@ module register_file
     if (!rst_n) begin
       overrun_seen <= '0;
       overrun <= '0;
+      mse_new <= '0;
       restart <= '0;
       snapshot <= '0;
       staging <= '0;
@@ -199,6 +212,10 @@ module register_file
       overrun_seen <= swap_overrun;
       overrun <= overrun | overrun_seen;
       restart <= '0;
+
+      // A sum published in the cycle of its clearing read sets the flag, since that read returns the older sum;
+      // a restart clears it, also against a sum published in the restart's cycle, which the old run formed
+      mse_new <= ((mse_new & ~mse_read) | mse_publish) & ~restart;
 
       if (state == MEMORY_BUSY && memory_done && !write) begin
         snapshot <= memory_read_data[47:16];
