@@ -198,11 +198,12 @@ ci:
 
 # ECO
 # The routed database repaired against extracted parasitics at the sign-off corners' capacitance scale, then
-# filled, reported and streamed as the flow variant "eco", which sign-off reads
+# filled, reported and streamed as the flow variant "eco", which sign-off reads. The hold margin is the tree
+# stage's: at 0.02 ns the stage let a path stand that its own clock buffers had cut to +0.055 ns (run T23).
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_CLOCK_REACH=400
+	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_REACH=400
 
 # Two rounds: the second sees the first one's new nets extracted, and only resizes
 ECO_ROUNDS = 1 2

@@ -75,6 +75,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/global_place_post.tcl
+# Spare cells for metal-only ECOs. Sixteen groups of eleven gates and one scan flip-flop, about 1% of the partition's cells, go
+# among the logic after global placement (flow/hooks/spare_cells.tcl).
+export SPARE_GROUPS = 16
+export SPARE_GATES = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 \
+	sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLOCK = clk
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 
 # CLOCK TREE

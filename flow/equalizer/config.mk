@@ -89,6 +89,13 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/global_place_post.tcl
+# Spare cells for metal-only ECOs. Sixteen groups of eleven gates and one scan flip-flop, about 2% of the top's own cells, go
+# among the logic after global placement (flow/hooks/spare_cells.tcl).
+export SPARE_GROUPS = 16
+export SPARE_GATES = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 \
+	sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLOCK = clk
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 # Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row. Later
 # stages legalize their repairs with the same reach.
@@ -126,6 +133,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
+# The repair stage's clock buffers are routed on the tree's layers. Left to the signal layers, one such net went
+# to low metal at 1,111 ohm and clocked its register 0.18 ns late (run T23).
+export ECO_CLOCK_LAYERS = Metal5-TopMetal1
 
 # FINISH
 export USE_FILL = 1

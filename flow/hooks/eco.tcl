@@ -35,6 +35,9 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [::eco_ce
 # REPAIR
 # The global router follows the edits from here, so that the new and changed nets get guides. No move takes
 # a buffer out or swaps pins, so every change shows as a new cell, a new master or a new net.
+if {[info exists ::env(ECO_CLOCK_LAYERS)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ECO_CLOCK_LAYERS)
+}
 global_route -start_incremental
 
 # FANOUT
