@@ -96,6 +96,8 @@ export SPARE_GATES = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg1
 	sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCK = clk
+export SPARE_TIE_LOW = $(KIT_TIELO)
+export SPARE_TIE_HIGH = $(KIT_TIEHI)
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 # Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row. Later
 # stages legalize their repairs with the same reach.

@@ -24,8 +24,8 @@ proc ::spare_tie_net {block cell port} {
     return $net
 }
 
-set tie_low [::spare_tie_net $block {*}$::env(TIELO_CELL_AND_PORT)]
-set tie_high [::spare_tie_net $block {*}$::env(TIEHI_CELL_AND_PORT)]
+set tie_low [::spare_tie_net $block {*}$::env(SPARE_TIE_LOW)]
+set tie_high [::spare_tie_net $block {*}$::env(SPARE_TIE_HIGH)]
 set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$clock eq "NULL" || $scan_enable eq "NULL"} {
