@@ -245,13 +245,14 @@ review's findings.
        ``reg_clk``, four of them in test mode, each followed by a write in the next cycle and its read-back
      - bench passes. With the earlier assertion the run stops at its first test-mode pulse.
 
-The MSE_NEW change of release 1.4
-----------------------------------
+The MSE_NEW flags
+-----------------
 
-Release 1.4 adds a flag per carrier in STATUS that a published MSE sum sets and a read of MSE_LOW clears, as a
-functional ECO on the frozen RTL (``eco/eco1/``). Its meetings were worked through cycle by cycle on the RTL patch
-and the interface. The states come from ``make function-equalizer_eco1``, which runs the patched bench, coverage
-and mutants on the patched copy.
+Each carrier has a flag in STATUS that a published MSE sum sets and a read of MSE_LOW clears. The flags came in
+release 1.4, where they were made as a functional ECO on release 1.3's routed top, and the RTL carries them from
+release 1.5 on. Their meetings were worked through cycle by cycle on the RTL change and the interface. The states
+come from release 1.4's function run (E3), which ran the bench, coverage and mutants on the RTL that ``rtl/`` now
+holds, with the bench of ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ and mutants on the patched copy.
        returned the older sum, and over the ten points the newer sum must come back up to one point and the
        older sum from the next on.
      - bench passes, newer sum at five points and older at five for every carrier. A copy of the RTL with the
-       read winning fails at one point only (``make eco1-bench-bad``).
+       read winning fails at one point only (``make bench-bad-mse-new``).
    * - DR-24
      - A restart of carrier n falls in the cycle in which carrier n publishes a sum, which the run that the
        restart ends formed. If the publish won, the flag would announce that sum after the restart, and
@@ -288,7 +289,7 @@ and mutants on the patched copy.
        and the newer sum must be kept up to one point and the older from the next on. The same run checks the
        flag clear within the first window of 8 symbols after a restart and set at its end.
      - bench passes, newer sum kept at five points and older at five for every carrier. A copy of the RTL with
-       the publish winning fails at one point only (``make eco1-bench-bad``).
+       the publish winning fails at one point only (``make bench-bad-mse-new``).
    * - DR-25
      - ``reg_rst_n`` pulses while a read of MSE_LOW n is in flight. A read that reached the ``clk`` domain takes
        its snapshot and clears the flag, but the host never receives the sum.
@@ -323,9 +324,11 @@ State at the release run
 
 Release 1.4's run of commit 6a12415 (runs P22, T24 and E3), ``make signoff`` from a clean checkout, ran every
 bench run, gate-level simulation, scan shift, floorplan check, global route and flat clock check that the entries
-above name, the frozen ones on release 1.3's RTL and bench and DR-23 to DR-27 on the patched copy. All of them
-passed. The partition and the frozen top repeat release 1.3's databases byte for byte, and the top after the ECO
-caught 27 of 30 mutants and 15 of 20 control mutants drawn in the changed modules. All three configurations
-gave SIGNOFF PASS, and ``signoff run --release`` gave SIGNOFF PASS on each afterwards. Of the project's own
-checks only the RC correlation check fails, on its per-net target, which ``signoff/pending`` lists with its
-figure and cause, so the design is not signed off by its specification's definition.
+above name. DR-1 to DR-22 ran on release 1.3's RTL and bench, and DR-23 to DR-27 on the RTL and bench with the
+flags, which that commit applied as patches to a copy. All of them passed. The partition and release 1.3's top
+repeated their databases byte for byte, and the top with the flags caught 27 of 30 mutants and 15 of 20 control
+mutants drawn in the three modules that the flags changed. All three configurations gave SIGNOFF PASS, and
+``signoff run --release`` gave SIGNOFF PASS on each afterwards. Of the project's own checks only the RC
+correlation check fails, on its per-net target, which ``signoff/pending`` lists with its figure and cause, so
+release 1.4 is not signed off by its specification's definition. Release 1.5's release run will take every
+entry on the one RTL.

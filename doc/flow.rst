@@ -384,49 +384,29 @@ databases (P14, T14).
   earlier 45% added 15 buffers on other pins and 41 on the memories' pins at placement against no margin.
   Note that ``set_max_capacitance`` on a macro pin does not change the timer's limit for that pin.
 
-Functional ECO eco1
--------------------
+Functional ECO of release 1.4
+-----------------------------
 
-Release 1.4 adds the MSE_NEW flags and the ID's revision to the released top as a functional ECO. The frozen
-RTL, testbench and flow scripts stay as they are, so ``make`` still builds release 1.3's databases, and the
-ECO starts from the frozen top's final database (variant ``eco``).
+Release 1.4 added the MSE_NEW flags and the ID's revision after release 1.3, as a functional ECO named eco1 on
+release 1.3's routed top. The RTL, model and testbench changes were patches that make applied to a copy, so the
+checkout still built release 1.3's databases. A script edited the top's final database by hand and added 43
+cells on sites of fill and decap, where the synthesis of the patched RTL would have rebuilt much of the register
+file's read multiplexer. No other cell moved. The changed nets were routed incrementally, with one antenna
+repair, and ``equiv`` proved every register of the result against the patched synthesis. The top after the ECO
+had a sign-off configuration of its own with a ``[frozen]`` table (record ``runs/2026-12-22-release-1.4.rst``,
+picture of the added cells ``runs/equalizer_eco1_cells.png``).
 
-* ``make eco1-source`` copies the RTL, testbench, model and vectors to ``build/eco1/source`` and applies the
-  patches in ``eco/eco1/``. The patched model writes the copy's vectors, and ``eco/eco1/design.json`` names the
-  copy for sign-off.
-* ``make eco1-synth`` synthesises the patched RTL in the top's flow variant ``eco1``. That netlist is
-  ``files.synth`` of ``signoff/equalizer_eco1.toml``, so that ``equiv`` proves the edited database against it.
-* ``make eco1-equalizer`` runs ``eco/eco1/eco1.tcl`` on a copy of the frozen ``6_final.odb`` and then ORFS's
-  finish and GDS steps in the variant ``eco1``.
+Two lessons of that ECO hold for any later edit of a routed database:
 
-We edit the netlist by hand rather than place the cones of the patched synthesis. The change is 4 flags and 6
-read bits. Synthesis rebuilt the register file's address decode around the new terms, so copying the cones of
-the changed registers would have replaced much of the read multiplexer and its placement, where the hand edit
-adds 43 cells and moves nothing. The script finds what it connects to by structure, not by net name: the
-flip-flops by register name, the one-hot ACCESS state by the register that loads ``acknowledge_tag``, and each
-monitor's publish as the inverse of the hold select on its ``mse`` multiplexers, which it requires to be one net
-for all 27 bits. ``equiv`` then proves every register of the result against the patched synthesis.
-
-The script in order:
-
-* Removes the frozen database's metal fill, which the finish step draws again around the new wires. In the
+* The old metal fill must be removed before new wires are routed, and the finish step draws it again. In the
   first trial the old fill shorted 48 new wires.
-* Adds the decode, the flags and the read terms. New loads go on the copy of a signal with the most setup slack
-  and room under the fanout limit of 8, and a signal with several new loads gets a ``sg13g2_buf_1`` of its own.
-  A term that sets a read bit enters the late-arriving input of the NAND that ends the read multiplexer, because
-  an AND-OR gate in front of the flip-flop cost 0.21 ns on a path with less slack than that.
-* Places each new cell on the nearest run of fill and decap cells that is wide enough, and removes those. No
-  other cell moves.
-* Hangs each flag on the nearest leaf of the tree that clocks the register file, with the reset and scan enable
-  of the nearest register-file flip-flop that clears to 0, and puts it into the clk chain after the nearest
-  register-file flip-flop.
-* Routes the changed nets incrementally (global, then detailed), repairs antennas if any, and fills the gaps
-  again with decap and fill. It saves ``5_eco1_1_edit``, ``5_eco1_2_grt``, ``5_eco1_3_route``,
-  ``5_eco1_4_antennas`` and ``5_route`` in the variant ``eco1``.
+* A new load needs a driver with room under the fanout limit of 8, on the copy of its signal with the most setup
+  slack. A term that sets a read bit enters the late-arriving input of the NAND that ends the read multiplexer,
+  because an AND-OR gate in front of the flip-flop cost 0.21 ns on a path with less slack than that.
 
-No timing repair runs, since the ECO's paths meet timing with the margins of the repair stage. The repair stage
-``eco`` differs in kind: it repairs the routed database against its extraction, adds buffers and resizes cells
-anywhere, and legalizes those cells. ``eco1`` changes the function and may only add cells on free sites.
+From release 1.5 the flags and the revision are part of the RTL, and both levels are built by the flow above
+with no functional ECO. Release 1.4 is rebuilt, ECO included, by ``make signoff`` in a checkout of commit
+5c9494a.
 
 Make targets
 ------------
@@ -446,10 +426,6 @@ Make targets
      - the back end to GDS in the variant ``base``
    * - ``eco-LEVEL``
      - the repair stage, finish and GDS in the variant ``eco``
-   * - ``eco1-source``, ``eco1-synth``, ``eco1-equalizer``
-     - the patched sources, their synthesis and the functional ECO of the top in the variant ``eco1``
-   * - ``signoff-equalizer_eco1``
-     - ``signoff run`` on the ECO'd top
    * - ``views-carrier_equalizer``
      - the routed partition's hand-off views, copied to ``build/carrier_equalizer/views`` for the top
    * - ``views``, ``views-bad``
@@ -460,9 +436,6 @@ Make targets
      - both levels from the checkout to GDS, sign-off at both, the views and the checks (hours)
    * - ``checks``
      - the project's own checks on the current databases
-   * - ``checks-eco1``
-     - the checks that read the top's final database, on the top after the functional ECO eco1, and the
-       four-state simulation of the patched sources, in ``build/checks_eco1``
    * - ``layer-rc``
      - the layer RC fit of both levels
    * - ``ci``
@@ -508,13 +481,9 @@ Checks
 Each check has a bad twin (``-bad``) that must fail on its case in ``tests/cases``.
 
 The checks read the top's final database from the flow variant ``TOP_VARIANT`` (``eco`` by default) and its
-synthesized netlist from ``TOP_SYNTH_VARIANT`` (``base``). ``make -k checks-eco1`` sets them to ``eco1`` and
-writes to ``build/checks_eco1``, so the frozen top's results in ``build/checks`` stay as they are. It runs the
-placed cells, the outline, flat timing, clock insertion and scan shift. The RC correlation and the stage
-margins are left out, because they judge the global route and the stages before sign-off, which the ECO
-does not run again. A variant other than ``eco`` is read from its ``6_final.odb`` alone, and a check fails when
-that file is missing. With ``TOP_VARIANT=eco TOP_SYNTH_VARIANT=base`` the target repeats the figures of
-``make checks`` on the frozen top.
+synthesized netlist from ``TOP_SYNTH_VARIANT`` (``base``). A variant other than ``eco`` is read from its
+``6_final.odb`` alone, and a check fails when that file is missing, so a check of an edited top never falls
+back on an earlier stage. Release 1.4 checked the top after its functional ECO this way.
 
 Notes for the next block
 ------------------------

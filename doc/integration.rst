@@ -3,24 +3,25 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the release 1.4 run, a clean
-``make signoff`` of commit 6a12415: P22 for the partition ``carrier_equalizer``, T24 for the frozen top and E3 for
-the top after its functional ECO, which is the top that ships. P22 and T24 repeat release 1.3's P21 and T23 byte
-for byte in their final databases, so a figure that names P21 or T23 holds for them. The section *Release 1.4*
-gives the figures that the ECO moved.
+floorplan* derives the sizes and budgets used here. The figures come from the run of release 1.4, the latest
+release, a clean ``make signoff`` of commit 6a12415: P22 for the partition ``carrier_equalizer``, T24 for release
+1.3's top and E3 for the top that release 1.4 ships. P22 and T24 repeat release 1.3's P21 and T23 byte for byte
+in their final databases, so a figure that names P21 or T23 holds for them. Release 1.5 builds both levels from
+the same RTL by the full flow, and its figures will replace these.
 
 Release 1.4
 -----------
 
-The ECO adds 43 cells to the top (4 flip-flops, 34 gates and 5 buffers) and one antenna diode on sites of fill and decap, and moves,
-removes and resizes none. The outline, pins, partitions and clock tree are those of release 1.3, with the four
-new flip-flops on existing leaves. Sign-off's figures of the top before and after:
+Release 1.4 added the MSE_NEW flags and the ID's revision to release 1.3's routed top as a functional ECO. It
+added 43 cells to the top (4 flip-flops, 34 gates and 5 buffers) and one antenna diode on sites of fill and
+decap, and moved, removed and resized none. The outline, pins, partitions and clock tree are those of release
+1.3, with the four new flip-flops on existing leaves. Sign-off's figures of the top before and after:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - T24 (frozen)
+     - T24 (release 1.3's top)
      - E3 (shipped)
    * - Setup slack, slow; hold slack, fast
      - +0.167 ns, +0.055 ns
@@ -38,7 +39,8 @@ new flip-flops on existing leaves. Sign-off's figures of the top before and afte
      - 1,105, 10,290
      - 1,109, 10,334
 
-The hand-off views of the top (``build/views/equalizer``) come from E3.
+Release 1.4's hand-off views of the top come from E3. A checkout of commit 5c9494a rebuilds them with
+``make signoff``.
 
 Outline and pins
 ----------------
@@ -176,10 +178,10 @@ comes from a simulation without cell delays, so glitch power is left out.
 The top counts each partition with the 24.30 mW of the partition's own run, whose activity is carrier 0's in
 the same workload. ``make power-table`` splits these figures by kind, by unit and by register group
 (``runs/2026-12-21-power-P21-T23.rst``). 12 clock gates at the top and 48 in each partition hold 596 of the
-top's 1,105 and 2,679 of each partition's 2,881 flip-flops. Sign-off's power model takes a lane memory's
-``B_MEN`` and ``B_REN``, which are one signal, as independent, so it counts a read in 0.736 of the cycles where
-the workload reads in 0.858. At the kit's 26.0 pJ a read each lane memory then takes about 0.33 mW more than
-the table gives, and the block about 109.6 mW.
+top's 1,105 and 2,679 of each partition's 2,881 flip-flops (T23, P21). Sign-off's power model takes a lane
+memory's ``B_MEN`` and ``B_REN``, which are one signal, as independent, so it counts a read in 0.736 of the
+cycles where the workload reads in 0.858. At the kit's 26.0 pJ a read each lane memory then takes about
+0.33 mW more than the table gives, and the block about 109.6 mW.
 
 Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 17.2 uW and the top's from
 2.51 uW (T9) to 47.1 uW. ``make corner-power`` repeats sign-off's analysis with each corner's Liberty and
@@ -257,8 +259,8 @@ Inside a partition its timing view gives 1.259 to 1.583 ns at slow, 0.806 to 1.0
 global route estimate). ``reg_clk`` reaches its registers at a mean of 1.295 ns at slow, 0.827 ns at typical
 and 0.575 ns at fast, with 0.279 ns of skew at its port registers (T23). The worst clock pin slew at typical is
 109.5 ps at the top (T23) and 73.3 ps in a partition (P21). At the top 12 clock gates hold 596 of the 1,105
-flip-flops; each gate is clocked from the point of the tree that brings its registers to the free ones'
-arrival.
+flip-flops (T23), and each gate is clocked from the point of the tree that brings its registers to the free
+ones' arrival.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
@@ -360,13 +362,13 @@ In test mode the flip-flops take their resets straight from the pins, so the tes
    * - 16
      - top
      - ``clk``
-     - 1,046 flip-flops
+     - 1,050 flip-flops
    * - 17
      - top
      - ``reg_clk``
      - 59 flip-flops
 
-Every chain shifts its pattern intact on the final netlists (T23, own check).
+Every chain shifts its pattern intact on the final netlists (E3, own check).
 
 Software
 --------
@@ -377,14 +379,15 @@ coefficient set exactly, it clears ADAPT, writes the four halves of each master 
 ADAPT again once the set has reached the filter two blocks later. RESTART runs one carrier's start-up again,
 for instance with a new MAIN_TAP.
 
-Release 1.4 reads 2 in the REVISION field of ID (0xE422 with two lanes), where release 1.3 reads 1, and adds the
-MSE_NEW flags in STATUS[15:12]. Software that follows the error level of the carriers polls STATUS, and for each
-set MSE_NEW bit reads MSE_LOW n and then MSE_HIGH n. The MSE_LOW read clears the bit and takes a snapshot of the
-whole sum, so the two halves belong together. A sum published while they are read sets the bit again for the
-next poll. No other wide read may come between the two halves, because the block has one snapshot register. A
-set bit says that at least one sum was published since the last read, and a sum that was not read before the
-next one is overwritten, so software polls at least once per window. After a ``reg_rst_n`` that cut an MSE_LOW
-read, software reads that carrier's MSE_LOW whatever its bit shows, because the cut read may have cleared it.
+ID reads 0xE422 with two lanes. Its REVISION field, 2, tells software that the block has the MSE_NEW flags in
+STATUS[15:12], which releases up to 1.3 (REVISION 1) lack. Software that follows the error level of the carriers
+polls STATUS, and for each set MSE_NEW bit reads MSE_LOW n and then MSE_HIGH n. The MSE_LOW read clears the bit
+and takes a snapshot of the whole sum, so the two halves belong together. A sum published while they are read
+sets the bit again for the next poll. No other wide read may come between the two halves, because the block has
+one snapshot register. A set bit says that at least one sum was published since the last read, and a sum that
+was not read before the next one is overwritten, so software polls at least once per window. After a
+``reg_rst_n`` that cut an MSE_LOW read, software reads that carrier's MSE_LOW whatever its bit shows, because the
+cut read may have cleared it.
 
 Estimates
 ---------
@@ -412,9 +415,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels from their final databases into
-``build/views/carrier_equalizer`` and ``build/views/equalizer``. The partition's database is the flow variant
-``eco`` and the top's is ``eco1``, the top after its functional ECO. ``VIEWS_VARIANT_equalizer=eco`` gives the
-frozen top's views instead.
+``build/views/carrier_equalizer`` and ``build/views/equalizer``. Both databases are the flow variant ``eco``,
+after the repair stage.
 
 .. list-table::
    :header-rows: 1

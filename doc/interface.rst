@@ -143,7 +143,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
    * - 0x000
      - ID
      - read
-     - [15:8] 0xE4, [7:4] LANES, [3:0] REVISION, 2 in release 1.4 (1 before)
+     - [15:8] 0xE4, [7:4] LANES, [3:0] REVISION, 2
    * - 0x001
      - STATUS
      - read, write 1 to clear OVERRUN

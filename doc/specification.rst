@@ -235,8 +235,8 @@ For each carrier the top sums e_i^2 + e_q^2 over windows of 2^w symbols, w from 
 field). Windows follow each other from x(0), and w is taken when a window's first error arrives. At the end of
 each window the sum is latched into the carrier's MSE register, which reads 0 until the first window ends.
 
-From release 1.4 the monitor also tells software that a sum is new. The edge that latches a sum sets the
-carrier's MSE_NEW flag in STATUS, and the edge at which a read of MSE_LOW takes its snapshot clears it:
+The monitor also tells software that a sum is new. The edge that latches a sum sets the carrier's MSE_NEW flag
+in STATUS, and the edge at which a read of MSE_LOW takes its snapshot clears it:
 
 * A sum latched at the edge of the clearing read's snapshot leaves the flag set, because that read returns the
   older sum. A read whose snapshot comes one cycle later returns the new sum and clears the flag.
@@ -448,8 +448,8 @@ The top's own registers form groups (the south band, the master memory, and the 
 a partition). Each group has its own root, padded with ``sg13g2_buf_2`` stages so that its registers are
 clocked with the partitions' flip-flops. The padding is set at the tree step and trimmed again on the global
 routes, where the trunk's upper layers are known. The band's tree is built on ``sg13g2_buf_8`` with
-``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops, and each gate
-hangs on the net of the band's tree or of its root's padding that clocks its registers with the free ones
+``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops (T23), and each
+gate hangs on the net of the band's tree or of its root's padding that clocks its registers with the free ones
 (the flow notes, *Clock gates and the top's tree*). ``reg_clk`` has a root of its own beside its pin and a tree
 on ``sg13g2_buf_16``.
 

@@ -78,9 +78,10 @@ It is listed in ``signoff/carrier_equalizer.toml`` as an extra bench. Signoff ru
 help, for coverage) but not in the bench check, and does not count it at a release. The run takes 13 us of
 simulated time. Its effect on the partition's coverage figures has not been measured.
 
-The twelve runs take about 7.4 s of RTL simulation together. Coverage is 99.9% of lines (823 of 824) and 99.4%
-of branches (319 of 321) at the top, and 100% and 99.1% in the partition. The model has 25 unit tests of its own
-against values worked from the specification (``model/test_model.py``).
+At release 1.0 the twelve runs took about 7.4 s of RTL simulation together, and coverage was 99.9% of lines
+(823 of 824) and 99.4% of branches (319 of 321) at the top, and 100% and 99.1% in the partition. The later
+sections give the figures after the clock gates and the MSE_NEW flags. The model has 27 unit tests of its own
+against values worked from the specification (``model/test_model.py``, ``make model-test``).
 
 Mutants
 -------
@@ -185,29 +186,23 @@ already asserted resets the flip-flops behind a closed gate only at a clock edge
   against a write to the word being read never fired in the twelve runs. The partition's runs, coverage and
   mutants pass with the change.
 
-MSE_NEW in release 1.4
-----------------------
+MSE_NEW flags
+-------------
 
-Release 1.4 adds the MSE_NEW flags as a functional ECO. The released RTL, bench, model and vectors stay as they
-are, and ``make function-equalizer`` still runs the twelve runs, coverage and mutants of release 1.3 on them.
-``make eco1-source`` copies them to ``build/eco1/source``, applies the patches in ``eco/eco1/`` (RTL, model and
-bench) and runs the patched ``model/make_cases.py`` there, which writes the copy's vectors. Then
-``make function-equalizer_eco1`` runs sign-off's bench, coverage and mutants on the copy with
-``signoff/equalizer_eco1.toml``.
-
-The patched model predicts STATUS in full. A window's end sets its carrier's flag, and a read of MSE_LOW, a restart
+The model predicts STATUS in full. A window's end sets its carrier's flag, and a read of MSE_LOW, a restart
 and ``rst_n`` clear it. The bench's polls read MSE_LOW at times that the vectors do not fix, so after a polled
 segment a flag that a window may have set is unknown, and the generator refuses a STATUS read until a read of that
-carrier's MSE_LOW, a restart or a reset has made it known again. The existing runs keep their vectors but for the
-new header field and the expected values that the change moves: ID reads 0xE422 in ``register_map``, and the two
-STATUS reads of ``port_reset`` expect every flag set by the windows that end with x(255) and x(511). The runs stay
-the twelve of the release, and three of them get the new checks.
+carrier's MSE_LOW, a restart or a reset has made it known again.
+
+The flags added no bench run, and three of the twelve runs carry their checks. Elsewhere the vectors changed
+only by the new field and the expected values that the flags move: ID reads 0xE422 in ``register_map``, and the
+two STATUS reads of ``port_reset`` expect every flag set by the windows that end with x(255) and x(511).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - New checks
+     - Checks of the flags
    * - ``register_map``
      - windows of 1, 2, 4 and 8 symbols set every carrier's flag, each carrier's MSE_LOW read clears its own flag
        and no other, and reads of MSE_HIGH, MSE_WINDOW, a coefficient and STATUS, writes of STATUS (0xFFFF) and of
@@ -237,13 +232,13 @@ outside the project's checks looked at the publish pulse, the register file's st
 the read sweep's points the publish fell from 5 cycles before to 4 cycles after the read's snapshot, and over the
 restart sweep's from 4 cycles before to 5 cycles after the restart, so both sweeps include the meeting cycle.
 
-In the ECO's function run (``make function-equalizer_eco1``) the twelve runs pass in 5.4 s of RTL simulation,
-and every sweep of every carrier reads the newer sum at five points and the older at five. Coverage is 99.9% of
-lines (831 of 832) and 99.1% of branches (320 of 323), with the points that the release leaves. Mutants are
-drawn only in the modules that the ECO changes (``equalizer``, ``register_file`` and ``mse_monitor``), since the
-others keep their release 1.3 results. 27 of 30 are caught and 15 of 20 in control logic, and one more in
-control logic is proved equivalent. The eight survivors change no output that the specification defines, or
-only one that it leaves open:
+Release 1.4's function run (E3) ran on the same RTL and bench, which were then patches applied to a copy. The
+twelve runs passed in 5.4 s of RTL simulation, and every sweep of every carrier read the newer sum at five points
+and the older at five. Coverage was 99.9% of lines (831 of 832) and 99.1% of branches (320 of 323), with the
+points that release 1.3 leaves. Mutants were drawn only in the modules that the flags change (``equalizer``,
+``register_file`` and ``mse_monitor``), since the others kept their release 1.3 results. 27 of 30 were caught
+and 15 of 20 in control logic, and one more in control logic was proved equivalent. The eight survivors change
+no output that the specification defines, or only one that it leaves open:
 
 * three clock gate enables in the monitors (``!rst_n`` held at 0 in the error gate, ``!rst_n`` held at 1 and
   ``scan_en`` inverted in the window gate) change only when the gated flip-flops are clocked. Clocked more often
@@ -259,11 +254,10 @@ only one that it leaves open:
   ``rst_n`` rises with ``test_mode`` high. No run releases ``rst_n`` in test mode, and in scan shift, the only
   mode with ``test_mode`` high, ``rst_n`` is held high.
 
-``make eco1-bench-bad`` builds the patched bench in Verilator on two copies of the ECO's RTL with the
-priorities of DR-23 and DR-24 reversed (``tests/cases/eco1/``). The ``register_map`` run fails on each with
-exactly one error, the STATUS read of the sweep point where the publish meets the read or the restart. The
-four-state simulation runs on the copy with ``make four-state-eco1``, and the model's 27 unit tests with
-``make model-test-eco1``. Gate-level simulation of the ECO's netlists was not run with these checks.
+``make bench-bad-mse-new`` builds the bench in Verilator on two copies of the RTL with the priorities of DR-23
+and DR-24 reversed (``tests/cases/mse_new/``). The ``register_map`` run fails on each with exactly one error,
+the STATUS read of the sweep point where the publish meets the read or the restart. It builds with the kit's
+cell and memory models rather than sign-off's, and runs only ``register_map``.
 
 Other checks
 ------------
