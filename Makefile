@@ -160,15 +160,16 @@ BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
 	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 
-.PHONY: bench-bad-mse-new
+bench_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	-j $(SIGNOFF_CORES) --top-module equalizer_tb --Mdir $(1)/obj -o bench $(BENCH_MODELS) \
+	$(1)/rtl/common/*.sv $(1)/rtl/carrier/*.sv $(1)/rtl/top/*.sv tb/equalizer_tb.sv > $(1)/build.log 2>&1
+
+.PHONY: bench-bad-mse-new bench-mutants
 bench-bad-mse-new:
 	for case in read_priority restart_priority; do \
 		rm -rf $(BENCH_BAD)/$$case && mkdir -p $(BENCH_BAD)/$$case && cp -r rtl $(BENCH_BAD)/$$case/ && \
 		patch -p1 -s -d $(BENCH_BAD)/$$case < tests/cases/mse_new/$$case.patch && \
-		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(SIGNOFF_CORES) \
-			--top-module equalizer_tb --Mdir $(BENCH_BAD)/$$case/obj -o bench $(BENCH_MODELS) \
-			$(BENCH_BAD)/$$case/rtl/common/*.sv $(BENCH_BAD)/$$case/rtl/carrier/*.sv $(BENCH_BAD)/$$case/rtl/top/*.sv \
-			tb/equalizer_tb.sv > $(BENCH_BAD)/$$case/build.log 2>&1 || exit 1; \
+		$(call bench_build,$(BENCH_BAD)/$$case) || exit 1; \
 		$(BENCH_BAD)/$$case/obj/bench +test=register_map > $(BENCH_BAD)/$$case/register_map.log 2>&1; \
 		grep "^ERROR\|^BENCH" $(BENCH_BAD)/$$case/register_map.log; \
 	done
@@ -176,6 +177,22 @@ bench-bad-mse-new:
 	grep -q "^ERROR .*read 0x001: 0x000f, expected 0xf00f where the older sum came back" $(BENCH_BAD)/read_priority/register_map.log
 	grep -q "^BENCH FAIL 1 errors" $(BENCH_BAD)/restart_priority/register_map.log
 	grep -q "^ERROR .*read 0x001: 0xf00f, expected 0x000f" $(BENCH_BAD)/restart_priority/register_map.log
+
+# The bench must catch each mutant that an earlier draw left and that a run now reaches, on a copy of the RTL
+# with the mutant, in that run and with the ERROR line given here. Entries are patch:run.
+MUTANT_RUNS = reset_test_mode:reset
+
+bench-mutants:
+	for entry in $(MUTANT_RUNS); do \
+		case=$${entry%%:*}; run=$${entry##*:}; \
+		rm -rf $(BENCH_BAD)/$$case && mkdir -p $(BENCH_BAD)/$$case && cp -r rtl $(BENCH_BAD)/$$case/ && \
+		patch -p1 -s -d $(BENCH_BAD)/$$case < tests/cases/mutants/$$case.patch && \
+		$(call bench_build,$(BENCH_BAD)/$$case) || exit 1; \
+		$(BENCH_BAD)/$$case/obj/bench +test=$$run > $(BENCH_BAD)/$$case/$$run.log 2>&1; \
+		grep "^ERROR\|^BENCH" $(BENCH_BAD)/$$case/$$run.log | head -4; \
+	done
+	grep -q "^BENCH FAIL" $(BENCH_BAD)/reset_test_mode/reset.log
+	grep -q "^ERROR .*carrier 0 symbol 0: latency 17 cycles, expected 9" $(BENCH_BAD)/reset_test_mode/reset.log
 
 # LAYOUT PICTURES
 # The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours

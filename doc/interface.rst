@@ -128,6 +128,24 @@ stays in reset until the second rising edge of ``reg_clk`` after ``reg_rst_n`` r
 leaves reset with the pin. An access that was not acknowledged before ``reg_rst_n`` fell has taken effect once
 or not at all. A request raised in the first cycle after ``reg_rst_n`` rises is served normally.
 
+Resets in test mode
+-------------------
+
+With ``test_mode`` high every flip-flop takes its reset straight from its domain's reset pin, both as the pin
+falls and as it rises. The synchronizer stages and the reset registers between the top and the partitions are
+bypassed in both directions.
+
+* A reset asserted in test mode puts every output at its reset value in the cycle in which ``rst_n`` falls.
+* A reset released in test mode ends as ``rst_n`` rises, two ``clk`` cycles before a functional release would
+  end it. The block then runs two cycles ahead of a functional release: STATUS.RUN rises and the carriers accept
+  samples from edge 318 after ``rst_n`` rises, not 320, and the rest of the start-up moves with them. Outputs,
+  latency and registers are otherwise as after a functional release.
+* This release is asynchronous to ``clk``, so the tester raises ``rst_n`` clear of a rising edge of ``clk``.
+* ``test_mode`` must stay high until the second rising edge of ``clk`` after ``rst_n`` rises. Lowered earlier,
+  it hands the reset back to the synchronizer while its output is still low, and the block is reset again and
+  leaves reset as after a functional release.
+* ``reg_rst_n`` acts in the same way in the ``reg_clk`` domain, as described above for the front end.
+
 Register map
 ------------
 

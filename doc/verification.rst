@@ -32,7 +32,8 @@ and MSE values polled during traffic must each equal one of the model's values f
    * - ``reset``
      - ``rst_n`` in mid-traffic with samples continuing and lane-memory writes and MAC sums in flight, a read in
        the first ``reg_clk`` cycle after, a reset taken in test mode with every output checked at its reset
-       value, and a MAIN_TAP write acknowledged just before ``rst_n`` falls with ``reg_req`` held through the
+       value, a release of ``rst_n`` in test mode in mid-traffic, two cycles ahead of a functional release,
+       and a MAIN_TAP write acknowledged just before ``rst_n`` falls with ``reg_req`` held through the
        reset, which must not be performed again. A MAIN_TAP write raised during a 24-cycle ``rst_n`` pulse must
        serve the start-up after it (DR-21). Then 31 writes see ``rst_n`` fall 40 to 130 ns after their request,
        and each must read back as lost with the reset if acknowledged before ``rst_n`` rose and as written
@@ -157,6 +158,60 @@ and neither copy differed from the RTL at any port. ``scan_en`` was held low. Th
 A release count with bit 3 inverted, which survived before DR-21, starts the start-up after ``rst_n`` four
 cycles early and latches MAIN_TAP before a write that waits through the reset. The ``reset`` run now catches it.
 
+Survivors of the release 1.4 draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the RTL that now stands in ``rtl/``, with MSE_NEW and revision 2 (``make function-equalizer``),
+catches 27 of 30 and 20 of 20 in control logic. Four mutants, two in each draw, were proved equivalent and the
+lost reset of ``partial_start`` was set aside, and all five were redrawn. The three survivors are the same as in
+the top's draw of release 1.4, and none of the ECO draw's survivors below is drawn.
+
+The top's draw of release 1.4 left the three survivors of release 1.3 listed above: the lost reset of a
+partition's lane-memory write enable, the inverted clock at one correlator state gate, and the request tag held
+at 0 (``if (host_request)`` stuck at 0 in the logic of ``request_tag``). Their reasons stand. For the tag we
+worked the closest case again, a ``reg_rst_n`` pulse in test mode, shorter than a ``reg_clk`` cycle, that cuts a
+request just passed on. The ``clk`` side can still take that request up to three ``clk`` cycles later, after
+the front end has sampled idle as high, and the front end then raises its next request at the fourth rising
+edge of ``reg_clk`` after the pulse. By then the old request has fallen in the ``clk`` domain, so a master
+access is granted in its first cycle of waiting or dropped, and its acknowledge has fallen at least 7 ns before
+that edge. No acknowledge of the old request therefore meets the new one at the specified clocks.
+
+The ECO draw of release 1.4, on the RTL that now stands in ``rtl/``, left eight survivors. One is now caught,
+and seven change no port in the functional mode or in scan shift:
+
+* ``test_mode`` held at 0 at the top's reset synchronizer makes a reset released in test mode end two cycles
+  late, as a functional release does. The ``reset`` run now releases ``rst_n`` in test mode in mid-traffic and
+  holds every carrier's valid high at every edge from edge 311, so each carrier's first sample must be taken at
+  edge 318, as the interface notes state. ``make bench-mutants`` applies
+  ``tests/cases/mutants/reset_test_mode.patch`` to a copy of the RTL, and the ``reset`` run fails there with
+  every carrier's first output 17 cycles after its sample.
+* ``!rst_n`` dropped from the error gate's enable in a monitor. Behind that gate the errors have no reset and
+  the sum of squares is reset asynchronously without a clock edge. The errors are loaded at the edge after
+  ``err_valid``, the sum at the next edge, and both are read only while ``square_valid`` is high, which starts at
+  that same edge. A value is therefore always loaded before it is read.
+* ``scan_en`` inverted at the window gate's test enable, and ``!rst_n`` held at 1 in its enable. Each only
+  clocks the window registers in more cycles. In a cycle whose enable is low, with ``run`` high and
+  ``square_valid`` low, their process assigns nothing, so they keep their values. The RTL has no scan path
+  and ties ``scan_out`` low, so scan shift shows no difference either.
+* ``run`` held at 1 in ``error_valid & run``. ``square_valid`` can then rise while ``run`` is low, from the error
+  of a symbol in flight at a restart. While ``run`` is low the window logic clears its count and sum ahead of
+  ``square_valid`` and ``publish`` stays low. ``run`` stays low for the whole start-up, far longer than the 16
+  cycles in which a symbol in flight can give an error, so ``square_valid`` has fallen before ``run`` rises.
+* The lost reset of a monitor's ``square_valid``. Its input is reset, so it falls at the first ``clk`` edge in
+  reset. Until then ``run``, which is reset, is low, so nothing is published and the window registers are held
+  in reset.
+* The lost reset of the register file's ``acknowledge_tag``. It is loaded in ACCESS, two edges before
+  ``acknowledge`` can rise, and the front end reads the tag only with the acknowledge.
+* The register file's request capture inverted, so that address, direction and write data are taken in every
+  cycle except the one that first sees the synchronized request. The front end changes them only at the edge
+  at which it raises its request, two or three ``clk`` edges before that cycle, and the copy taken in those
+  edges equals the one taken in the cycle. They stay stable until the ``clk`` side reports idle again, also
+  across a ``reg_rst_n`` pulse, as worked above for the request tag.
+
+Copies of the RTL with each of the ten survivors that we give reasons for, applied in every instance of its
+module, pass all twelve runs. These runs support the reasons but prove nothing, and they are not part of the
+project's checks.
+
 Clock gates and the lane memory's read enable
 ---------------------------------------------
 
@@ -251,8 +306,8 @@ no output that the specification defines, or only one that it leaves open:
 * the register file's write data taken in every cycle but the one that sees the request, since the front end
   holds the data stable from before the synchronized request rises until the acknowledge,
 * ``test_mode`` held at 0 at the top's reset synchronizer, which changes only how the top leaves reset when
-  ``rst_n`` rises with ``test_mode`` high. No run releases ``rst_n`` in test mode, and in scan shift, the only
-  mode with ``test_mode`` high, ``rst_n`` is held high.
+  ``rst_n`` rises with ``test_mode`` high. No run of E3's bench released ``rst_n`` in test mode. The ``reset`` run
+  now does, and catches this mutant (see Mutants).
 
 ``make bench-bad-mse-new`` builds the bench in Verilator on two copies of the RTL with the priorities of DR-23
 and DR-24 reversed (``tests/cases/mse_new/``). The ``register_map`` run fails on each with exactly one error,

@@ -5,6 +5,7 @@ BLOCK = 32
 SPACING = 8
 LATENCY = 9
 RUN_EDGE = 320
+TEST_RELEASE_LEAD = 2    # edges gained by a reset released in test mode, which skips the synchronizer
 MASTER_WORDS = 32
 
 ONE = 1 << 22

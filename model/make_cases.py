@@ -90,9 +90,9 @@ class Case:
             for port in self.ports:
                 port.resume()
 
-    def reset(self, edge, low):
+    def reset(self, edge, low, test_release=False):
         assert low >= RESET_LOW_MIN
-        self.events.append((edge, 0, "reset", low))
+        self.events.append((edge, 0, "reset", (low, eq.TEST_RELEASE_LEAD if test_release else 0)))
 
     def test_mode(self, edge, level):
         self.events.append((edge, 0, "test", level))
@@ -146,14 +146,14 @@ class Case:
             line_edge = event[4] if len(event) > 4 else edge
             lines.append([line_edge, None])
             if kind == "reset":
-                low = payload
+                low, lead = payload
                 waiting = [event for event in self.events
                            if event[2] == "waiting" and edge <= event[0] < edge + low]
                 assert len(waiting) <= 1
                 assert all(event[0] + WAITING_LEAD <= edge + low for event in waiting)
                 self.model.reset(waiting[0][3] if waiting else None)
                 for port in self.ports:
-                    port.reset(edge + low)
+                    port.reset(edge + low - lead)
                 resets.append(edge)
                 lines[-1][1] = "r %d %d" % (edge, low)
             elif kind == "test":
@@ -421,6 +421,14 @@ class Stream:
             edge += spacing() if spacing else SPACING
         return last
 
+    def first_sample(self, edge):
+        """Offers a sample at every edge from the given one until one is accepted, and returns that edge."""
+        index = self.index
+        while self.index == index:
+            self.offer(edge)
+            edge += 1
+        return edge - 1
+
     def run_edges(self, edge, stop):
         while edge <= stop:
             self.offer(edge)
@@ -661,6 +669,34 @@ def reset():
     case.end(last + 40)
     case.hold()
     case.read_all_coefs([2])
+    case.read(eq.STATUS)
+
+    # Fourth reset asserted and released in test mode. The pin releases every flip-flop directly, without the two
+    # stages of the reset synchronizer, so the block runs two cycles ahead of a functional release. Every carrier
+    # holds its valid high at every edge from edge 311 after the release, so its first accepted sample, at edge
+    # 318, shows that lead. A STATUS read raised in the first reg_clk cycle after the reset reads 0.
+    case.wait(SETTLE_WAIT)
+    case.begin()
+    for stream in streams:
+        stream.resume()
+    edges = [5 + phase for phase in phases]
+    fourth_reset = edges[3] + SPACING * 24 + 3
+    fourth_low = 9
+    for stream, edge in zip(streams, edges):
+        stream.run_edges(edge, fourth_reset - 1)
+    case.test_mode(fourth_reset - 1, 1)
+    case.reset(fourth_reset, fourth_low, test_release=True)
+    case.test_mode(fourth_reset + fourth_low + 4, 0)
+    case.reset_access(fourth_reset + fourth_low, eq.STATUS, 0)
+    for stream in streams:
+        stream.reset(fourth_reset + fourth_low - eq.TEST_RELEASE_LEAD)
+    configure(case, fourth_reset + fourth_low + 60, [eq.control_word(2, 1, 3, 0)] * CARRIERS, deadline=250)
+    first = [stream.first_sample(fourth_reset + fourth_low + 310) for stream in streams]
+    assert all(edge == fourth_reset + fourth_low + RUN_EDGE - 1 - eq.TEST_RELEASE_LEAD for edge in first)
+    last = run_all(streams, [edge + SPACING for edge in first], 2 * BLOCK + 10)
+    case.end(last + 40)
+    case.hold()
+    case.read_all_coefs([3])
     case.read(eq.STATUS)
 
     # A MAIN_TAP write is acknowledged just before rst_n falls and reg_req stays high through the reset. Performed

@@ -685,6 +685,7 @@ module equalizer_tb;
   // POLLS OF WIDE REGISTERS
   int poll_carrier = 0;
   int poll_tap = 0;
+  int mse_polls [CARRIERS];
 
   task automatic poll();
     int real_part;
@@ -703,6 +704,7 @@ module equalizer_tb;
       if (ok && !found)
         fail($sformatf("carrier %0d: polled MSE %0d is no window sum of the model at or after window %0d",
                        poll_carrier, value, mse_position[poll_carrier]));
+      mse_polls[poll_carrier]++;
     end else begin
       read_coef(poll_carrier, poll_tap, real_part, imaginary_part, ok);
       found = 1'b0;
@@ -720,7 +722,10 @@ module equalizer_tb;
       poll_tap = (poll_tap + 5) % TAPS;
     end
     polls_done++;
-    poll_carrier = (poll_carrier + 1) % CARRIERS;
+
+    // Every fourth poll reads an MSE sum, so the carrier moves on by one more after each group of four. Both
+    // kinds of poll then reach every carrier.
+    poll_carrier = (poll_carrier + 1 + int'(polls_done % 4 == 0)) % CARRIERS;
   endtask
 
   // REGISTER PORT HOST
@@ -1024,6 +1029,12 @@ module equalizer_tb;
       $display("FIGURE latency_cycles %0d", max_latency);
     $display("test %s: %0d outputs, %0d polls, %0d register operations, %0d notes", test_name, outputs_checked,
              polls_done, operations_done, notes);
+    if (polls_done > 0) begin
+      $display("MSE polls by carrier: %0d %0d %0d %0d", mse_polls[0], mse_polls[1], mse_polls[2], mse_polls[3]);
+      for (int c = 0; c < CARRIERS; c++)
+        if (polls_done >= 16 && mse_polls[c] == 0)
+          fail($sformatf("carrier %0d: no MSE poll in %0d polls", c, polls_done));
+    end
     if (crossing_writes > 0) begin
       $display("writes across rst_n: %0d, acknowledged after rst_n fell: %0d", crossing_writes, crossing_late_acks);
       if (crossing_late_acks == 0)

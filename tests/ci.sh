@@ -12,6 +12,7 @@ steps=(
   function-equalizer
   function-carrier_equalizer
   bench-bad-mse-new
+  bench-mutants
   ci-flow
   ci-flow-bad
   place-carrier_equalizer

@@ -15,7 +15,8 @@ def placed(path, roles):
     tech = Tech()
     design = Design(tech)
     design.readDb(path)
-    counts = {"cells": 0, "decap": 0, "fill": 0, "antenna": 0, "macros": {}}
+    counts = {"cells": 0, "decap": 0, "fill": 0, "antenna": 0, "macros": {}, "spare_gates": 0,
+              "spare_flops": 0, "spare_free": []}
     for inst in design.getBlock().getInsts():
         master = inst.getMaster()
         if not inst.isPlaced():
@@ -25,6 +26,15 @@ def placed(path, roles):
             continue
         role = next((role for role in ("decap", "fill", "antenna") if master.getName() in roles[role]), "cells")
         counts[role] += 1
+
+        # Spare cells: gates kept by dont_touch, flip-flops free for the tree builder
+        if re.fullmatch(r"spare_\d+_\d+", inst.getName()):
+            if inst.findITerm("CLK") is not None:
+                counts["spare_flops"] += 1
+            else:
+                counts["spare_gates"] += 1
+                if not inst.isDoNotTouch():
+                    counts["spare_free"].append(inst.getName())
     return counts
 
 
@@ -59,3 +69,6 @@ print(f"FIGURE placed_cells_partition {partition['cells']}")
 print(f"FIGURE placed_cells_top_own {top['cells']}")
 print(f"FIGURE placed_cells_total {total} (top and four partitions, decap, fill and antenna apart; "
       f"synthesized {total_synthesized}, memories {memories})")
+for name, figures in (("partition", partition), ("top", top)):
+    print(f"FIGURE spare_cells_{name} {figures['spare_gates']} gates and {figures['spare_flops']} flip-flops, "
+          f"{len(figures['spare_free'])} gates without dont_touch")
