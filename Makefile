@@ -208,6 +208,12 @@ picture-routed-carrier_equalizer:
 picture-routed-equalizer:
 	$(call picture,$(call eco_results,equalizer)/6_final.odb,$(PROJECT)/runs/equalizer_routed.png)
 
+# The spare cells of each level, highlighted among the placed cells
+picture-spares-%:
+	PICTURE_DB=$(call eco_results,$*)/6_final.odb PICTURE_PNG=$(PROJECT)/runs/$*_spares.png PICTURE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT)/flow/spare_picture.tcl
+	convert runs/$*_spares.png -colors 64 PNG8:runs/$*_spares.png
+
 # CI
 # Every step runs, and the summary line counts them
 ci:

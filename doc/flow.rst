@@ -335,6 +335,37 @@ gives 457 tie cells in a partition and 138 at the top (P18, T18).
   each), 30 um gave 616, 40 um gave 466 (6.9 each) and 60 um gave 413. We take 40 um, about ten rows each
   way, because a larger radius saves few cells for markedly longer nets.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later logic fix can be made in the metal layers alone. Each level has
+16 groups, each of two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_a21oi_2``,
+one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_2``, one ``sg13g2_xor2_1``, one ``sg13g2_buf_4`` and one
+``sg13g2_sdfrbpq_1``. That is 192 cells, about 1% of a partition and 2% of the top's own cells
+(``SPARE_GROUPS``, ``SPARE_GATES`` and ``SPARE_FLOP`` in each level's ``config.mk``).
+
+``hooks/spare_cells.tcl`` runs first in the global placement hook. It cuts the core into twice as many square
+bins as there are groups and puts one group at the centre of the cells in each of the 16 busiest bins, so the
+spares lie among the logic that a fix would touch. The gates' inputs join the tie-low net, and the tie plan that
+follows gives them tie cells nearby. The gates are then set dont_touch, which keeps repair from resizing or
+removing them. This must come after the tie plan, because a dont_touch cell can't be connected.
+
+The flip-flops are left free, because the tree builder stops on a dont_touch sink (ODB-0370). Each takes
+``clk``, its reset is tied high and its data input low, and the scan stitch puts it in a chain like any other
+flip-flop. A spare flip-flop therefore shifts with its chain, and a fix that uses it keeps scan intact. At the
+top every spare flip-flop is on ``clk``. A fix in the ``reg_clk`` domain moves the flip-flop's clock pin to the
+nearest ``reg_clk`` leaf, which is a metal change too.
+
+``make cell-count`` gives each level's spare gates and flip-flops and how many gates lack dont_touch. On the
+partition of run P23 it read 176 gates, all dont_touch, and 16 flip-flops, with all 384 inputs on tie cells.
+
+A metal-only fix starts from the level's ``6_final.odb``. It runs ``global_route -start_incremental``, moves
+the pins of the chosen spares and of the old logic onto the new nets, destroys the wires of every touched net
+(``odb::dbWire_destroy``), ends with ``global_route -end_incremental`` and ``detailed_route``, and writes the
+result as ``6_1_fill.odb`` of a new flow variant, from which ``make do-6_report do-gds`` finishes it. The
+old metal fill must be removed first (see the functional ECO of release 1.4 below). Its sign-off configuration
+then needs a ``[frozen]`` table that keeps ``base_layers``, the same cells in the same places, fill included.
+
 Clock gates and the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
