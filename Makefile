@@ -194,6 +194,83 @@ bench-mutants:
 	grep -q "^BENCH FAIL" $(BENCH_BAD)/reset_test_mode/reset.log
 	grep -q "^ERROR .*carrier 0 symbol 0: latency 17 cycles, expected 9" $(BENCH_BAD)/reset_test_mode/reset.log
 
+# RANDOM STARTS
+# Both benches start from random register values, as sign-off's gate-level runs do, and the partition bench also
+# from all ones. An assertion that samples registers before the reset has reached them fires at the first edge.
+RANDOM_START = $(BUILD)/random_start
+PARTITION_SEEDS = $(shell seq 1 64)
+TOP_SEEDS = $(shell seq 1 16)
+random_start_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	--x-initial unique --x-assign unique -j $(SIGNOFF_CORES) --top-module $(2) --Mdir $(1)/$(2) -o bench \
+	$(BENCH_MODELS) $(1)/rtl/common/*.sv $(1)/rtl/carrier/*.sv $(3) > $(1)/$(2).log 2>&1
+random_start_runs = \
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && $(2) \
+	$(call random_start_build,$(1),carrier_equalizer_tb,tb/carrier/carrier_equalizer_tb.sv) && \
+	$(call random_start_build,$(1),equalizer_tb,$(1)/rtl/top/*.sv tb/equalizer_tb.sv) && \
+	for seed in $(PARTITION_SEEDS); do \
+		$(1)/carrier_equalizer_tb/bench +test=step_sampling +verilator+rand+reset+2 +verilator+seed+$$seed \
+			+verilator+error+limit+100 > $(1)/partition_seed$$seed.log 2>&1; \
+	done; \
+	$(1)/carrier_equalizer_tb/bench +test=step_sampling +verilator+rand+reset+1 > $(1)/partition_ones.log 2>&1; \
+	for seed in $(TOP_SEEDS); do \
+		$(1)/equalizer_tb/bench +test=gaps +period_ns=7.273 +verilator+rand+reset+2 +verilator+seed+$$seed \
+			+verilator+error+limit+100 > $(1)/top_seed$$seed.log 2>&1; \
+	done; \
+	echo "$$(grep -l '^BENCH PASS' $(1)/*_seed*.log $(1)/*_ones.log | wc -l) of \
+		$$(ls $(1)/*_seed*.log $(1)/*_ones.log | wc -l) runs end in BENCH PASS"; \
+	grep -h "Assertion failed" $(1)/*_seed*.log $(1)/*_ones.log | sed 's/^.*Assertion failed in //' | sort | uniq -c; true
+
+.PHONY: bench-random-start bench-random-start-bad
+bench-random-start:
+	$(call random_start_runs,$(RANDOM_START)/rtl,)
+	test $$(grep -l "^BENCH PASS" $(RANDOM_START)/rtl/*_seed*.log $(RANDOM_START)/rtl/*_ones.log | wc -l) -eq 81
+	! grep -l "%Error\|BENCH FAIL" $(RANDOM_START)/rtl/*.log
+
+# The same runs on RTL whose checks do not skip the first edge must report the bank flip and error index checks
+bench-random-start-bad:
+	$(call random_start_runs,$(RANDOM_START)/bad,patch -p1 -s -d $(RANDOM_START)/bad \
+		< tests/cases/random_start/checks_from_first_edge.patch &&)
+	grep -q "u_sequencer: bank flip away from a block boundary" $(RANDOM_START)/bad/partition_seed*.log
+	grep -q "u_correlator: correlator error index differs" $(RANDOM_START)/bad/partition_seed*.log
+	grep -q "u_sequencer: bank flip away from a block boundary" $(RANDOM_START)/bad/top_seed*.log
+	grep -q "u_correlator: correlator error index differs" $(RANDOM_START)/bad/top_seed*.log
+
+# PARTITION MUTANTS
+# Mutant 110 of the partition's draw samples STEP in the cycles before the edge that accepts x(32b+1) instead of
+# at that edge, and the partition bench must fail on it. The patch changes both lanes, the draw only the first.
+MUTANTS = $(BUILD)/mutants
+mutant_copy = rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1) && cp -r rtl $(MUTANTS)/$(1)/ && \
+	patch -p1 -s -d $(MUTANTS)/$(1) < tests/cases/mutants/partition_$(1).patch
+mutant_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	-j $(SIGNOFF_CORES) --top-module $(2) --Mdir $(MUTANTS)/$(1)/$(2) -o bench $(BENCH_MODELS) \
+	$(MUTANTS)/$(1)/rtl/common/*.sv $(MUTANTS)/$(1)/rtl/carrier/*.sv $(3) > $(MUTANTS)/$(1)/$(2).log 2>&1
+
+.PHONY: bench-mutant-step-load bench-mutant-lost-resets
+bench-mutant-step-load:
+	$(call mutant_copy,step_load_accept)
+	$(call mutant_bench,step_load_accept,carrier_equalizer_tb,tb/carrier/carrier_equalizer_tb.sv)
+	$(MUTANTS)/step_load_accept/carrier_equalizer_tb/bench +test=step_sampling \
+		> $(MUTANTS)/step_load_accept/step_sampling.log 2>&1; true
+	grep "^ERROR" $(MUTANTS)/step_load_accept/step_sampling.log | head -4
+	grep "^BENCH" $(MUTANTS)/step_load_accept/step_sampling.log
+	grep -q "^BENCH FAIL" $(MUTANTS)/step_load_accept/step_sampling.log
+	grep -q "^ERROR .*block 1 (s = 5) lane 0 tap 0 axis 0: u = -64, expected -16" \
+		$(MUTANTS)/step_load_accept/step_sampling.log
+
+# Mutants 99 and 103 drop the reset of a valid flag whose own input is reset. They change no port that the
+# specification defines, and both benches pass on them: the partition bench, and the top bench's runs with
+# rst_n in mid-traffic and in test mode. The patch of 103 changes both lanes, the draw only the first.
+bench-mutant-lost-resets:
+	for case in y_valid_reset partial_valid_reset; do \
+		$(call mutant_copy,$$case) && \
+		$(call mutant_bench,$$case,carrier_equalizer_tb,tb/carrier/carrier_equalizer_tb.sv) && \
+		$(call mutant_bench,$$case,equalizer_tb,$(MUTANTS)/$$case/rtl/top/*.sv tb/equalizer_tb.sv) || exit 1; \
+		$(MUTANTS)/$$case/carrier_equalizer_tb/bench +test=step_sampling > $(MUTANTS)/$$case/step_sampling.log 2>&1; \
+		$(MUTANTS)/$$case/equalizer_tb/bench +test=reset +period_ns=7.273 > $(MUTANTS)/$$case/reset.log 2>&1; \
+		grep -H "^BENCH" $(MUTANTS)/$$case/step_sampling.log $(MUTANTS)/$$case/reset.log; \
+	done
+	test $$(grep -l "^BENCH PASS" $(MUTANTS)/*_reset/*.log | wc -l) -eq 4
+
 # LAYOUT PICTURES
 # The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours
 picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \

@@ -77,12 +77,72 @@ bench (``tb/carrier/carrier_equalizer_tb.sv``, run ``step_sampling``) drives ``c
 
 It is listed in ``signoff/carrier_equalizer.toml`` as an extra bench. Signoff runs it for mutants (and, by its
 help, for coverage) but not in the bench check, and does not count it at a release. The run takes 13 us of
-simulated time. Its effect on the partition's coverage figures has not been measured.
+simulated time. With it the partition's coverage is 100% of lines (401 of 401) and 99.1% of branches (110 of
+111), the same as the top bench gives alone.
 
 At release 1.0 the twelve runs took about 7.4 s of RTL simulation together, and coverage was 99.9% of lines
 (823 of 824) and 99.4% of branches (319 of 321) at the top, and 100% and 99.1% in the partition. The later
 sections give the figures after the clock gates and the MSE_NEW flags. The model has 27 unit tests of its own
 against values worked from the specification (``model/test_model.py``, ``make model-test``).
+
+Partition assertions and random starts
+--------------------------------------
+
+The partition carries three assertions. Simulators evaluate them, and synthesis reads the RTL without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Message
+     - Check
+   * - ``lane_memory``
+     - lane memory ports on one word
+     - the write and read ports never reach one word in the same cycle, since the macro has no conflict handling
+   * - ``tap_sequencer``
+     - bank flip away from a block boundary
+     - the read bank changes only between the tap 0 read of symbol 32j - 1 and the tap 7 read of symbol 32j
+   * - ``correlator``
+     - correlator error index differs from the sample index less two
+     - while x(m) is the newest sample, m errors have been loaded modulo 32, so that the correlators apply
+       e(m - 2)
+
+Sign-off's gate-level runs start from random register values. In Verilator the same start is
+``--x-initial unique`` with ``+verilator+rand+reset+2``, and with it the released RTL fired all three
+assertions at the first rising edge of ``clk`` (3.6 ns). Over 200 seeds of the partition bench, 38 runs failed.
+The bank flip check fired in 33 of them, the error index check in 11 (21 times over the two lanes) and the lane
+memory check in 1. The top bench's ``gaps`` run failed in 10 of 40 seeds, through the bank flip and error index
+checks of all four partitions.
+
+The cause lies in how the simulation starts, and not in the design. Both benches hold ``rst_n`` low from time
+zero, so the asynchronous resets see no falling edge. Every register therefore keeps its start value until the
+first clock edge. This includes the partition's reset register, whose output is ``reset_n``. At that edge the
+checks sampled a ``reset_n`` that could read 1, together with random schedule, counter and enable registers.
+The reset reaches those registers at that same edge. Each one either takes its reset branch or is cleared as
+``reset_n`` falls just after the edge. In silicon the clear acts on the level, so the registers are cleared for
+as long as ``rst_n`` is low.
+
+Each check therefore skips the first clock edge. A register used only by the assertion (``clocked``) is 0 at
+time zero and is set by the first edge. ``rst_n`` stays low for at least 8 cycles, so from the second edge on
+``reset_n`` and every reset register hold their reset values. A simulation that started with ``rst_n`` high
+would still see the checks act on the random state, since nothing has reset it.
+
+* ``make bench-random-start`` builds both benches with random starts. It runs ``step_sampling`` from 64 seeds
+  and from all ones, and the top bench's ``gaps`` from 16 seeds. All 81 runs pass, and no assertion fires.
+* ``make bench-random-start-bad`` runs the same commands on a copy of the RTL in which
+  ``tests/cases/random_start/checks_from_first_edge.patch`` takes the skip out. The target requires the bank
+  flip and error index messages from both benches. In our run the partition bench reported the bank flip 16
+  times, the error index 11 times and the lane memory once, and the top bench reported 5 failed assertions.
+
+The skip does not reach the netlist, and yet the netlist is not unchanged. ``clocked`` has no load besides the
+assertion, so synthesis removes it. With the skip only in ``lane_memory`` and ``tap_sequencer``, the netlist of
+``make synth-carrier_equalizer`` equals the release's except for its source-line attributes. The register in
+``correlator`` is also removed, but adding it changes the order in which Yosys keeps that module's cells, and
+ABC then maps the logic differently. Every form of the change that we tried moved the mapping, even a
+declaration with its ``initial`` alone. The new netlist has 16,813 logic cells instead of 16,803. It has the same
+48 clock cells and the same 2,881 flip-flops, although one of two merged duplicate flip-flops now carries the
+other's name. The two netlists were not proved equal, so the partition's back end and sign-off must run again
+before this RTL is released.
 
 Mutants
 -------
@@ -92,24 +152,26 @@ At the top 27 of 30 mutants are caught, and 20 of 20 in control logic, with the 
 aside once its analysis finishes. If that analysis does not finish, the score is 26 of 30, which still meets
 the bar of 26.
 
-The partition's draw gives the figures below. The second column comes from ``signoff run
-signoff/carrier_equalizer.toml -j 4 --only lock,design,bench,mutants`` with the partition bench in place, in
-which that bench catches the inverted ``accept`` in the ``step_load`` of the first lane's correlator (mutant
-110). Because signoff leaves extra benches out at a release, a release run still counts 17 of 20, which meets the
-bar of 14.
+The partition's draw in release run P22 gives the figures below. Sign-off counts the partition bench in a full
+run but leaves it out at a release, so ``signoff run --release`` on the same build counts one mutant fewer in
+control logic. Both meet the bars of 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Release run P10
-     - With the partition bench
+     - Run P22
+     - ``--release`` on P22
    * - all modules
      - 30 of 30
      - 30 of 30
    * - control logic
+     - 18 of 20
      - 17 of 20
-     - 18 of 20 (release count 17 of 20)
+
+``make function-carrier_equalizer`` on the RTL with the assertion change above draws the same mutants. It counts
+30 of 30 and 19 of 20, or 18 of 20 without the partition bench, because there sign-off's analysis set mutant 103
+aside and redrew mutant 111 in its place.
 
 The analysis runs under a limit of 21 s of CPU time. The sign-off logs show the same limit at patience 1, 3 and
 6, so the patience setting does not extend it. The same search, step for step, took 9.7 s, 11.2 s and 16.0 s
@@ -134,26 +196,49 @@ difference at any port. These comparisons are not part of the project's checks.
   acknowledge falls a cycle before idle rises. An acknowledge of an old request therefore never meets a new
   one, also in test mode, where the front end leaves reset without its synchronizer.
 
-The partition's two survivors change no output that the specification defines either. Each is a lost reset
-of a valid flag whose own input is reset, so the flag keeps its value only from the fall of the reset to the
-next clock edge, and what it reaches in that time is replaced before any output uses it.
+The partition's survivors are mutants 99 and 103 in run P22, and mutant 110 as well at the release.
 
-* The lost reset of ``y_valid`` in the lane combine (mutant 99) can let the slicer's decision registers take one
-  more symbol at that edge. They have no reset, and the output registers load from them only after
-  ``decision_valid``, which is reset and follows only a new ``y_valid``, so a new symbol replaces them first.
-* The lost reset of ``partial_valid`` in the first MAC lane (mutant 103) can let the lane accumulator take one
-  more product at that edge. ``sum_valid`` also needs ``partial_last`` and ``partial_emit``, which are reset,
-  and the first sum after the reset starts from ``partial_start``, which discards the accumulator.
+Mutant 110 inverts ``accept`` in the ``step_load`` of the first lane's correlator. The lane then takes STEP in
+every cycle after x(32b) is accepted, up to the edge before the one that accepts x(32b+1), instead of at that
+edge. Only a change of ``cfg_step`` at the accepting edge shows the difference. The partition bench makes that
+change in block 1 and catches the mutant, in run P22 and in ``make function-carrier_equalizer``. At the top, STEP comes through the register
+port, and the specification promises the new value only for a write acknowledged 8 cycles before the edge, so
+the top bench cannot catch the mutant within the specification. ``make bench-mutant-step-load`` applies
+``tests/cases/mutants/partition_step_load_accept.patch``. On the patched RTL ``step_sampling`` fails with 96
+errors, and the first one is ``block 1 (s = 5) lane 0 tap 0 axis 0: u = -64, expected -16``, since the lane
+took the step of 3 from the edge before. The patch inverts ``accept`` in both lanes, while the mutant inverts
+it in the first lane only.
 
-Signoff's proof did not decide mutant 99 within its frame limit. For mutant 103 it reports a difference in the
-fourth frame of its own model, in which latches and kit-cell instances are cut out; which cut point that
-difference reaches was not traced. To test the reasoning, copies of the partition RTL with each lost reset (for
-103 in both lanes) were compared with the unchanged RTL at every change of a port. The partition pins were driven
-with random samples, coefficients, STEP and QAM values, swaps and holding reads, and with 1,498 ``rst_n`` pulses
-of 8 to 30 cycles that fell and rose at random points of the clock cycle, a quarter of them in test mode, over
-40 seeds of 60,000 cycles of traffic each. ``y_valid`` was 1 at 79 of the falls and ``partial_valid`` at 586,
-and neither copy differed from the RTL at any port. ``scan_en`` was held low. The same comparison with mutant
-110 differed in every seed. These comparisons are not part of the project's checks.
+Mutants 99 and 103 each remove the reset of a valid flag whose own input is reset. The flag is ``y_valid`` in the
+lane combine for 99 and ``partial_valid`` in the first MAC lane for 103. Such a flag can differ from the design
+only from the fall of ``reset_n`` to the next rising edge of ``clk``, where it takes its input's reset value.
+The same holds from a random start until the second edge. ``rst_n`` must stay low for at least 8 cycles, so
+everything the flag feeds besides its clock gate is still held in reset at that edge.
+
+* ``y_valid`` reaches only the slicer. There it enables the decision registers, which have no reset, and sets
+  ``decision_valid``, which is held in reset. The decision registers can take one more symbol. After the reset
+  the output and error registers load only on ``decision_valid``, which follows a new ``y_valid``, and the
+  decision registers take that new symbol at the same edge.
+* ``partial_valid`` enables the lane accumulator, whose sum and carry have no reset, and it feeds ``sum_valid``,
+  which is held in reset. The accumulator can take one more product. After the reset ``lane_combine`` reads the
+  accumulator only on ``sum_valid``, and the first sum starts at ``partial_start``, which replaces both the sum
+  and the carry.
+* In test mode each flip-flop takes its reset from the pin, and the same two points hold. In scan shift, where
+  ``scan_en`` is high, the chains carry the patterns and the specification defines no functional output. The
+  RTL has no chains, and there it loads every gated register while ``scan_en`` is high, so the extra symbol or
+  product can reach ``out_i`` and ``out_q``. In ``make function-carrier_equalizer`` sign-off's analysis found
+  103's difference only with a clock gate's test pin high, and set it aside. In P22 that analysis did not
+  finish, and 103 stayed a survivor.
+
+``make bench-mutant-lost-resets`` applies ``tests/cases/mutants/partition_y_valid_reset.patch`` and
+``partition_partial_valid_reset.patch`` (the second to both lanes). It then runs the partition bench and the top
+bench's ``reset`` run on each copy, and all four runs pass. A probe outside the project's checks found that the
+``reset`` run lowers ``rst_n`` with ``y_valid`` high 3 times and with ``partial_valid`` high 48 times, counted
+over the four partitions and their lanes, so that run reaches the window. An earlier comparison, also outside the
+project's checks, drove copies of the partition RTL with each lost reset (for 103 in both lanes) and the unchanged
+RTL. Both got random traffic and 1,498 ``rst_n`` pulses of 8 to 30 cycles, a quarter of them in test mode, over
+40 seeds of 60,000 cycles each. ``scan_en`` was held low, and neither copy differed from the RTL at any port. The
+same comparison with mutant 110 differed in every seed.
 
 A release count with bit 3 inverted, which survived before DR-21, starts the start-up after ``rst_n`` four
 cycles early and latches MAIN_TAP before a write that waits through the reset. The ``reset`` run now catches it.

@@ -13,6 +13,10 @@ steps=(
   function-carrier_equalizer
   bench-bad-mse-new
   bench-mutants
+  bench-random-start
+  bench-random-start-bad
+  bench-mutant-step-load
+  bench-mutant-lost-resets
   ci-flow
   ci-flow-bad
   place-carrier_equalizer

@@ -315,8 +315,16 @@ module correlator
 
   // ERROR INDEX CHECK
   // Errors loaded so far, modulo 32, for the assertion only. While x(m) is the newest sample the count must
-  // be m, so that the correlators apply e(m - 2).
+  // be m, so that the correlators apply e(m - 2). The check skips the first clock edge, which a reset held low
+  // from time zero needs to reach the registers.
   logic [4:0] errors_loaded;
+  logic       clocked;
+
+  initial
+    clocked = 1'b0;
+
+  always_ff @(posedge clk)
+    clocked <= 1'b1;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
@@ -327,7 +335,7 @@ module correlator
       errors_loaded <= errors_loaded + 5'd1;
 
   always_ff @(posedge clk)
-    if (reset_n && run && update_valid)
+    if (clocked && reset_n && run && update_valid)
       assert (errors_loaded == symbol)
         else $error("correlator error index differs from the sample index less two");
 

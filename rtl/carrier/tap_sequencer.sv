@@ -132,13 +132,22 @@ module tap_sequencer (
   assign step_load = accept && epoch_next[1] && symbol_next == 5'd1;
 
   // ASSERTIONS
+  // The check skips the first clock edge. A reset held low from time zero gives the asynchronous resets no
+  // falling edge, so until that edge reset_n and the schedule keep their start values.
+  logic clocked;            // for the assertion only
   logic previous_bank;      // for the assertion only
+
+  initial
+    clocked = 1'b0;
+
+  always_ff @(posedge clk)
+    clocked <= 1'b1;
 
   always_ff @(posedge clk)
     previous_bank <= read_bank;
 
   always_ff @(posedge clk)
-    if (reset_n) begin
+    if (clocked && reset_n) begin
       if (run && read_bank != previous_bank)
         assert (symbol == 5'd31 && epoch == 2'd3 && read_tap == 3'd7)
           else $error("bank flip away from a block boundary");

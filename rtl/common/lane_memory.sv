@@ -51,9 +51,19 @@ module lane_memory (
     .B_BIST_BM   (32'd0)
   );
 
-  // The macro has no conflict handling
+  // CONFLICT CHECK
+  // The macro has no conflict handling. Both enables come from registers that the partition reset clears, and a
+  // reset held low from time zero reaches them only at the first clock edge, so the check skips that edge.
+  logic clocked;            // for the assertion only
+
+  initial
+    clocked = 1'b0;
+
   always_ff @(posedge clk)
-    if (write_enable && read_enable)
+    clocked <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (clocked && write_enable && read_enable)
       assert (write_address != read_address)
         else $error("lane memory ports on one word");
 
