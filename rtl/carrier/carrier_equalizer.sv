@@ -42,6 +42,7 @@ module carrier_equalizer
   logic [SAMPLE_BITS-1:0]                      sample_i;
   logic [SAMPLE_BITS-1:0]                      sample_q;
   logic                                        run;
+  logic                                        correlator_stop;
   logic                                        accept;
   logic                                        ready;
   logic                                        read_enable;
@@ -144,6 +145,15 @@ module carrier_equalizer
     .update_q      (update_q)
   );
 
+  // CORRELATOR RUN
+  // The correlators take run from a flip-flop of their own, which splits the fan-out of u_input.run. It holds
+  // the inverse, so that synthesis does not merge the two.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      correlator_stop <= 1'b1;
+    else
+      correlator_stop <= !cfg_run;
+
   // COEFFICIENT WRITE REGISTERS
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
@@ -216,7 +226,7 @@ module carrier_equalizer
       .clk             (clk),
       .reset_n         (reset_n),
       .scan_en         (scan_en),
-      .run             (run),
+      .run             (!correlator_stop),
       .error_i         (err_i),
       .error_q         (err_q),
       .error_load      (error_load),
