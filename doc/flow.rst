@@ -393,6 +393,15 @@ A group of registers beside a partition hangs on that partition's tap rather tha
 T18 the southern split also drove that group's root, 400 um of wire away, and the two southern partitions were
 clocked 0.06 ns after the northern ones.
 
+We check the routed trees of both levels with ``make check-clock-layers``. A clock net is any net from a clock
+port through the clock role's buffers, inverters and gates, and every one must lie on its level's clock layers.
+These are Metal2 to Metal5 in the partition, whose technology layer file gives clocks the signal range, and
+Metal5 to TopMetal1 at the top (``ECO_CLOCK_LAYERS``). A wire or via on a lower layer is allowed within 2 um of
+a pin, which covers the via stack and the short jog that reach a cell pin. Every buffer, inverter or gate that
+drives a register clock pin must also lie within ``CTS_BUF_DISTANCE`` of the mean of its loads' pins, 150 um in
+the partition and 100 um at the top. A driver farther than that from the mean has at least one load farther
+still, and the tree builder would have split such a wire with another buffer.
+
 Repair margins
 ~~~~~~~~~~~~~~
 
@@ -499,6 +508,8 @@ Checks
    * - ``check-flat-timing``, ``check-clock``
      - setup and hold, clock insertion and skew over both levels flat, from each level's extraction at
        sign-off's capacitance scale
+   * - ``check-clock-layers``
+     - every clock net on its level's clock layers and every leaf driver near its loads, on both final databases
    * - ``check-rc``
      - the correlation of global-route estimates with extraction
    * - ``check-margins``

@@ -3,7 +3,7 @@ CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-outline check-outline-bad \
+.PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-clock-layers check-clock-layers-bad check-outline check-outline-bad \
 	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad check-scan-plain-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
 
 # KIT AND DATABASES
@@ -89,6 +89,41 @@ check-clock-bad: flat-parasitics
 	grep "^FAIL\|^clock" $(CHECKS)/flat/clock_bad.log
 	grep -q "^FAIL  insertion delay" $(CHECKS)/flat/clock_bad.log
 	grep -q "^FAIL  skew" $(CHECKS)/flat/clock_bad.log
+
+# CLOCK LAYERS AND LEAF DRIVERS
+# Each level's final database: every clock net on the level's clock layers, and every leaf driver within
+# CTS_BUF_DISTANCE of the centre of its sinks. The partition's clock layers are the -clock range of its
+# technology layer file (its routing layers), the top's the repair stage's ECO_CLOCK_LAYERS. A lower layer is
+# allowed within CLOCK_PIN_REACH of a pin, for the via stack and jog that reach it. Another build folder is
+# read with BUILD=..., and nothing is written there.
+CLOCK_LAYERS_OUT ?= $(PROJECT)/build/checks/clock_layers
+CLOCK_PIN_REACH ?= 2
+config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+partition_clock_layers = $(shell sed -n 's/.*-clock \([^ ]*\).*/\1/p' $(call kit,KIT_LAYERS_CARRIER_EQUALIZER))
+clock_layers = $(CHECK_PYTHON) flow/checks/clock_layers.py --odb $(or $(3),$(call final_odb,$(1))) --level $(1) \
+	--cells $(TECHNOLOGY)/cells.json $(2) --pin-reach $(CLOCK_PIN_REACH) \
+	--leaf-distance $(call config_value,$(1),CTS_BUF_DISTANCE) $(4)
+partition_clock_layers_args = --clock clk --layers $(partition_clock_layers)
+top_clock_layers_args = --clock clk --clock reg_clk --layers $(call config_value,equalizer,ECO_CLOCK_LAYERS)
+
+check-clock-layers:
+	mkdir -p $(CLOCK_LAYERS_OUT)
+	$(call clock_layers,carrier_equalizer,$(partition_clock_layers_args),$(CLOCK_LAYERS_PARTITION_ODB)) \
+		> $(CLOCK_LAYERS_OUT)/carrier_equalizer.log 2>&1; partition=$$?; \
+		$(call clock_layers,equalizer,$(top_clock_layers_args),$(CLOCK_LAYERS_TOP_ODB)) \
+		> $(CLOCK_LAYERS_OUT)/equalizer.log 2>&1; top=$$?; \
+		grep -h "^FIGURE\|^FAIL\|^pass\|^note" $(CLOCK_LAYERS_OUT)/carrier_equalizer.log $(CLOCK_LAYERS_OUT)/equalizer.log; \
+		tail -n 3 $(CLOCK_LAYERS_OUT)/*.log | grep -h "^FAIL  .*no \|Error\|Traceback" || true; \
+		test $$partition -eq 0 -a $$top -eq 0
+
+# One leaf buffer of the partition 1 mm away, its net laid again on Metal1
+check-clock-layers-bad:
+	mkdir -p $(CLOCK_LAYERS_OUT)
+	$(call clock_layers,carrier_equalizer,$(partition_clock_layers_args),$(CLOCK_LAYERS_PARTITION_ODB),\
+		--case tests/cases/checks/clock_layers_bad.py) > $(CLOCK_LAYERS_OUT)/bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^case" $(CLOCK_LAYERS_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: clock wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: every leaf driver within 150 um of its sinks' centre (1 beyond)" $(CLOCK_LAYERS_OUT)/bad.log
 
 # OUTLINE, CHANNELS AND PINS
 check-outline:
@@ -247,10 +282,10 @@ cell-roles:
 	@echo "cell roles: $(CELL_ROLES_OUT)"
 
 # ALL
-checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-rc check-margins check-scan
+checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-clock-layers check-rc check-margins check-scan
 
 # Each check's bad input, which it must reject
-checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-rc-bad \
+checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-clock-layers-bad check-rc-bad \
 	check-rc-congestion-bad check-margins-bad check-scan-bad check-scan-plain-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad
 
 # RC ERROR BY CAUSE
