@@ -218,6 +218,26 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - `timing views <2026-12-21-views.rst>`_
+   * - P24
+     - carrier_equalizer
+     - sign-off (extracted)
+     - +0.062
+     - 0.000
+     - +0.071
+     - -
+     - 0
+     - 529,551 (flow's final report)
+     - `release 1.5 candidate <2026-12-22-release-1.5-candidate.rst>`_
+   * - T26
+     - equalizer
+     - sign-off (extracted)
+     - +0.125
+     - 0.000
+     - +0.057
+     - -
+     - 0
+     - 3,644,007 (flow's final report)
+     - `release 1.5 candidate <2026-12-22-release-1.5-candidate.rst>`_
 
    * - R2
      - both
