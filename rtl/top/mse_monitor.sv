@@ -37,11 +37,10 @@ module mse_monitor (
   end
 
   // The errors and their squares are read only in the two cycles after err_valid, so they are taken only then.
-  // Both gates also open in reset, because a simulation that starts with rst_n already low resets the
-  // flip-flops behind them only on a clock edge.
+  // They have no reset, because only square_valid, which is reset, lets the window read them.
   clock_gate u_error_gate (
     .clk         (clk),
-    .enable      (err_valid || error_valid || !rst_n),
+    .enable      (err_valid || error_valid),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
@@ -63,12 +62,8 @@ module mse_monitor (
     end
   end
 
-  always_ff @(posedge error_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_sum <= '0;
-    end else begin
-      square_sum <= square_i + square_q;
-    end
+  always_ff @(posedge error_clk) begin
+    square_sum <= square_i + square_q;
   end
 
   // WINDOW
@@ -77,9 +72,10 @@ module mse_monitor (
   assign last_count = 15'((32'd1 << window_taken) - 1);
   assign next_sum = (count == '0) ? 27'(square_sum) : sum + 27'(square_sum);
 
+  // The carrier never runs in reset, so the gate is open there from the edge that resets run
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (square_valid || !run || !rst_n),
+    .enable      (square_valid || !run),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );

@@ -384,11 +384,12 @@ module update_engine
   // main tap is written alone. This keeps the start-up of four carriers inside the first 320 edges.
   assign master_remaining = startup_mask & ~((4'd2 << master_carrier) - 4'd1);
 
-  // The release count shares the gate, since it runs only before the first start-up. The gate also opens in
-  // reset, because a simulation that starts with rst_n already low resets these flip-flops only on a clock edge.
+  // The release count shares the gate, since it runs only before the first start-up. The gate is open in reset
+  // whatever the count holds. Away from RUN_COUNT the count runs, and at RUN_COUNT it is past START_COUNT, so
+  // the start-up that state and startup_request ask for in reset opens the gate.
   clock_gate u_startup_gate (
     .clk         (clk),
-    .enable      (!released || start_startup || state == STARTUP || !rst_n),
+    .enable      (!released || start_startup || state == STARTUP),
     .test_enable (scan_en),
     .gated_clk   (startup_clk)
   );
