@@ -249,6 +249,23 @@ in STATUS, and the edge at which a read of MSE_LOW takes its snapshot clears it:
 Reads of other registers, MSE_HIGH and other carriers' MSE_LOW leave the flag, and so does a write to STATUS.
 The interface gives the fields and the outcome of each meeting.
 
+Register file
+-------------
+
+The register file serves one access at a time in the ``clk`` domain. It takes the request's address, direction
+and data in the cycle that first sees the synchronized request, decodes the address in the next cycle (ACCESS),
+and registers the decoded source there. Writes land at that edge. A read takes its value one edge later, at the
+edge that raises the acknowledge, so the read of MSE_LOW takes its snapshot and clears MSE_NEW there too. The
+acknowledge rises at the same edge as before the decode was registered, so no latency at the port changes.
+
+* The request capture and the read path (decoded source, read data, snapshot) sit behind two clock gates. The
+  decode register keeps the path from the request's address to the read data down to the decode, so the skew
+  between the two gated branches has a short path to absorb.
+* The control registers and the write staging keep their reset values and stay on the free clock. A gate
+  closed in reset would leave them unset in a simulation that holds ``rst_n`` low from time zero, where the
+  asynchronous reset sees no edge.
+* The snapshot has no reset value. Each high half is read only after its low half has loaded it.
+
 Latency and throughput
 ----------------------
 
@@ -448,7 +465,8 @@ The top's own registers form groups (the south band, the master memory, and the 
 a partition). Each group has its own root, padded with ``sg13g2_buf_2`` stages so that its registers are
 clocked with the partitions' flip-flops. The padding is set at the tree step and trimmed again on the global
 routes, where the trunk's upper layers are known. The band's tree is built on ``sg13g2_buf_8`` with
-``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops (T23), and each
+``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops (T23), and the
+register file has added two more in the RTL since, for 88 flip-flops, which no flow run has placed yet. Each
 gate hangs on the net of the band's tree or of its root's padding that clocks its registers with the free ones
 (the flow notes, *Clock gates and the top's tree*). ``reg_clk`` has a root of its own beside its pin and a tree
 on ``sg13g2_buf_16``.

@@ -303,9 +303,23 @@ Clock gates and the lane memory's read enable
 Release 1.3 puts 596 of the top's 1,105 flip-flops behind 12 clock gates and lets a lane memory read only while
 its tap address walks. The testbench is unchanged. Each gate opens on the condition under which its registers
 loaded before, or, for the monitors' errors and squares, the update engine's holding, merge and capture
-registers and the master memory's read data, on the valid flag of the only stage that reads them. The monitors'
-gates and the start-up gate also open while ``rst_n`` is low, because a simulation that starts with the reset
-already asserted resets the flip-flops behind a closed gate only at a clock edge.
+registers and the master memory's read data, on the valid flag of the only stage that reads them.
+
+A simulation that holds ``rst_n`` low from time zero gives ``negedge rst_n`` no event, so a flip-flop with an
+asynchronous reset is reset there only at a clock edge. We keep every gate's enable free of ``rst_n`` and keep
+the benches' reset held from time zero, because the random-start runs and their bad case rely on it:
+
+* The monitors' sum of squares has no reset, since it is read only while ``square_valid``, which is reset, is
+  high.
+* The window gate opens while ``run`` is low, and ``run`` is reset on the free clock, so the window registers
+  are reset from the second edge in reset.
+* The start-up gate opens while the release count is away from its end, and at its end the start-up that the
+  engine's state and start-up requests ask for in reset opens it, so it is open in reset whatever the count
+  holds.
+* The register file's gated registers have no reset. Registers with reset values stay on the free clock.
+
+``make four-state`` passes with every gated register's reset term taken out of the enables, and the random
+start runs (``make bench-random-start``) pass from 81 random or all-ones starts.
 
 * The twelve runs pass on the RTL, and at the top the coverage is 99.9% of lines (826 of 827) and 99.1% of
   branches (320 of 323). The branch newly missed is the implicit else of the monitor's
@@ -313,6 +327,11 @@ already asserted resets the flip-flops behind a closed gate only at a clock edge
 * The mutant scores are those of the release run in the table of the README. A mutant that only holds a
   gate's enable high changes no output, and signoff's proof replaces such a mutant by its own description of
   power-saving enables.
+* The register file's request capture and read path are behind two gates again, with the decoded address
+  registered in ACCESS and the read data taken in DONE. The twelve runs, coverage and mutants pass
+  (``make function-equalizer``), and the ``register_map`` sweeps of MSE_LOW reads now read the newer sum at six
+  points and the older at four, since the read takes its snapshot one cycle later after the request arrives.
+  ``make bench-bad-mse-new`` still fails each reversed priority at its meeting point.
 * A version with two more gates in the register file and the release 1.2 top were simulated side by side
   through the twelve runs outside the bench, comparing every top output and the buses to the partitions at
   every clock edge, with no difference. The same comparison with the holding gate's enable moved a stage early

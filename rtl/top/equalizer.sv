@@ -339,6 +339,7 @@ module equalizer
   register_file u_register_file (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .request          (port_request),
     .request_tag      (port_request_tag),
     .request_write    (port_request_write),

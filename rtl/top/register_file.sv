@@ -4,6 +4,7 @@ module register_file
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic                           request,
   input  logic                           request_tag,
@@ -49,7 +50,22 @@ module register_file
   localparam logic [3:0]  REVISION = 4'd2;
   localparam logic [15:0] IDENTITY = {8'hE4, 4'(LANES), REVISION};
 
+  // READ SOURCES
+  localparam int SELECT_ID = 0;
+  localparam int SELECT_STATUS = 1;
+  localparam int SELECT_CONTROL = 2;
+  localparam int SELECT_MAIN_TAP = 3;
+  localparam int SELECT_MSE_WINDOW = 4;
+  localparam int SELECT_MSE_LOW = 5;
+  localparam int SELECT_MSE_HIGH = 6;
+  localparam int SELECT_COEF_RE_HIGH = 7;
+  localparam int SELECT_COEF_IM_LOW = 8;
+  localparam int SELECT_COEF_IM_HIGH = 9;
+  localparam int SELECTS = 10;
+
   state_t              state;
+  logic                request_clk;
+  logic                read_clk;
   logic                tag;
   logic                write;
   logic [9:0]          address;
@@ -68,18 +84,27 @@ module register_file
   logic [1:0]          carrier;
   logic [3:0]          register_index;
   logic                memory_access;
+  logic [SELECTS-1:0]  register_select;
+  logic [SELECTS-1:0]  read_select;
+  logic [1:0]          read_carrier;
+  logic                register_read;
   logic [26:0]         carrier_mse;
   logic [15:0]         register_value;
 
   // REQUEST CAPTURE
   // The front end holds tag, address and data stable while its request is high, so they are taken here only
   // when the synchronized request is first seen.
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
-      write <= request_write;
-      address <= request_address;
-      data <= request_data;
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write <= request_write;
+    address <= request_address;
+    data <= request_data;
   end
 
   // ADDRESS DECODE
@@ -90,41 +115,64 @@ module register_file
   assign register_index = address[3:0];
   assign is_carrier = address[9:7] == '0 && address[6:4] != '0 && address[6:4] <= 3'(CARRIERS)
                     && register_index <= 4'd4;
-  assign carrier_mse = mse[carrier];
   assign memory_access = is_coefficient && ((!write && field == 2'd0) || (write && field == 2'd3));
+
+  always_comb begin
+    register_select = '0;
+    if (is_coefficient) begin
+      register_select[SELECT_COEF_RE_HIGH] = field == 2'd1;
+      register_select[SELECT_COEF_IM_LOW] = field == 2'd2;
+      register_select[SELECT_COEF_IM_HIGH] = field == 2'd3;
+    end else if (is_global) begin
+      register_select[SELECT_ID] = field == 2'd0;
+      register_select[SELECT_STATUS] = field == 2'd1;
+    end else if (is_carrier) begin
+      register_select[SELECT_CONTROL] = register_index == 4'd0;
+      register_select[SELECT_MAIN_TAP] = register_index == 4'd1;
+      register_select[SELECT_MSE_WINDOW] = register_index == 4'd2;
+      register_select[SELECT_MSE_LOW] = register_index == 4'd3;
+      register_select[SELECT_MSE_HIGH] = register_index == 4'd4;
+    end
+  end
+
+  // READ SELECT
+  // The decoded address is registered in ACCESS and the read data one cycle later in DONE, so that the request
+  // address and the read data, which sit behind different gates, meet no path longer than the decode.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (state == ACCESS || state == DONE || (state == MEMORY_BUSY && memory_done)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (state == ACCESS) begin
+      read_select <= write ? '0 : register_select;
+      read_carrier <= carrier;
+      register_read <= !write && !memory_access;
+    end
+  end
+
+  // READ VALUE
+  assign carrier_mse = mse[read_carrier];
+
+  assign register_value = ({16{read_select[SELECT_ID]}} & IDENTITY)
+                        | ({16{read_select[SELECT_STATUS]}} & {mse_new, bank, overrun, run})
+                        | ({16{read_select[SELECT_CONTROL]}} & {4'd0, leak[read_carrier], step[read_carrier],
+                                                                 adapt[read_carrier], qam[read_carrier]})
+                        | ({16{read_select[SELECT_MAIN_TAP]}} & {11'd0, main_tap[read_carrier]})
+                        | ({16{read_select[SELECT_MSE_WINDOW]}} & {12'd0, mse_window[read_carrier]})
+                        | ({16{read_select[SELECT_MSE_LOW]}} & carrier_mse[15:0])
+                        | ({16{read_select[SELECT_MSE_HIGH]}} & snapshot[31:16])
+                        | ({16{read_select[SELECT_COEF_RE_HIGH]}} & {{8{snapshot[23]}}, snapshot[23:16]})
+                        | ({16{read_select[SELECT_COEF_IM_LOW]}} & snapshot[39:24])
+                        | ({16{read_select[SELECT_COEF_IM_HIGH]}} & {{8{snapshot[47]}}, snapshot[47:40]});
 
   // MSE_LOW reads
   // A read that takes its snapshot clears its carrier's MSE_NEW
   always_comb begin
     for (int n = 0; n < CARRIERS; n++) begin
-      mse_read[n] = state == ACCESS && !write && is_carrier && register_index == 4'd3 && carrier == 2'(n);
-    end
-  end
-
-  always_comb begin
-    register_value = '0;
-    if (is_coefficient) begin
-      case (field)
-        2'd1: register_value = {{8{snapshot[23]}}, snapshot[23:16]};
-        2'd2: register_value = snapshot[39:24];
-        2'd3: register_value = {{8{snapshot[47]}}, snapshot[47:40]};
-        default: register_value = '0;
-      endcase
-    end else if (is_global) begin
-      case (field)
-        2'd0: register_value = IDENTITY;
-        2'd1: register_value = {mse_new, bank, overrun, run};
-        default: register_value = '0;
-      endcase
-    end else if (is_carrier) begin
-      case (register_index)
-        4'd0: register_value = {4'd0, leak[carrier], step[carrier], adapt[carrier], qam[carrier]};
-        4'd1: register_value = {11'd0, main_tap[carrier]};
-        4'd2: register_value = {12'd0, mse_window[carrier]};
-        4'd3: register_value = carrier_mse[15:0];
-        4'd4: register_value = snapshot[31:16];
-        default: register_value = '0;
-      endcase
+      mse_read[n] = state == DONE && read_select[SELECT_MSE_LOW] && read_carrier == 2'(n);
     end
   end
 
@@ -183,11 +231,19 @@ module register_file
   assign memory_word = address[8:2];
   assign memory_write_data = {data[7:0], staging};
 
-  always_ff @(posedge clk) begin
-    if (state == ACCESS) begin
+  // READ DATA AND SNAPSHOT
+  // The snapshot has no reset value, because every high half reads it only after a low half has loaded it
+  always_ff @(posedge read_clk) begin
+    if (state == DONE && register_read) begin
       read_data <= register_value;
     end else if (state == MEMORY_BUSY && memory_done) begin
       read_data <= memory_read_data[15:0];
+    end
+
+    if (state == DONE && read_select[SELECT_MSE_LOW]) begin
+      snapshot <= 32'(carrier_mse[26:16]);
+    end else if (state == MEMORY_BUSY && memory_done && !write) begin
+      snapshot <= memory_read_data[47:16];
     end
   end
 
@@ -198,7 +254,6 @@ module register_file
       overrun <= '0;
       mse_new <= '0;
       restart <= '0;
-      snapshot <= '0;
       staging <= '0;
       for (int n = 0; n < CARRIERS; n++) begin
         qam[n] <= 3'd2;
@@ -216,14 +271,6 @@ module register_file
       // A sum published in the cycle of its clearing read sets the flag, since that read returns the older sum;
       // a restart clears it, also against a sum published in the restart's cycle, which the old run formed
       mse_new <= ((mse_new & ~mse_read) | mse_publish) & ~restart;
-
-      if (state == MEMORY_BUSY && memory_done && !write) begin
-        snapshot <= memory_read_data[47:16];
-      end
-
-      if (state == ACCESS && !write && is_carrier && register_index == 4'd3) begin
-        snapshot <= 32'(carrier_mse[26:16]);
-      end
 
       if (state == ACCESS && write && is_coefficient) begin
         case (field)
