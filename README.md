@@ -38,9 +38,14 @@ configuration: `git checkout 5c9494a && make signoff` in an empty build folder r
 all three configurations.
 
 The flags and the revision are now part of `rtl/`, `model/`, `tb/` and the vectors in `tests/cases/`, and the
-repository holds no ECO. Release 1.5 is in progress. It builds both levels from this RTL
-by the full flow. It also adds spare cells at both levels for later metal-only ECOs. Its figures will follow
-from its release run, and until then the table below gives release 1.4's, each with the run that made it.
+repository holds no ECO. Release 1.5 is in progress. A clean `make signoff` of commit 3bfb3c2 (runs P24 and
+T26, `runs/2026-12-22-release-1.5-candidate.rst`) gave SIGNOFF PASS at both levels, with spare groups added after
+global placement (16 groups at each level, 176 gates and 16 flip-flops), partition setup +0.062 ns and top
+setup +0.125 ns. Three parts of release 1.5 are not yet in that run or not yet in the design: the spare plan
+with groups on a grid placed with the floorplan, flip-flops outside the chains and an own distance check; the
+register file's gates and the reset-free clock enables, which are in the RTL since but not built; and the top's
+clock layers, which the clock layer check finds missed on T26. The table below gives release 1.4's figures,
+each with the run that made it, until release 1.5's run replaces them.
 
 ## Targets and results of release 1.4
 
@@ -184,10 +189,11 @@ changed the function with MSE_NEW and the revision, which release 1.5 carries in
   (`doc/integration.rst`).
 - The constraints and two flow hooks source the signoff command's `sdc.tcl` for port budgets that follow the
   built tree and for clock arrivals.
-- The partition's worst paths start at `u_input.run` and the top's at the register file's read multiplexer;
-  replicating `run` in each lane and registering the address decode are RTL changes left for a later release.
-  The register file stays ungated (1.22 mW of clock pins that load on 2% of the cycles), because its gates put
-  0.38 ns of skew against that read path (T21).
+- The partition's worst paths started at `u_input.run` (P22). The correlators now take `run` from a flip-flop
+  of their own, and P24 closed at +0.062 ns, short of the +0.10 ns aim, with its worst path not yet read.
+- The register file registers its decoded address and has two clock gates again (88 flip-flops), in the RTL
+  after run T26. Its control registers and write staging stay on the free clock, because they need their reset
+  values. No flow run has built this RTL yet, so its timing and power are not measured.
 - Sign-off's power model treats the lane memory's chip and read enables as independent, which lowers the
   memories' figure; the release 1.3 record gives the block's power at the kit's energy per read, about 109.6 mW.
 - The southern partitions' clock pins are still reached 0.036 ns after the northern ones at global route
