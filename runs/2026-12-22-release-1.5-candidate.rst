@@ -34,6 +34,9 @@ Own checks (``make checks``) passed except ``check-rc``, whose per-net target is
 partition (``FAIL  net299: 241.6 um of decoded wire against 249.0 um in the database``), so it gave no split
 of the error by cause for this run.
 
+``signoff run --release`` on the same databases then gave SIGNOFF PASS at both levels (``SIGNOFF PASS
+carrier_equalizer: 29 passed``, ``SIGNOFF PASS equalizer: 30 passed``).
+
 The clock layer check, written after the run and run on its databases, passes at the partition and fails at
 the top: 389 of 434 clock nets leave Metal5-TopMetal1 beyond 2 um of a pin, and 18 of 222 leaf drivers lie
 more than 100 um from their sinks' centre, at most 723.5 um (``clkbuf_4_9_0_clock_register_root_output``).
@@ -44,5 +47,4 @@ Misses and open items
 
 - Partition setup is +0.062 ns against the aim of +0.10 ns. Its worst path was not read for this run, so its
   cause is not yet known. The top reaches +0.125 ns.
-- ``signoff run --release`` on these databases was started after the run; its verdicts are not in this record.
 - Power of the top rose from release 1.4 and was not traced per unit in this run.

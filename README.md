@@ -39,7 +39,7 @@ all three configurations.
 
 The flags and the revision are now part of `rtl/`, `model/`, `tb/` and the vectors in `tests/cases/`, and the
 repository holds no ECO. Release 1.5 is in progress. A clean `make signoff` of commit 3bfb3c2 (runs P24 and
-T26, `runs/2026-12-22-release-1.5-candidate.rst`) gave SIGNOFF PASS at both levels, with spare groups added after
+T26, `runs/2026-12-22-release-1.5-candidate.rst`) gave SIGNOFF PASS at both levels, also with `--release`, with spare groups added after
 global placement (16 groups at each level, 176 gates and 16 flip-flops), partition setup +0.062 ns and top
 setup +0.125 ns. Three parts of release 1.5 are not yet in that run or not yet in the design: the spare plan
 with groups on a grid placed with the floorplan, flip-flops outside the chains and an own distance check; the
