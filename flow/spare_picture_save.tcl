@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set count 0
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^spare_[0-9]+_(tie)?[0-9]+$} [$inst getName]]} continue
     gui::highlight_inst [$inst getName] 0
     incr count
 }

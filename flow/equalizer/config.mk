@@ -75,6 +75,19 @@ export MACRO_HALO = 25
 # The register port's front end at the spine's north end
 export FRONT_END_HEIGHT = 80
 export PDN_TCL = $(FLOW_SCRIPTS)/equalizer/pdn.tcl
+# Spare cells for metal-only ECOs, placed with the floorplan before the data cells (flow/hooks/spare_cells.tcl;
+# the specification's section "Spare cells"). A group is twelve gates and a scan flip-flop with its own tie cells,
+# two rows of 32.64 um. The staggered grid puts every standard cell within 150 um of each kind of spare, so the
+# pitch is 150 um less half a group and half a sample step (128.7 um), rounded down to 125 um.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/hooks/spare_cells.tcl
+export SPARE_GATES = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 \
+	sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_buf_4
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_TIE_LOW = $(KIT_TIELO)
+export SPARE_TIE_LOADS = $(TIE_MAX_LOADS)
+export SPARE_REACH = 150
+export SPARE_PITCH = 125
+export SPARE_SAMPLE = 10
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(KIT_TRACKS)
 export FASTROUTE_TCL = $(KIT_LAYERS_EQUALIZER)
@@ -89,15 +102,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PLACE_SETUP_MARGIN = 0.30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/global_place_post.tcl
-# Spare cells for metal-only ECOs. Sixteen groups of eleven gates and one scan flip-flop, about 2% of the top's own cells, go
-# among the logic after global placement (flow/hooks/spare_cells.tcl).
-export SPARE_GROUPS = 16
-export SPARE_GATES = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 \
-	sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_buf_4
-export SPARE_FLOP = sg13g2_sdfrbpq_1
-export SPARE_CLOCK = clk
-export SPARE_TIE_LOW = $(KIT_TIELO)
-export SPARE_TIE_HIGH = $(KIT_TIEHI)
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/place_repair.tcl
 # Global placement leaves a few cells over a partition, up to 1.2 mm from the nearest free row. Later
 # stages legalize their repairs with the same reach.

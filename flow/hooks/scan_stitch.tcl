@@ -49,6 +49,8 @@ set follower {}
 set followed {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    # Spare flip-flops join no chain: their pins are tied (hooks/spare_cells.tcl)
+    if {[string match spare_* [$inst getName]]} continue
     set clock [::scan_clock_of $inst]
     dict lappend domains $clock $inst
     dict set domain_of $inst $clock

@@ -17,6 +17,8 @@ set tie_nets {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $tie_masters $master_name]} continue
+    # The spare groups' tie cells are their own, placed and fixed with them (hooks/spare_cells.tcl)
+    if {[string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm [dict get $tie_masters $master_name]] getNet]
     if {$net eq "NULL"} {
         error "tie cell [$inst getName] drives no net"
