@@ -1,15 +1,9 @@
-# Spare cells for metal-only ECOs, placed with the floorplan before any data cell (POST_PDN_TCL). The
-# specification's section "Spare cells" gives the mix, the reach and the grid. Each group is a block two rows
-# high: SPARE_GATES and SPARE_FLOP, with its own tie-low cells (at most SPARE_TIE_LOADS inputs each) before the
-# inputs that they serve, split between the rows at half the group's width.
-# Groups stand on a staggered grid over the standard-cell rows: rows of groups SPARE_PITCH apart, groups
-# twice that apart along a row, every other row shifted by one pitch, so that any point lies within one
-# pitch (Manhattan) of a grid point. A grid point on a macro or blockage moves to the nearest free span; one
-# that lands farther than a pitch away is dropped. Then every row is sampled, and where a sample lies farther
-# than SPARE_PITCH from every group (beside macros and blockages), a group is added at the nearest free span
-# until none does. Every cell is FIRM and dont_touch, and so is each tie net: no placement or repair step
-# moves, sizes or removes them. The flip-flop's clock, data, scan and reset pins are tied low: it sits in
-# reset with a defined output, off the clock tree and out of the scan chains.
+# SPARE GROUPS
+# Placed with the floorplan, before any data cell, FIRM and dont_touch so that no later step moves, sizes or
+# removes them. Every input is tied low by the group's own tie cells, the flip-flop's clock, scan and reset pins
+# too, so it sits in reset off the clock tree and out of the chains. Groups stand on a staggered grid, rows of
+# groups SPARE_PITCH apart and groups twice that along a row, and more are added where a row sample lies beyond
+# a pitch of every group.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,27 +39,61 @@ foreach cell [concat $::env(SPARE_GATES) $::env(SPARE_FLOP)] {
     lappend members [list cell $master $inputs]
     incr width [$master getWidth]
 }
-# The split between the two rows that makes the longer row shortest
-set best_split 0
-set best_width $width
-set run 0
-for {set i 0} {$i < [llength $members]} {incr i} {
-    incr run [[lindex $members $i 1] getWidth]
-    set longer [expr {max($run, $width - $run)}]
-    if {$longer < $best_width} { set best_width $longer; set best_split [expr {$i + 1}] }
+set total_width $width
+
+# LAYOUTS
+# Members in order over a given number of rows, packed to the narrowest width that fits
+proc ::spare_pack {members rows limit} {
+    set row 0
+    set used 0
+    set places {}
+    foreach member $members {
+        set cell_width [[lindex $member 1] getWidth]
+        if {$used + $cell_width > $limit} {
+            incr row
+            set used 0
+        }
+        if {$row >= $rows || $cell_width > $limit} { return {} }
+        lappend places $row
+        incr used $cell_width
+    }
+    return $places
 }
-set split $best_split
-set width $best_width
-set half [expr {$width / 2}]
+
+set layouts {}
+foreach height {2 4} {
+    set low 1
+    set high $total_width
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        if {[llength [::spare_pack $members $height $middle]]} { set high $middle } else { set low [expr {$middle + 1}] }
+    }
+    set places [::spare_pack $members $height $low]
+    set widths [lrepeat $height 0]
+    foreach member $members row $places {
+        lset widths $row [expr {[lindex $widths $row] + [[lindex $member 1] getWidth]}]
+    }
+    dict set layouts $height [list [tcl::mathfunc::max {*}$widths] $places]
+}
 
 # FREE SPANS
-# Each row less the placed instances (macros, taps) and hard blockages that overlap it
-set rows {}
+# Row segments at one height form one row; each less the placed instances (macros, taps) and hard blockages
+set levels {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+    dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient]]
 }
-set rows [lsort -integer -index 0 $rows]
+set rows {}
+set segments {}
+foreach y0 [lsort -integer [dict keys $levels]] {
+    set spans {}
+    foreach segment [dict get $levels $y0] {
+        lassign $segment x0 x1 y1 orient
+        lappend spans [list $x0 $x1]
+    }
+    lappend rows [list $y0 $y1 $orient]
+    lappend segments [lsort -integer -index 0 $spans]
+}
 set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set obstacles {}
@@ -91,56 +119,59 @@ proc ::spare_cut {spans low high} {
     return $out
 }
 
+proc ::spare_intersect {first second} {
+    set out {}
+    foreach a $first {
+        foreach b $second {
+            set low [expr {max([lindex $a 0], [lindex $b 0])}]
+            set high [expr {min([lindex $a 1], [lindex $b 1])}]
+            if {$high > $low} { lappend out [list $low $high] }
+        }
+    }
+    return $out
+}
+
 set free {}
-set area_spans {}
-foreach row $rows {
-    lassign $row y0 y1 x0 x1
-    set spans [list [list $x0 $x1]]
+foreach row $rows spans $segments {
+    lassign $row y0 y1
     foreach obstacle $obstacles {
         lassign $obstacle ox0 oy0 ox1 oy1
         if {$oy1 <= $y0 || $oy0 >= $y1} continue
         set spans [::spare_cut $spans $ox0 $ox1]
     }
-    lappend area_spans $spans
-    set usable {}
-    foreach span $spans {
-        if {[lindex $span 1] - [lindex $span 0] >= $width} { lappend usable $span }
-    }
-    lappend free $usable
-}
-
-# ROW PAIRS
-# A group takes two abutting rows; a pair's free spans are where both rows are free
-set row_spans $free
-set pairs {}
-set free {}
-for {set i 0} {$i + 1 < [llength $rows]} {incr i} {
-    if {[lindex $rows [expr {$i + 1}] 0] != [lindex $rows $i 1]} continue
-    set spans {}
-    foreach a [lindex $row_spans $i] {
-        foreach b [lindex $row_spans [expr {$i + 1}]] {
-            set low [expr {max([lindex $a 0], [lindex $b 0])}]
-            set high [expr {min([lindex $a 1], [lindex $b 1])}]
-            if {$high - $low >= $width} { lappend spans [list $low $high] }
-        }
-    }
-    lappend pairs $i
     lappend free $spans
+}
+set area_spans $free
+
+# Number of abutting rows from each row up
+set abutting [lrepeat [llength $rows] 1]
+for {set i [expr {[llength $rows] - 2}]} {$i >= 0} {incr i -1} {
+    if {[lindex $rows [expr {$i + 1}] 0] == [lindex $rows $i 1]} {
+        lset abutting $i [expr {[lindex $abutting [expr {$i + 1}]] + 1}]
+    }
 }
 
 # NEAREST FREE PLACE
-# The group's left edge on the site grid, and its centre's Manhattan distance from the target
-proc ::spare_nearest {tx ty} {
-    upvar 1 rows rows pairs pairs free free half half width width site_width site_width
+# For a group of the given height: its first row, its left edge on the site grid, and its centre's Manhattan
+# distance from the target
+proc ::spare_nearest {tx ty height} {
+    upvar 1 rows rows free free layouts layouts site_width site_width row_height row_height abutting abutting
+    set width [lindex [dict get $layouts $height] 0]
+    set half [expr {$width / 2}]
     set best {}
     set best_distance -1
-    set index 0
-    foreach pair $pairs spans $free {
-        set cy [lindex $rows $pair 1]
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        if {[lindex $abutting $index] < $height} continue
+        set cy [expr {[lindex $rows $index 0] + $height * $row_height / 2}]
         set dy [expr {abs($cy - $ty)}]
-        if {$best_distance >= 0 && $dy >= $best_distance} { incr index; continue }
+        if {$best_distance >= 0 && $dy >= $best_distance} continue
+        set spans [lindex $free $index]
+        for {set row 1} {$row < $height} {incr row} {
+            set spans [::spare_intersect $spans [lindex $free [expr {$index + $row}]]]
+        }
         foreach span $spans {
             lassign $span a b
+            if {$b - $a < $width} continue
             set left [expr {min(max($tx - $half, $a), $b - $width)}]
             set left [expr {$a + (($left - $a + $site_width - 1) / $site_width) * $site_width}]
             if {$left + $width > $b} { set left [expr {$a + (($b - $width - $a) / $site_width) * $site_width}] }
@@ -148,31 +179,38 @@ proc ::spare_nearest {tx ty} {
             set distance [expr {abs($left + $half - $tx) + $dy}]
             if {$best_distance < 0 || $distance < $best_distance} {
                 set best_distance $distance
-                set best [list $index $left $distance]
+                set best [list $height $index $left $distance]
             }
         }
-        incr index
     }
     return $best
 }
 
+# A group is two rows high unless only a narrower one, four rows high, comes nearer by more than a sample step,
+# as in the top's east strip
+proc ::spare_place {tx ty} {
+    upvar 1 rows rows free free layouts layouts site_width site_width row_height row_height abutting abutting \
+        step step
+    set wide [::spare_nearest $tx $ty 2]
+    set narrow [::spare_nearest $tx $ty 4]
+    if {$wide eq ""} { return $narrow }
+    if {$narrow ne "" && [lindex $narrow 3] + $step < [lindex $wide 3]} { return $narrow }
+    return $wide
+}
+
 # GROUPS
-set groups {}
-proc ::spare_group {index left} {
-    upvar 1 block block rows rows pairs pairs free free members members width width split split \
+proc ::spare_group {height index left} {
+    upvar 1 block block rows rows free free members members layouts layouts row_height row_height \
         groups groups tie_port tie_port spare_insts spare_insts spare_nets spare_nets
+    lassign [dict get $layouts $height] width places
     set group [llength $groups]
-    set pair [lindex $pairs $index]
     set tie_net NULL
     set tie_index 0
     set used 0
-    set member_index 0
-    foreach member $members {
+    set x [lrepeat $height $left]
+    foreach member $members row $places {
         lassign $member kind master inputs
-        if {$member_index == 0 || $member_index == $split} {
-            lassign [lindex $rows [expr {$pair + ($member_index == $split)}]] y0 y1 x0 x1 orient
-            set x $left
-        }
+        lassign [lindex $rows [expr {$index + $row}]] y0 y1 orient
         if {$kind eq "tie"} {
             set inst [odb::dbInst_create $block $master spare_${group}_tie$tie_index]
             set tie_net [odb::dbNet_create $block spare_${group}_tie${tie_index}_net]
@@ -185,79 +223,80 @@ proc ::spare_group {index left} {
             incr used
         }
         $inst setOrient $orient
-        $inst setLocation $x $y0
+        $inst setLocation [lindex $x $row] $y0
         $inst setPlacementStatus FIRM
         lappend spare_insts $inst
-        incr x [$master getWidth]
-        incr member_index
+        lset x $row [expr {[lindex $x $row] + [$master getWidth]}]
     }
-    # The pairs that share either row lose the span too
-    set right [expr {$left + $width}]
-    for {set other [expr {max(0, $index - 1)}]} {$other <= min([llength $pairs] - 1, $index + 1)} {incr other} {
-        if {abs([lindex $pairs $other] - $pair) > 1} continue
-        set kept {}
-        foreach span [::spare_cut [lindex $free $other] $left $right] {
-            if {[lindex $span 1] - [lindex $span 0] >= $width} { lappend kept $span }
-        }
-        lset free $other $kept
+    for {set row 0} {$row < $height} {incr row} {
+        set row_index [expr {$index + $row}]
+        lset free $row_index [::spare_cut [lindex $free $row_index] $left [expr {$left + $width}]]
     }
-    lappend groups [list [expr {$left + $width / 2}] [lindex $rows $pair 1]]
+    lappend groups [list [expr {$left + $width / 2}] [expr {[lindex $rows $index 0] + $height * $row_height / 2}] $height]
 }
 
+set groups {}
 set spare_insts {}
 set spare_nets {}
+set step [expr {round($::env(SPARE_SAMPLE) * $dbu)}]
 set core [$block getCoreArea]
 set grid 0
 set dropped 0
 for {set k 0} {[$core yMin] + $k * $pitch <= [$core yMax] + $pitch / 2} {incr k} {
     set gy [expr {[$core yMin] + $k * $pitch}]
     for {set gx [expr {[$core xMin] + ($k % 2) * $pitch}]} {$gx <= [$core xMax] + $pitch / 2} {incr gx [expr {2 * $pitch}]} {
-        set place [::spare_nearest $gx $gy]
-        if {$place eq "" || [lindex $place 2] > $pitch} { incr dropped; continue }
-        ::spare_group {*}[lrange $place 0 1]
+        set place [::spare_place $gx $gy]
+        if {$place eq "" || [lindex $place 3] > $pitch} { incr dropped; continue }
+        ::spare_group {*}[lrange $place 0 2]
         incr grid
     }
 }
 
 # COVERAGE
-# Samples every SPARE_SAMPLE um along each row's standard-cell area
-set step [expr {round($::env(SPARE_SAMPLE) * $dbu)}]
+# Samples every SPARE_SAMPLE um along each row's standard-cell area, each with its distance to the nearest group
 set samples {}
 foreach row $rows spans $area_spans {
-    set cy [expr {[lindex $row 0] + $row_height / 2}]
+    set cy [expr {([lindex $row 0] + [lindex $row 1]) / 2}]
     foreach span $spans {
         lassign $span a b
-        for {set x $a} {$x <= $b} {incr x $step} { lappend samples [list $x $cy] }
+        for {set x $a} {$x < $b} {incr x $step} { lappend samples [list $x $cy] }
         lappend samples [list $b $cy]
     }
 }
-set added 0
-while {1} {
-    set worst -1
-    set worst_sample {}
-    set open {}
-    foreach sample $samples {
-        lassign $sample sx sy
-        set nearest -1
-        foreach group $groups {
-            set d [expr {abs([lindex $group 0] - $sx) + abs([lindex $group 1] - $sy)}]
-            if {$nearest < 0 || $d < $nearest} {
-                set nearest $d
-                if {$d <= $pitch} break
-            }
-        }
-        if {$nearest > $pitch} {
-            lappend open $sample
-            if {$nearest > $worst} { set worst $nearest; set worst_sample $sample }
-        }
+proc ::spare_distance {sample group} {
+    expr {abs([lindex $group 0] - [lindex $sample 0]) + abs([lindex $group 1] - [lindex $sample 1])}
+}
+set open {}
+foreach sample $samples {
+    set nearest -1
+    foreach group $groups {
+        set distance [::spare_distance $sample $group]
+        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        if {$nearest <= $pitch} break
     }
-    set samples $open
-    if {$worst < 0} break
-    set place [::spare_nearest {*}$worst_sample]
-    if {$place eq ""} { utl::error FLW 922 "spare cells: no free span for a group near $worst_sample" }
-    ::spare_group {*}[lrange $place 0 1]
+    if {$nearest < 0 || $nearest > $pitch} { lappend open [list {*}$sample $nearest] }
+}
+set added 0
+set unreached 0
+set farthest 0
+while {[llength $open]} {
+    set worst [lindex [lsort -integer -decreasing -index 2 $open] 0]
+    set place [::spare_place {*}[lrange $worst 0 1]]
+    if {$place eq "" || [lindex $place 3] > $pitch} {
+        # No free place within a pitch: the sample stays beyond the grid's reach, and the distance check judges the cells there
+        set open [lsearch -all -inline -not -exact $open $worst]
+        incr unreached
+        set farthest [expr {max($farthest, $place eq "" ? 0 : [lindex $place 3])}]
+        continue
+    }
+    ::spare_group {*}[lrange $place 0 2]
     incr added
-    if {$added > 1000} { utl::error FLW 923 "spare cells: coverage did not converge" }
+    set group [lindex $groups end]
+    set still {}
+    foreach sample $open {
+        if {[::spare_distance $sample $group] > $pitch} { lappend still $sample }
+    }
+    set open $still
 }
 
 # Supply pins first: a dont_touch instance or net takes no new connection
@@ -265,7 +304,14 @@ global_connect
 foreach inst $spare_insts { $inst setDoNotTouch 1 }
 foreach net $spare_nets { $net setDoNotTouch 1 }
 set total [expr {[llength $groups] * [llength $members]}]
-puts [format "spare cells: %d groups (%d on the grid, %d added beside macros and blockages, %d grid points dropped),\
-    %d cells each with %d tie cells, two rows %.2f um wide, pitch %.1f um, %d cells in all" \
-    [llength $groups] $grid $added $dropped [llength $members] $ties [expr {double($width) / $dbu}] \
-    [expr {double($pitch) / $dbu}] $total]
+set narrow [llength [lsearch -all -index 2 $groups 4]]
+puts [format "spare cells: %d groups (%d on the grid, %d added beside macros and blockages, %d grid points dropped,\
+    %d four rows high), %d cells each with %d tie cells, pitch %.1f um, %d cells in all" \
+    [llength $groups] $grid $added $dropped $narrow [llength $members] $ties [expr {double($pitch) / $dbu}] $total]
+dict for {height layout} $layouts {
+    puts [format "spare cells: a group %d rows high is %.2f um wide" $height [expr {double([lindex $layout 0]) / $dbu}]]
+}
+if {$unreached} {
+    puts [format "spare cells: %d samples lie beyond %.1f um of any free place for a group (nearest %.1f um)" \
+        $unreached [expr {double($pitch) / $dbu}] [expr {double($farthest) / $dbu}]]
+}
