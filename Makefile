@@ -300,10 +300,12 @@ ci:
 # The routed database repaired against extracted parasitics at the sign-off corners' capacitance scale, then
 # filled, reported and streamed as the flow variant "eco", which sign-off reads. The hold margin is the tree
 # stage's: at 0.02 ns the stage let a path stand that its own clock buffers had cut to +0.055 ns (run T23).
+# The setup margin is the +0.10 ns that a spare cell's wire needs, and a little more: at 0.05 ns the stage left
+# the partition at +0.062 ns behind two single-drive gates with over 1 ns of slew (dev run of 9f0542b).
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_REACH=400
+	ECO_SETUP_MARGIN=0.12 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_REACH=400
 
 # Two rounds: the second sees the first one's new nets extracted, and only resizes
 ECO_ROUNDS = 1 2

@@ -328,6 +328,76 @@ carrier n, and chains 16 and 17 are the top's. A chain stays in one clock domain
 synchronizer's first stage. The scan ports exist in the RTL of both levels, with ``scan_out`` tied low until
 scan insertion.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later logic fix can be made in the metal layers alone. They are
+placed with the floorplan, before any data cell, and are fixed: no placement, tree or repair step moves, sizes
+or removes them, and fill and decap cells go around them.
+
+Mix
+~~~
+
+A group holds the cells that a small fix needs most, sized to drive a few hundred micrometres of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity changes
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - gating and merging terms
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an existing one
+   * - ``sg13g2_mux2_2``, ``sg13g2_xor2_1``
+     - 1 each
+     - selection, comparison
+   * - ``sg13g2_buf_4``
+     - 2
+     - a longer wire, a split fanout
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit or a retimed signal
+   * - ``sg13g2_tielo``
+     - 4
+     - the group's own input ties, at most eight inputs each
+
+Release 1.4's functional fix used 4 scan flip-flops, 34 gates and 5 buffers over about 525 x 190 um of the top,
+which is the reach of about four groups. Every input of a group is tied low by one of its own tie cells, and
+every output is left open. The flip-flop's data, scan data, scan enable, clock and reset pins are all tied low.
+It is therefore held in reset with a defined output, stays off the clock tree, draws no clock power and joins no
+scan chain. A fix that uses it moves its clock pin to the nearest leaf of its domain, which is a metal change,
+and either leaves it out of scan or moves its scan pins into a chain.
+
+The cells of a group form a block two rows high and 32.64 um wide. The technology set-up gives the spare
+kinds a role of their own, a subset of the data cells, and the cell-role check holds every spare instance to it.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix that takes a spare adds up to two nets, from the old driver to the spare and from the spare to the old
+load. We limit the wire that they add to what the setup headroom of +0.10 ns can carry.
+
+* The weakest driver of the mix, ``sg13g2_inv_2``, shows 2.17 kohm of output resistance at the slow corner
+  (slope of its rise delay between 46.8 and 129.6 fF in the kit's slow Liberty).
+* Metal3 wire has 0.146 fF/um (the fitted layer capacitance of the flow), so each micrometre of new wire adds
+  0.32 ps. The wire's own resistance adds less than 1 ps at these lengths.
+* Two nets of 150 um add 0.095 ns, within the headroom. The specification therefore puts every standard cell
+  within 150 um (Manhattan) of a spare of each kind.
+
+The groups stand on a staggered grid: rows of groups a pitch apart, groups two pitches apart along a row, and
+every other row shifted by one pitch, which puts any point within one pitch of a group's centre. A cell lies
+at most half a group (16.32 um) from that centre, and the flow checks the grid on samples 10 um apart along
+every row, which can miss by 5 um more. The pitch is therefore 150 less 21.32 um, rounded down to 125 um. A grid
+point on a macro or a blockage moves to the nearest free place, and where a macro's edge leaves cells beyond
+the reach of every group the flow adds a group there.
+
 Memories
 --------
 
@@ -609,12 +679,14 @@ showed against extraction, and the project's margin check reads the gaps again o
 * From global route on, the flow times on the estimate scaled by track usage. Each level's global-route margin
   is that estimate's optimism at its worst endpoint, measured on a rebuild of the release 1.0 layouts: 0.196 ns in
   the partition (R6) and 0.185 ns at the top (R7, with the 30% floor of the scaled estimate), so 0.20 ns at both.
-* The partition's global-route repair stops at about +0.05 ns on the paths from ``u_input.run`` through its
-  fanout tree into the correlators, short of the margin, so the repair stage still takes those paths the rest
-  of the way. Replicating the register in each lane would lift them, and is an RTL change.
+* The partition's worst paths ran from ``u_input.run`` through its fanout tree into the correlators until the
+  correlators took ``run`` from a flip-flop of their own (global route +0.207 ns against +0.140 ns in P23).
+  They now end at the correlators' held products, where a single-drive gate fans out to the eight taps.
 * The repair stage repairs the routed database against its own extraction at sign-off's capacitance scale with
-  a 0.05 ns setup and a 0.02 ns hold margin. Release 1.0 rested on it for 0.705 ns in the partition (P10, from
-  -0.665 to +0.040 ns); the estimate in the flow leaves it the share given in the runs table.
+  a 0.12 ns setup and a 0.05 ns hold margin. The setup margin is the +0.10 ns aim that leaves room for a spare
+  cell's wire. At 0.05 ns the stage left the partition at +0.062 ns (P24), with 1.1 ns of slew on a
+  ``sg13g2_nand2_1`` that drives 119 fF. Release 1.0 rested on the stage for 0.705 ns in the partition (P10,
+  from -0.665 to +0.040 ns).
 
 Port budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
