@@ -338,33 +338,38 @@ gives 457 tie cells in a partition and 138 at the top (P18, T18).
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry spare cells, so that a later logic fix can be made in the metal layers alone. Each level has
-16 groups, each of two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_a21oi_2``,
-one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_2``, one ``sg13g2_xor2_1``, one ``sg13g2_buf_4`` and one
-``sg13g2_sdfrbpq_1``. That is 192 cells, about 1% of a partition and 2% of the top's own cells
-(``SPARE_GROUPS``, ``SPARE_GATES`` and ``SPARE_FLOP`` in each level's ``config.mk``).
+The specification's section *Spare cells* sets the mix, the reach and the grid. ``hooks/spare_cells.tcl`` runs
+after the power grid (``POST_PDN_TCL``), so the groups are in place before global placement puts any data cell.
 
-``hooks/spare_cells.tcl`` runs first in the global placement hook. It cuts the core into twice as many square
-bins as there are groups and puts one group at the centre of the cells in each of the 16 busiest bins, so the
-spares lie among the logic that a fix would touch. The gates' inputs join the tie-low net, and the tie plan that
-follows gives them tie cells nearby. The gates are then set dont_touch, which keeps repair from resizing or
-removing them. This must come after the tie plan, because a dont_touch cell can't be connected.
+* Rows. Row segments at one height are taken as one row, less the placed macros and hard blockages. Soft
+  blockages, such as the top's spine and east strip, take spares like any other row.
+* Groups. A group is two rows high and 32.64 um wide, or four rows high and 16.80 um wide where no two-row group
+  comes nearer by more than a sample step, as in the top's 20 um east strip. The tie cells stand before the
+  inputs that they serve, eight at most each.
+* Grid and coverage. Every grid point moves to the nearest free place, and is dropped if that lies more than a
+  pitch away. Every row is then sampled each 10 um, and a group goes at the nearest free place to the worst
+  sample still beyond a pitch, until none is. A sample with no free place within a pitch is reported.
+* Fixing. Every spare cell is FIRM and dont_touch, and so are the tie nets. The tie plan and the scan stitch
+  pass over instances named ``spare_*``. Supply pins are joined before dont_touch is set, because a dont_touch
+  instance takes no new connection.
 
-The flip-flops are left free, because the tree builder stops on a dont_touch sink (ODB-0370). Each takes
-``clk``, its reset is tied high and its data input low, and the scan stitch puts it in a chain like any other
-flip-flop. A spare flip-flop therefore shifts with its chain, and a fix that uses it keeps scan intact. At the
-top every spare flip-flop is on ``clk``. A fix in the ``reg_clk`` domain moves the flip-flop's clock pin to the
-nearest ``reg_clk`` leaf, which is a metal change too.
+On the floorplans of the dev run of 9f0542b the hook put 33 groups (561 cells) in the partition and 84 groups
+(1,428 cells, 18 of them four rows high) at the top. The top's share is high because its cells are spread thin
+over the spine, the strip and the band, and the reach, not the cell count, sets the number of groups.
 
-``make cell-count`` gives each level's spare gates and flip-flops and how many gates lack dont_touch. On the
-partition of run P23 it read 176 gates, all dont_touch, and 16 flip-flops, with all 384 inputs on tie cells.
+Sign-off raises no finding on the spares. Their outputs carry no net, so the structure check sees no constant
+output, and equivalence and the RTL match pass with them in the netlist (partition trial, ``--only logic``). An
+``[[allow]]`` entry for them is therefore not written. Listed anyway, it fails the structure check as a name
+that matches no finding.
 
 A metal-only fix starts from the level's ``6_final.odb``. It runs ``global_route -start_incremental``, moves
 the pins of the chosen spares and of the old logic onto the new nets, destroys the wires of every touched net
 (``odb::dbWire_destroy``), ends with ``global_route -end_incremental`` and ``detailed_route``, and writes the
 result as ``6_1_fill.odb`` of a new flow variant, from which ``make do-6_report do-gds`` finishes it. The
 old metal fill must be removed first (see the functional ECO of release 1.4 below). Its sign-off configuration
-then needs a ``[frozen]`` table that keeps ``base_layers``, the same cells in the same places, fill included.
+then needs a ``[frozen]`` table that keeps ``base_layers``, the same cells in the same places, fill included. The
+chosen spares and their tie nets are dont_touch, so the fix clears that flag on them before it moves a pin
+(ODB-0373 otherwise), and sets it again after.
 
 Clock gates and the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
