@@ -18,7 +18,7 @@ technology: $(TECHNOLOGY)/technology.mk
 $(TECHNOLOGY)/technology.mk: flow/technology.py
 	$(PYTHON) flow/technology.py --out $(TECHNOLOGY)
 
-# The role check must reject this netlist for each of its three faults, and for nothing else
+# The role check must reject this netlist for each of its four faults, and for nothing else
 check-cells-bad: technology
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk \
 		--fill-cells "sg13g2_decap_4 sg13g2_fill_1 sg13g2_buf_1" tests/cases/flow/cell_roles_bad.v \
@@ -27,7 +27,8 @@ check-cells-bad: technology
 	grep -q "FILL_CELLS: sg13g2_buf_1 is in neither the decap nor the fill role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "bus_driver: sg13g2_ebufn_2 is in no role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "gate_by_logic: clock reaches sg13g2_and2_1" $(BUILD)/flow/check_cells_bad.log
-	test $$(grep -c "^FAIL" $(BUILD)/flow/check_cells_bad.log) -eq 3
+	grep -q "spare_0_3: sg13g2_nand2_1 is named as a spare but is not in the spare role" $(BUILD)/flow/check_cells_bad.log
+	test $$(grep -c "^FAIL" $(BUILD)/flow/check_cells_bad.log) -eq 4
 
 # SYNTHESIS
 synth-%: technology

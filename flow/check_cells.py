@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+SPARE_NAME = re.compile(r"spare_\d+_(tie)?\d+")
 
 
 def strip_comments(text):
@@ -178,10 +179,16 @@ def check_module(name, module, library, clocks, blocks, problems, counts):
     for cell, instance, pins in module["instances"]:
         if cell not in cells or cell not in listed:
             continue
+        spare = SPARE_NAME.fullmatch(instance.lstrip("\\"))
         if instance in on_clock:
             counts["clock"] += 1
             if cell not in roles["clock"]:
                 problems.append(f"{name}/{instance}: {cell} drives a clock but is not in the clock role")
+        elif spare:
+            counts["spare"] += 1
+            role = "tie" if spare.group(1) else "spare"
+            if cell not in roles[role]:
+                problems.append(f"{name}/{instance}: {cell} is named as a spare but is not in the {role} role")
         elif cell in physical:
             counts["physical"] += 1
         elif cells[cell]["clock_gate"]:

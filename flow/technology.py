@@ -51,6 +51,11 @@ ROLES = {
     "fill": [r"sg13g2_fill_\d+"],
     "decap": [r"sg13g2_decap_\d+"],
     "antenna": [r"sg13g2_antennanp"],
+    # The kinds in the spare groups, which a metal-only fix takes in place of data cells
+    "spare": [
+        r"sg13g2_inv_2", r"sg13g2_nand2_2", r"sg13g2_nor2_2", r"sg13g2_and2_2", r"sg13g2_or2_2", r"sg13g2_a21oi_2",
+        r"sg13g2_o21ai_1", r"sg13g2_mux2_2", r"sg13g2_xor2_1", r"sg13g2_buf_4", r"sg13g2_sdfrbpq_1",
+    ],
 }
 
 # Cells that the kit offers and this design never wants, whatever a role says.
@@ -208,6 +213,12 @@ def main():
         kind = cells[name]
         if not kind["clock_gate"] and len([p for p in kind["pins"].values() if p["direction"] == "input"]) != 1:
             sys.exit(f"technology: clock cell {name} is neither a buffer, an inverter nor a clock gate")
+    for pattern in ROLES["spare"]:
+        if not any(re.fullmatch(pattern, name) for name in roles["spare"]):
+            sys.exit(f"technology: spare cell {pattern} is not in the kit")
+    for name in roles["spare"]:
+        if name not in roles["data"]:
+            sys.exit(f"technology: spare cell {name} is not in the data role")
     logic = set(roles["data"]) | set(roles["clock"]) | set(roles["hold"]) | set(roles["tie"])
     dont_use = sorted(name for name in cells if name not in logic)
 
@@ -313,6 +324,7 @@ def main():
         f"export KIT_CLOCK_BUFFERS = {' '.join(n for n in roles['clock'] if n.startswith('sg13g2_buf'))}",
         f"export KIT_HOLD_CELLS = {' '.join(roles['hold'])}",
         f"export KIT_ANTENNA_CELL = {roles['antenna'][0]}",
+        f"export KIT_SPARE_CELLS = {' '.join(roles['spare'])}",
         "export KIT_TIEHI = sg13g2_tiehi L_HI",
         "export KIT_TIELO = sg13g2_tielo L_LO",
         f"export KIT_TRACKS = {(out / 'tracks.tcl').resolve()}",
