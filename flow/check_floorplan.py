@@ -179,7 +179,9 @@ def scan_loads(net):
     return found
 
 
-scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD")}
+# Spare flip-flops have their pins tied and join no chain
+scan_flops = {inst.getName() for inst in block.getInsts()
+              if inst.findITerm("SCD") and not inst.getName().startswith("spare_")}
 chained = set()
 for index, clock in enumerate(chain_clocks):
     port = offset + index

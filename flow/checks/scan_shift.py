@@ -60,20 +60,34 @@ if not plain_cells:
     sys.exit(1)
 
 # NETLISTS
+# The spare flip-flops have every pin tied and join no chain, so they are counted apart. They are told by
+# name, as the scan stitch tells them.
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[\w$]+)\s*\(.*?\);", re.M | re.S)
+SPARE = re.compile(r"\\?spare_")
+
+
+def kit_instances(text, functional=True):
+    return [match for match in INSTANCE.finditer(text) if functional != bool(SPARE.match(match.group(2)))]
+
+
 netlists = {"top": open(arguments.top_netlist).read(), "partition": open(arguments.partition_netlist).read()}
-scan_flops = {level: len(re.findall(r"\.SCD\s*\(", text)) for level, text in netlists.items()}
-for level, count in scan_flops.items():
-    print(f"FIGURE scan_flops_{level} {count}")
-    if count == 0:
+scan_flops = {}
+for level, text in netlists.items():
+    scan_flops[level] = sum(1 for match in kit_instances(text) if re.search(r"\.SCD\s*\(", match.group(0)))
+    spares = sum(1 for match in kit_instances(text, functional=False) if re.search(r"\.SCD\s*\(", match.group(0)))
+    print(f"FIGURE scan_flops_{level} {scan_flops[level]}")
+    print(f"FIGURE spare_scan_flops_{level} {spares}")
+    if scan_flops[level] == 0:
         print(f"FAIL  the {level} netlist has no scan flip-flop")
         sys.exit(1)
 
+# The case's edits take functional cells only, since a spare's pins are tied already
 if arguments.case:
     case = json.load(open(arguments.case))
     for edit in case["edits"]:
         text = netlists[edit["netlist"]]
         if "cell" in edit:
-            instances = list(re.finditer(r"^\s*%s\s+[^;]*?\);" % edit["cell"], text, re.M | re.S))
+            instances = [match for match in kit_instances(text) if match.group(1) == edit["cell"]]
             if len(instances) <= edit["index"]:
                 print(f"FAIL  the case's edit {edit} matches no cell")
                 sys.exit(1)
@@ -82,22 +96,29 @@ if arguments.case:
             for pin in edit["drop"]:
                 body = re.sub(r",?\s*\.%s\s*\([^()]*\)" % pin, "", body)
             netlists[edit["netlist"]] = text[:instance.start()] + body + text[instance.end():]
-            print(f"case: {edit['netlist']} cell {edit['cell']} number {edit['index']} made {edit['replacement']}")
+            print(f"case: {edit['netlist']} cell {edit['cell']} number {edit['index']} ({instance.group(2)}) "
+                  f"made {edit['replacement']}")
             continue
-        pins = list(re.finditer(r"\.%s\s*\(([^()]*)\)" % edit["pin"], text))
+        pins = [(match, pin) for match in kit_instances(text)
+                for pin in re.finditer(r"\.%s\s*\(([^()]*)\)" % edit["pin"], match.group(0))]
         if len(pins) <= edit["index"]:
             print(f"FAIL  the case's edit {edit} matches no pin")
             sys.exit(1)
-        pin = pins[edit["index"]]
-        text = text[:pin.start()] + f".{edit['pin']}({edit['net']})" + text[pin.end():]
+        instance, pin = pins[edit["index"]]
+        start = instance.start() + pin.start()
+        end = instance.start() + pin.end()
+        text = text[:start] + f".{edit['pin']}({edit['net']})" + text[end:]
         netlists[edit["netlist"]] = text
-        print(f"case: {edit['netlist']} pin {edit['pin']} number {edit['index']} tied to {edit['net']}")
+        print(f"case: {edit['netlist']} pin {edit['pin']} number {edit['index']} ({instance.group(2)}) "
+              f"tied to {edit['net']}")
 for level, text in netlists.items():
     open(work(f"{level}.v"), "w").write(text)
 
 # STORAGE OUTSIDE THE CHAINS
-# A flip-flop without a scan input, as an ECO might add, changes no chain's length, so it is counted here
-plain = {level: len(re.findall(r"^\s*(%s)\s" % "|".join(plain_cells), text, re.M)) for level, text in netlists.items()}
+# A flip-flop without a scan input, as an ECO might add, changes no chain's length, so it is counted here.
+# Spares count too, although the spare mix holds only scan flip-flops.
+plain = {level: sum(1 for match in INSTANCE.finditer(text) if match.group(1) in plain_cells)
+         for level, text in netlists.items()}
 for level, count in plain.items():
     print(f"FIGURE plain_flops_{level} {count}")
 print(("FAIL  " if any(plain.values()) else "pass  ") + f"{sum(plain.values())} flip-flops and latches without a scan "
