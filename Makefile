@@ -10,7 +10,7 @@ orfs = cd $(BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: technology check-cells-bad floorplan-check floorplan-check-equalizer floorplan-check-bad floorplan-check-final floorplan-check-final-bad early-carrier_equalizer early-equalizer \
-	ci-flow ci-flow-bad
+	ci-flow ci-flow-bad ci-spare-distance ci-spare-distance-bad
 
 # TECHNOLOGY
 technology: $(TECHNOLOGY)/technology.mk
@@ -131,6 +131,13 @@ ci-flow-bad:
 	grep -q "^FAIL  .* clear of" $(call ci_log,ci_bad)
 	grep -q "^FAIL  .* oriented R0 (R180)" $(call ci_log,ci_bad)
 	grep -q "^FAIL  every supply pin on a supply net" $(call ci_log,ci_bad)
+
+# The spare distance check and its bad case on the partition's placement, which place-carrier_equalizer has
+# written before
+ci-spare-distance ci-spare-distance-bad: SPARE_DISTANCE_LEVELS = carrier_equalizer
+ci-spare-distance ci-spare-distance-bad: SPARE_DISTANCE_ODB_carrier_equalizer = $(call results,carrier_equalizer)/3_place.odb
+ci-spare-distance: check-spare-distance
+ci-spare-distance-bad: check-spare-distance-bad
 
 # FUNCTION
 # The bench, coverage and mutants at both levels, the model's own checks and the four-state simulation

@@ -20,6 +20,8 @@ steps=(
   ci-flow
   ci-flow-bad
   place-carrier_equalizer
+  ci-spare-distance
+  ci-spare-distance-bad
   floorplan-check
   floorplan-check-bad
   early-carrier_equalizer

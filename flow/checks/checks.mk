@@ -4,7 +4,8 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = openroad -python -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock check-clock-bad check-clock-layers check-clock-layers-bad check-outline check-outline-bad \
-	check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad check-scan check-scan-bad check-scan-plain-bad flat-parasitics cell-count cell-count-bad cell-roles checks-bad
+	check-spare-distance check-spare-distance-bad check-rc check-rc-bad check-rc-congestion-bad check-margins check-margins-bad \
+	check-scan check-scan-bad check-scan-plain-bad flat-parasitics cell-count cell-count-bad cell-count-spares-bad cell-roles checks-bad
 
 # KIT AND DATABASES
 # Kit files as the technology set-up found them, and each level's latest database: placed, after the tree or final
@@ -124,6 +125,30 @@ check-clock-layers-bad:
 	grep "^FAIL\|^case" $(CLOCK_LAYERS_OUT)/bad.log
 	grep -q "^FAIL  carrier_equalizer: clock wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
 	grep -q "^FAIL  carrier_equalizer: every leaf driver within 150 um of its sinks' centre (1 beyond)" $(CLOCK_LAYERS_OUT)/bad.log
+
+# SPARE DISTANCE
+# Every placed standard cell of each level's final database within SPARE_REACH of a free spare of each kind
+# of the spare role. SPARE_DISTANCE_LEVELS and SPARE_DISTANCE_ODB_<level> choose other databases, as CI does
+# with its placement, and nothing is written beside them.
+SPARE_DISTANCE_OUT ?= $(PROJECT)/build/checks/spare_distance
+SPARE_DISTANCE_LEVELS ?= carrier_equalizer equalizer
+spare_distance = $(CHECK_PYTHON) flow/checks/spare_distance.py --odb $(or $(SPARE_DISTANCE_ODB_$(1)),$(call final_odb,$(1))) \
+	--level $(1) --cells $(TECHNOLOGY)/cells.json --reach $(call config_value,$(1),SPARE_REACH) $(2)
+
+check-spare-distance:
+	mkdir -p $(SPARE_DISTANCE_OUT)
+	status=0; $(foreach level,$(SPARE_DISTANCE_LEVELS),\
+		$(call spare_distance,$(level)) > $(SPARE_DISTANCE_OUT)/$(level).log 2>&1 || status=1; \
+		grep -v "^\[\|^$$" $(SPARE_DISTANCE_OUT)/$(level).log;) exit $$status
+
+# The two spare groups nearest the middle of the partition's logic removed
+check-spare-distance-bad:
+	mkdir -p $(SPARE_DISTANCE_OUT)
+	$(call spare_distance,carrier_equalizer,--case tests/cases/checks/spare_distance_bad.py) \
+		> $(SPARE_DISTANCE_OUT)/bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^case\|^spare distance" $(SPARE_DISTANCE_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: every placed cell within 150 um of a free spare of each of 11 kinds ([1-9][0-9]* of" \
+		$(SPARE_DISTANCE_OUT)/bad.log
 
 # OUTLINE, CHANNELS AND PINS
 check-outline:
@@ -247,14 +272,16 @@ check-scan-plain-bad: flat-parasitics
 	grep -q "^FAIL  1 flip-flops and latches without a scan input (top 1, partition 0)" $(CHECKS)/scan_plain_bad.log
 
 # PLACED CELLS
-# Standard cells of both final databases beside the synthesized ones, with decap, fill and antenna cells apart
+# Standard cells of both final databases beside the synthesized ones, with decap, fill and antenna cells apart,
+# and every spare cell FIRM and dont_touch
 cell_count = $(CHECK_PYTHON) flow/checks/cell_count.py --roles $(TECHNOLOGY)/cells.json \
 	--partition-odb $(1) --partition-netlist $(call results,carrier_equalizer)/1_2_yosys.v \
-	--top-odb $(call final_odb,equalizer) --top-netlist $(top_synthesis)
+	--top-odb $(or $(CELL_COUNT_TOP_ODB),$(call final_odb,equalizer)) --top-netlist $(top_synthesis) $(2)
 
 cell-count: technology
 	mkdir -p $(CHECKS)
-	$(call cell_count,$(call eco_results,carrier_equalizer)/6_final.odb) > $(CHECKS)/cell_count.log 2>&1; status=$$?; \
+	$(call cell_count,$(or $(CELL_COUNT_PARTITION_ODB),$(call eco_results,carrier_equalizer)/6_final.odb)) \
+		> $(CHECKS)/cell_count.log 2>&1; status=$$?; \
 		grep -v "^\[\|^$$" $(CHECKS)/cell_count.log; exit $$status
 
 # A partition database that does not exist
@@ -262,6 +289,15 @@ cell-count-bad: technology
 	mkdir -p $(CHECKS)
 	$(call cell_count,$(CHECKS)/missing.odb) > $(CHECKS)/cell_count_bad.log 2>&1; test $$? -ne 0
 	grep -q "Failed to open" $(CHECKS)/cell_count_bad.log
+
+# A spare gate without dont_touch, a spare flip-flop only PLACED and a spare tie net without dont_touch
+cell-count-spares-bad: technology
+	mkdir -p $(CHECKS)
+	$(call cell_count,$(or $(CELL_COUNT_PARTITION_ODB),$(call eco_results,carrier_equalizer)/6_final.odb),\
+		--case tests/cases/checks/cell_count_spares_bad.py) > $(CHECKS)/cell_count_spares_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL\|^note\|^case" $(CHECKS)/cell_count_spares_bad.log
+	grep -q "^FAIL  partition: every one of .* spare cells FIRM and dont_touch, and their tie nets dont_touch (3 not)" \
+		$(CHECKS)/cell_count_spares_bad.log
 
 # CELL ROLES
 # What each stage adds, removes and resizes, by role, and the final tie nets, as a table. Another build folder
@@ -282,10 +318,12 @@ cell-roles:
 	@echo "cell roles: $(CELL_ROLES_OUT)"
 
 # ALL
-checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-clock-layers check-rc check-margins check-scan
+checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-clock-layers check-spare-distance \
+	check-rc check-margins check-scan
 
 # Each check's bad input, which it must reject
-checks-bad: cell-count-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad check-clock-layers-bad check-rc-bad \
+checks-bad: cell-count-bad cell-count-spares-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad \
+	check-clock-layers-bad check-spare-distance-bad check-rc-bad \
 	check-rc-congestion-bad check-margins-bad check-scan-bad check-scan-plain-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad
 
 # RC ERROR BY CAUSE
