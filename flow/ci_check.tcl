@@ -29,7 +29,33 @@ verdict [expr {$warnings == 0}] "[file tail $sdc] read with no warning ($warning
 utl::teeStringBegin
 check_setup -verbose
 set text [string trim [utl::teeStringEnd]]
+
+# The spare flip-flops' clock pins are tied low on purpose (hooks/spare_cells.tcl), so they are taken out of
+# the unclocked pins, and nothing else is
+set spare_pins 0
+set kept {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+(spare_\d+_\d+)/CLK$} $line -> name]} {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        if {$net ne "NULL" && [regexp {^spare_\d+_tie\d+_net$} [$net getName]]} {
+            incr spare_pins
+            continue
+        }
+    }
+    lappend kept $line
+}
+set filtered {}
+foreach line $kept {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        set count [expr {$count - $spare_pins}]
+        if {$count == 0} continue
+        set line "Warning: There are $count unclocked register/latch pins besides the spares."
+    }
+    lappend filtered $line
+}
+set text [string trim [join $filtered "\n"]]
 set lines [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
+if {$spare_pins} { puts "note  $spare_pins spare flip-flop clock pins tied low, left out of check_setup" }
 verdict [expr {$lines == 0}] "check_setup clean under [file tail $sdc] ($lines lines)"
 
 if {$::env(CI_LAYOUT)} {

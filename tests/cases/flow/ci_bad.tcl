@@ -16,9 +16,9 @@ $lane1 setLocation [expr {$x + 100003}] $y
 $lane1 setPlacementStatus FIRM
 
 # SUPPLY PIN
-# One flip-flop loses its ground
+# One functional flip-flop loses its ground. A spare is dont_touch and refuses the edit.
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
         [$inst findITerm VSS] disconnect
         break
     }
