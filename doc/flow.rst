@@ -126,14 +126,24 @@ cell outside the data, clock, hold and tie roles goes into ``DONT_USE_CELLS`` (2
      - ``sg13g2_antennanp``
      - antenna repair, and at the top a diode beside every partition input and every gate that a partition
        drives
+   * - spare
+     - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``,
+       ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``,
+       ``sg13g2_sdfrbpq_1``
+     - the cell check and the spare distance check, as the kinds that the spare groups hold
+       (``KIT_SPARE_CELLS``)
 
 Some cells are excluded whatever the patterns say: ``sg13g2_sighold``, ``sg13g2_dfrbp_2``, the tri-state
 buffers and inverters, the latches and ``sg13g2_sdfbbp_1``. The script also checks that every role matches a
 cell, that fill and decap cells are core cells and no cell is both, and that the clock role holds only buffers,
-inverters and clock gates.
+inverters and clock gates. The spare role names each kind exactly, and the script stops when one is missing
+from the kit or from the data role, because a spare is used in place of a data cell.
 
 ``flow/check_cells.py`` holds every synthesized and placed netlist to the roles and fails when a clock reaches
-a data gate. ``make check-cells-bad`` shows it failing on ``tests/cases/flow/cell_roles_bad.v``.
+a data gate. An instance named as a spare (``spare_<g>_<i>``) must be of the spare role, and one named as a
+spare's tie cell (``spare_<g>_tie<k>``) of the tie role. The check counts both apart from the logic.
+``make check-cells-bad`` shows it failing on ``tests/cases/flow/cell_roles_bad.v``, which holds one fault of
+each kind, a ``sg13g2_nand2_1`` named as a spare among them.
 
 Layer RC
 ~~~~~~~~
@@ -356,8 +366,24 @@ flip-flop. A spare flip-flop therefore shifts with its chain, and a fix that use
 top every spare flip-flop is on ``clk``. A fix in the ``reg_clk`` domain moves the flip-flop's clock pin to the
 nearest ``reg_clk`` leaf, which is a metal change too.
 
-``make cell-count`` gives each level's spare gates and flip-flops and how many gates lack dont_touch. On the
-partition of run P23 it read 176 gates, all dont_touch, and 16 flip-flops, with all 384 inputs on tie cells.
+The checks find the spares by name, ``spare_<g>_<i>`` for a spare and ``spare_<g>_tie<k>`` for its tie cell,
+with ``spare_<g>_tie<k>_net`` as the tie net.
+
+* ``make cell-count`` counts each level's spare gates, flip-flops and tie cells, and gives the placed cells with
+  and without them. It fails when a spare or its tie cell is not FIRM or not dont_touch, or a tie net is not
+  dont_touch. ``make cell-count-spares-bad`` shows it failing on a partition with one of each fault.
+* The scan shift check and the floorplan check leave the spare flip-flops out of the scan flip-flops that the
+  chains must hold. A flip-flop without a scan input still fails the scan check, a spare as well, and
+  ``make check-scan-plain-bad`` shows this on a functional flip-flop of the top.
+* The CI check takes the spare flip-flops' clock pins out of the unclocked pins that ``check_setup`` reports,
+  and only while each is tied to its group's tie net. Any other unclocked pin still fails it.
+* ``make check-spare-distance`` holds every placed standard cell, other than the spares, their tie cells and
+  the fill, decap, tap and antenna cells, to ``SPARE_REACH`` (150 um) from the nearest free spare of each kind
+  in the spare role. The distance is Manhattan, between the cells' centres. A spare is free while its outputs
+  are open, so a spare that a fix has used no longer counts. The check reads both final databases, and CI
+  runs it on the partition's placement. On the partition placed from commit 3bb16a0 the worst cell lay
+  133.2 um from its nearest ``sg13g2_xor2_1``. ``make check-spare-distance-bad`` removes the two groups nearest
+  the middle of the partition's logic, and 852 of its 18,292 cells then lie beyond the reach, up to 244.8 um.
 
 A metal-only fix starts from the level's ``6_final.odb``. It runs ``global_route -start_incremental``, moves
 the pins of the chosen spares and of the old logic onto the new nets, destroys the wires of every touched net
@@ -514,11 +540,14 @@ Checks
      - the correlation of global-route estimates with extraction
    * - ``check-margins``
      - each stage's slack less its margin against sign-off's setup slack
+   * - ``check-spare-distance``
+     - every placed cell within ``SPARE_REACH`` of a free spare of each kind, on both final databases
    * - ``check-scan``
-     - a shift through every chain of the final netlists in Icarus, and no flip-flop or latch without a scan
-       input
+     - a shift through every chain of the final netlists in Icarus, with the spare flip-flops outside the
+       chains, and no flip-flop or latch without a scan input
    * - ``cell-count``
-     - the placed cells of both final databases beside the synthesized ones
+     - the placed cells of both final databases beside the synthesized ones, with and without the spares, and
+       every spare cell FIRM and dont_touch
 
 Each check has a bad twin (``-bad``) that must fail on its case in ``tests/cases``.
 

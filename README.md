@@ -121,7 +121,7 @@ scripts, with NumPy for the layer RC fit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up and the cell check's bad input, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the partition through global placement with the CI and floorplan checks and their bad inputs, and the early sign-off of both levels |
+| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up and the cell check's bad input, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the partition through global placement with the CI, floorplan and spare distance checks and their bad inputs, and the early sign-off of both levels |
 | `make technology` | the technology set-up, generated from the installed kit (`doc/flow.rst`) |
 | `make function-LEVEL` | sign-off's lock, design, bench, coverage and mutant checks on a level |
 | `make model-test`, `make four-state` | the model's unit tests, and the four-state simulation of the top in Icarus |
@@ -133,7 +133,7 @@ scripts, with NumPy for the layer RC fit.
 | `make signoff-LEVEL` | `signoff run` on a level's final database |
 | `make views` | the hand-off views of both levels in `build/views/`, read back by the views check |
 | `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, the project's own checks and their bad inputs, the RC error by cause and the power tables, with the kit's checksums before and after (1 h 04 min at 8 threads for release 1.3) |
-| `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, RC correlation, stage margins, scan shift |
+| `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, spare distance, RC correlation, stage margins, scan shift |
 | `make checks-bad` | each own check on its bad input, which it must reject |
 | `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl`, with the track-usage model, to OpenRCX on the current routed databases |
 | `make rc-breakdown-LEVEL` | splits the per-net capacitance error that the RC check leaves by cause (an analysis, not a check) |
