@@ -10,7 +10,7 @@ orfs = cd $(BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: technology check-cells-bad floorplan-check floorplan-check-equalizer floorplan-check-bad floorplan-check-final floorplan-check-final-bad early-carrier_equalizer early-equalizer \
-	ci-flow ci-flow-bad
+	ci-flow ci-flow-bad ci-spare-distance ci-spare-distance-bad
 
 # TECHNOLOGY
 technology: $(TECHNOLOGY)/technology.mk
@@ -18,7 +18,7 @@ technology: $(TECHNOLOGY)/technology.mk
 $(TECHNOLOGY)/technology.mk: flow/technology.py
 	$(PYTHON) flow/technology.py --out $(TECHNOLOGY)
 
-# The role check must reject this netlist for each of its three faults, and for nothing else
+# The role check must reject this netlist for each of its four faults, and for nothing else
 check-cells-bad: technology
 	$(PYTHON) flow/check_cells.py --roles $(TECHNOLOGY)/cells.json --clock clk \
 		--fill-cells "sg13g2_decap_4 sg13g2_fill_1 sg13g2_buf_1" tests/cases/flow/cell_roles_bad.v \
@@ -27,7 +27,8 @@ check-cells-bad: technology
 	grep -q "FILL_CELLS: sg13g2_buf_1 is in neither the decap nor the fill role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "bus_driver: sg13g2_ebufn_2 is in no role" $(BUILD)/flow/check_cells_bad.log
 	grep -q "gate_by_logic: clock reaches sg13g2_and2_1" $(BUILD)/flow/check_cells_bad.log
-	test $$(grep -c "^FAIL" $(BUILD)/flow/check_cells_bad.log) -eq 3
+	grep -q "spare_0_3: sg13g2_nand2_1 is named as a spare but is not in the spare role" $(BUILD)/flow/check_cells_bad.log
+	test $$(grep -c "^FAIL" $(BUILD)/flow/check_cells_bad.log) -eq 4
 
 # SYNTHESIS
 synth-%: technology
@@ -130,6 +131,13 @@ ci-flow-bad:
 	grep -q "^FAIL  .* clear of" $(call ci_log,ci_bad)
 	grep -q "^FAIL  .* oriented R0 (R180)" $(call ci_log,ci_bad)
 	grep -q "^FAIL  every supply pin on a supply net" $(call ci_log,ci_bad)
+
+# The spare distance check and its bad case on the partition's placement, which place-carrier_equalizer has
+# written before
+ci-spare-distance ci-spare-distance-bad: SPARE_DISTANCE_LEVELS = carrier_equalizer
+ci-spare-distance ci-spare-distance-bad: SPARE_DISTANCE_ODB_carrier_equalizer = $(call results,carrier_equalizer)/3_place.odb
+ci-spare-distance: check-spare-distance
+ci-spare-distance-bad: check-spare-distance-bad
 
 # FUNCTION
 # The bench, coverage and mutants at both levels, the model's own checks and the four-state simulation
