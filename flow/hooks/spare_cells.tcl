@@ -96,6 +96,8 @@ foreach y0 [lsort -integer [dict keys $levels]] {
 }
 set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# Every row segment starts on one site grid, and a macro's edge need not lie on it
+set site_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
 set obstacles {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
@@ -155,7 +157,8 @@ for {set i [expr {[llength $rows] - 2}]} {$i >= 0} {incr i -1} {
 # For a group of the given height: its first row, its left edge on the site grid, and its centre's Manhattan
 # distance from the target
 proc ::spare_nearest {tx ty height} {
-    upvar 1 rows rows free free layouts layouts site_width site_width row_height row_height abutting abutting
+    upvar 1 rows rows free free layouts layouts site_width site_width site_origin site_origin row_height row_height \
+        abutting abutting
     set width [lindex [dict get $layouts $height] 0]
     set half [expr {$width / 2}]
     set best {}
@@ -171,11 +174,11 @@ proc ::spare_nearest {tx ty height} {
         }
         foreach span $spans {
             lassign $span a b
-            if {$b - $a < $width} continue
-            set left [expr {min(max($tx - $half, $a), $b - $width)}]
-            set left [expr {$a + (($left - $a + $site_width - 1) / $site_width) * $site_width}]
-            if {$left + $width > $b} { set left [expr {$a + (($b - $width - $a) / $site_width) * $site_width}] }
-            if {$left < $a} continue
+            set first [expr {$site_origin + (($a - $site_origin + $site_width - 1) / $site_width) * $site_width}]
+            set last [expr {$site_origin + (($b - $width - $site_origin) / $site_width) * $site_width}]
+            if {$last < $first} continue
+            set left [expr {$site_origin + round(double($tx - $half - $site_origin) / $site_width) * $site_width}]
+            set left [expr {min(max($left, $first), $last)}]
             set distance [expr {abs($left + $half - $tx) + $dy}]
             if {$best_distance < 0 || $distance < $best_distance} {
                 set best_distance $distance
@@ -189,8 +192,8 @@ proc ::spare_nearest {tx ty height} {
 # A group is two rows high unless only a narrower one, four rows high, comes nearer by more than a sample step,
 # as in the top's east strip
 proc ::spare_place {tx ty} {
-    upvar 1 rows rows free free layouts layouts site_width site_width row_height row_height abutting abutting \
-        step step
+    upvar 1 rows rows free free layouts layouts site_width site_width site_origin site_origin row_height row_height \
+        abutting abutting step step
     set wide [::spare_nearest $tx $ty 2]
     set narrow [::spare_nearest $tx $ty 4]
     if {$wide eq ""} { return $narrow }
