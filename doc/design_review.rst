@@ -319,6 +319,87 @@ holds, with the bench of ``tb/``.
        flag set, then STATUS read
      - bench passes
 
+Release 1.5 changes
+-------------------
+
+The spare plan, the register file's gates and registered read path, the clock gate enables without
+``!rst_n`` and the correlators' own ``run`` flip-flop were reviewed before the release run against the
+requirements and the changed specification alone, by working concrete cases through them and running the
+hook, the bench and small simulations on copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-28
+     - The spare hook on the top's floorplan never ends. Row segments at one height (the spine and the
+       17.76 um east strip) were paired with each other, so no group stood in the spine, and a 32.64 um group
+       cannot stand in the strip. The coverage loop added groups far from a sample that it could never reach,
+       until its stop at 1,000 groups.
+     - high
+     - Segments at one height form one row, a four-row group 16.80 um wide stands where no two-row group comes
+       nearer, and a sample with no free place within a pitch is reported, not chased.
+     - the top's floorplan in the release run; ``make check-spare-distance`` on both final databases
+     - hook ends in 4.5 s with 84 groups on the top floorplan of the dev run of 9f0542b; release run below
+   * - DR-29
+     - The spare flip-flops' clock pins are tied low, so the CI check's ``check_setup`` reports 33 unclocked
+       register pins and CI fails.
+     - high
+     - The CI check takes out a spare flip-flop's clock pin only while it sits on its group's tie net. Any
+       other unclocked pin still fails.
+     - CI step ``ci-flow``, and a probe that moved a functional flip-flop onto a spare tie net
+     - CI passes, the probe fails
+   * - DR-30
+     - The reach rested on ``sg13g2_inv_2`` as the weakest driver and on two 150 um nets within 0.10 ns. The
+       mix holds weaker cells (``sg13g2_o21ai_1`` 10.6 kohm, ``sg13g2_xor2_1`` 9.1 kohm), and with sign-off's
+       capacitance scale and derate even two nets from ``sg13g2_inv_2`` add 0.112 ns. An old driver such as a
+       data ``sg13g2_nand2_1`` adds 0.17 ns over 150 um of new wire.
+     - medium
+     - The specification budgets at sign-off's scale and derate. Long nets from a spare are driven by the strong
+       kinds (two nets, one from ``sg13g2_buf_4``, add 0.087 ns), a weak kind drives a spare buffer of its own
+       group, and the input is taken from the old net nearest the spare. A weak old driver on a critical path
+       reaches about 85 um.
+     - none. A rule for how a fix uses the mix, checked only when a fix is made
+     - not run
+   * - DR-31
+     - The register file's snapshot lost its reset when it moved behind the read gate. After ``rst_n``, MSE_HIGH
+       of a carrier read with no MSE_LOW before it returns the upper half of a sum that the reset cleared.
+     - medium
+     - A flag on the free clock, cleared by ``rst_n`` and set when a low half loads the snapshot, makes every
+       high half read 0 until then. The interface says so.
+     - bench run ``reset``: after the second reset, MSE_HIGH of every carrier and COEF_RE_HIGH of one word are
+       the first wide reads
+     - bench passes. The RTL before the fix fails five reads (0x06ff for 0x0000 at MSE_HIGH 0)
+   * - DR-32
+     - The specification told a fix to move only the spare flip-flop's clock pin. With its reset tied low it
+       would stay at 0.
+     - low
+     - The specification names every pin that a fix moves: reset, data, clock and scan.
+     - none, a rule for the fix
+     - not run
+   * - DR-33
+     - The mix was argued from release 1.4's fix, but four groups can't hold it. Its 34 gates have 82 inputs
+       and need about 48 two-input merges, where a group offers 11.
+     - low
+     - The specification gives the number of groups that the fix needs, six to eight, against about eleven
+       within the reach of its area.
+     - none, arithmetic in the specification
+     - not run
+   * - DR-34
+     - The specification kept the spine and the east strip free for repeaters and pin buffers, while the hook
+       places spares there.
+     - low
+     - The specification says that spares stand there too, because those cells need spares within reach, and
+       that the strip's groups take about an eighth of its sites.
+     - the top's placement in the release run, which must place every repeater and pin buffer
+     - release run below
+
 State at the release run
 ------------------------
 

@@ -228,7 +228,8 @@ Wide values
 The master coefficients and the MSE sums are wider than the port. Reading a low half (COEF_RE_LOW or MSE_LOW)
 copies the whole value into one snapshot register, and the other halves of that word read from the snapshot,
 so a value read low half first is never torn. The block has one snapshot register for all wide values, so a
-low-half read of another word replaces it.
+low-half read of another word replaces it. ``rst_n`` clears the snapshot, and every high half reads 0 until a
+low half is read.
 
 Writes of COEF_RE_LOW, COEF_RE_HIGH and COEF_IM_LOW are staged, and a write of COEF_IM_HIGH writes the staged
 halves and its own into the word at its address in one memory cycle. Software writes the four halves in address

@@ -264,7 +264,8 @@ acknowledge rises at the same edge as before the decode was registered, so no la
 * The control registers and the write staging keep their reset values and stay on the free clock. A gate
   closed in reset would leave them unset in a simulation that holds ``rst_n`` low from time zero, where the
   asynchronous reset sees no edge.
-* The snapshot has no reset value. Each high half is read only after its low half has loaded it.
+* The snapshot has no reset value. A flag on the free clock, cleared by ``rst_n`` and set when a low half loads
+  the snapshot, makes every high half read 0 until then, as the interface specifies.
 
 Latency and throughput
 ----------------------
@@ -368,12 +369,15 @@ A group holds the cells that a small fix needs most, sized to drive a few hundre
      - 4
      - the group's own input ties, at most eight inputs each
 
-Release 1.4's functional fix used 4 scan flip-flops, 34 gates and 5 buffers over about 525 x 190 um of the top,
-which is the reach of about four groups. Every input of a group is tied low by one of its own tie cells, and
-every output is left open. The flip-flop's data, scan data, scan enable, clock and reset pins are all tied low.
-It is therefore held in reset with a defined output, stays off the clock tree, draws no clock power and joins no
-scan chain. A fix that uses it moves its clock pin to the nearest leaf of its domain, which is a metal change,
-and either leaves it out of scan or moves its scan pins into a chain.
+Release 1.4's functional fix used 4 scan flip-flops, 34 gates with 82 inputs and 5 buffers, spread over about
+525 x 190 um of the top. Mapped onto the mix it needs about 48 two-input merges, where a group offers 11, so it
+would take six to eight groups. About eleven groups lie within the reach of that area.
+
+Every input of a group is tied low by one of its own tie cells, and every output is left open. The flip-flop's
+data, scan data, scan enable, clock and reset pins are all tied low. It is therefore held in reset with a
+defined output, stays off the clock tree, draws no clock power and joins no scan chain. A fix that uses it moves
+its reset pin to its domain's reset net, its data pin to the new logic, its clock pin to the nearest leaf of its
+domain, and its scan pins into a chain or leaves them tied, all of which are metal changes.
 
 The cells of a group form a block two rows high and 32.64 um wide. The technology set-up gives the spare
 kinds a role of their own, a subset of the data cells, and the cell-role check holds every spare instance to it.
@@ -382,14 +386,25 @@ Reach and grid
 ~~~~~~~~~~~~~~
 
 A fix that takes a spare adds up to two nets, from the old driver to the spare and from the spare to the old
-load. We limit the wire that they add to what the setup headroom of +0.10 ns can carry.
+load. We budget their wire against the setup headroom of +0.10 ns at sign-off's slow corner, with its
+capacitance scale of 1.12 and its 5% derate (1.176 together). Output resistances are the slopes of each cell's
+worst delay arc between 46.8 and 129.6 fF in the kit's slow Liberty, and Metal3 wire has 0.146 fF/um (the
+fitted layer capacitance of the flow).
 
-* The weakest driver of the mix, ``sg13g2_inv_2``, shows 2.17 kohm of output resistance at the slow corner
-  (slope of its rise delay between 46.8 and 129.6 fF in the kit's slow Liberty).
-* Metal3 wire has 0.146 fF/um (the fitted layer capacitance of the flow), so each micrometre of new wire adds
-  0.32 ps. The wire's own resistance adds less than 1 ps at these lengths.
-* Two nets of 150 um add 0.095 ns, within the headroom. The specification therefore puts every standard cell
-  within 150 um (Manhattan) of a spare of each kind.
+* A long net from a spare is driven by one of the strong kinds, ``sg13g2_buf_4`` (1.20 kohm) or
+  ``sg13g2_inv_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2`` and ``sg13g2_mux2_2`` (2.17 to 2.19 kohm). Over 150 um
+  they add 0.031 ns and 0.056 ns, so two such nets, one from a buffer, add 0.087 ns. The wire's own resistance
+  adds less than 1 ps at these lengths.
+* The weaker kinds drive only short nets: ``sg13g2_nand2_2`` 3.5 kohm, ``sg13g2_nor2_2`` and ``sg13g2_a21oi_2``
+  4.5, the flip-flop 4.3, ``sg13g2_xor2_1`` 9.1 and ``sg13g2_o21ai_1`` 10.6 kohm, which would add 0.27 ns over
+  150 um. A fix that needs one of them on a long load net puts a spare ``sg13g2_buf_4`` or ``sg13g2_inv_2`` of
+  the same group in front of that net.
+* The net into a spare is driven by the old logic, which may be weaker (a data ``sg13g2_nand2_1`` shows
+  6.8 kohm, 0.12 ns per 100 um). A fix takes the spare's input from the point of the old net nearest the spare
+  where it can. Where the old driver itself must reach the spare on a critical path, the headroom covers about
+  85 um from such a driver.
+
+The specification therefore puts every standard cell within 150 um (Manhattan) of a spare of each kind.
 
 The groups stand on a staggered grid: rows of groups a pitch apart, groups two pitches apart along a row, and
 every other row shifted by one pitch, which puts any point within one pitch of a group's centre. A cell lies
@@ -397,6 +412,11 @@ at most half a group (16.32 um) from that centre, and the flow checks the grid o
 every row, which can miss by 5 um more. The pitch is therefore 150 less 21.32 um, rounded down to 125 um. A grid
 point on a macro or a blockage moves to the nearest free place, and where a macro's edge leaves cells beyond
 the reach of every group the flow adds a group there.
+
+Groups stand in the top's spine and east strip too, although soft blockages keep data cells out of them at
+global placement, because the repeaters and pin buffers there need spares within reach as well. The strip's
+rows are 17.76 um wide, so its groups are four rows high and 16.80 um wide, and they take about an eighth of its
+sites.
 
 Memories
 --------

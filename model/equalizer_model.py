@@ -215,7 +215,8 @@ class EqualizerModel:
         self.overrun = 0
         self.running = [False] * CARRIERS
         self.master = [[None] * MASTER_WORDS for _ in range(CARRIERS)]
-        self.snapshot = None
+        # Every high half reads 0 until a low half loads the snapshot
+        self.snapshot = ("reset", None, None)
         self.staged = [0, 0, 0]
         self.coef_history = [[[] for _ in range(TAPS)] for _ in range(CARRIERS)]
         self.mse_history = [[] for _ in range(CARRIERS)]
@@ -379,6 +380,8 @@ class EqualizerModel:
                 return self.mse[n] & 0xFFFF
             if field == MSE_HIGH:
                 kind, word, value = self.snapshot
+                if kind == "reset":
+                    return 0
                 if kind != "mse" or word != n:
                     raise ValueError("MSE_HIGH read without its low half")
                 return (value >> 16) & 0xFFFF
@@ -392,6 +395,8 @@ class EqualizerModel:
                     raise ValueError("master word %d of carrier %d holds no specified value" % (t, n))
                 self.snapshot = ("coef", word, value)
             kind, snapped, value = self.snapshot
+            if kind == "reset":
+                return 0
             if kind != "coef" or snapped != word:
                 raise ValueError("coefficient half read without its low half")
             part = value[half // 2]

@@ -636,6 +636,11 @@ def reset():
     last = run_all(streams, after, 3 * BLOCK + 10)
     case.end(last + 40)
     case.hold()
+
+    # The first wide reads after the reset are high halves, which read 0 until a low half loads the snapshot
+    for n in range(CARRIERS):
+        case.read(eq.mse_address(n) + 1)
+    case.read(eq.coef_address(1, 3) + 1)
     case.read(eq.main_tap_address(1))
     case.read(eq.control_address(0))
     case.read_all_coefs()

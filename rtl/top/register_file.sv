@@ -75,6 +75,8 @@ module register_file
   logic [CARRIERS-1:0] mse_new;
   logic [CARRIERS-1:0] mse_read;
   logic [47:16]        snapshot;
+  logic                snapshot_loaded;   // a low half has loaded the snapshot since rst_n
+  logic [47:16]        snapshot_value;
   logic [39:0]         staging;
 
   logic                is_coefficient;
@@ -163,10 +165,10 @@ module register_file
                         | ({16{read_select[SELECT_MAIN_TAP]}} & {11'd0, main_tap[read_carrier]})
                         | ({16{read_select[SELECT_MSE_WINDOW]}} & {12'd0, mse_window[read_carrier]})
                         | ({16{read_select[SELECT_MSE_LOW]}} & carrier_mse[15:0])
-                        | ({16{read_select[SELECT_MSE_HIGH]}} & snapshot[31:16])
-                        | ({16{read_select[SELECT_COEF_RE_HIGH]}} & {{8{snapshot[23]}}, snapshot[23:16]})
-                        | ({16{read_select[SELECT_COEF_IM_LOW]}} & snapshot[39:24])
-                        | ({16{read_select[SELECT_COEF_IM_HIGH]}} & {{8{snapshot[47]}}, snapshot[47:40]});
+                        | ({16{read_select[SELECT_MSE_HIGH]}} & snapshot_value[31:16])
+                        | ({16{read_select[SELECT_COEF_RE_HIGH]}} & {{8{snapshot_value[23]}}, snapshot_value[23:16]})
+                        | ({16{read_select[SELECT_COEF_IM_LOW]}} & snapshot_value[39:24])
+                        | ({16{read_select[SELECT_COEF_IM_HIGH]}} & {{8{snapshot_value[47]}}, snapshot_value[47:40]});
 
   // MSE_LOW reads
   // A read that takes its snapshot clears its carrier's MSE_NEW
@@ -232,7 +234,10 @@ module register_file
   assign memory_write_data = {data[7:0], staging};
 
   // READ DATA AND SNAPSHOT
-  // The snapshot has no reset value, because every high half reads it only after a low half has loaded it
+  // The snapshot sits behind the read gate and has no reset of its own. A flag on the free clock stands for
+  // it, so that every high half reads 0 after rst_n until a low half loads the snapshot.
+  assign snapshot_value = snapshot_loaded ? snapshot : '0;
+
   always_ff @(posedge read_clk) begin
     if (state == DONE && register_read) begin
       read_data <= register_value;
@@ -253,6 +258,7 @@ module register_file
       overrun_seen <= '0;
       overrun <= '0;
       mse_new <= '0;
+      snapshot_loaded <= 1'b0;
       restart <= '0;
       staging <= '0;
       for (int n = 0; n < CARRIERS; n++) begin
@@ -271,6 +277,10 @@ module register_file
       // A sum published in the cycle of its clearing read sets the flag, since that read returns the older sum;
       // a restart clears it, also against a sum published in the restart's cycle, which the old run formed
       mse_new <= ((mse_new & ~mse_read) | mse_publish) & ~restart;
+
+      if ((state == DONE && read_select[SELECT_MSE_LOW]) || (state == MEMORY_BUSY && memory_done && !write)) begin
+        snapshot_loaded <= 1'b1;
+      end
 
       if (state == ACCESS && write && is_coefficient) begin
         case (field)
