@@ -22,6 +22,11 @@ workload = "test=workload"
 figure = "power_mw"
 max = 25.0
 
+# Setup headroom for the wire to a spare cell (the specification's section "Spare cells")
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
 # PARTITION BENCH
 # Drives the partition's own pins, where cfg_step can change at a chosen edge. The top's register port gives no
 # cycle-exact control over cfg_step, so the STEP sampling edge is tested here.

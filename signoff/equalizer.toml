@@ -112,6 +112,11 @@ lib = { slow = "$partition/carrier_equalizer_slow.lib", typical = "$partition/ca
 figure = "power_mw"
 max = 114.0
 
+# Setup headroom for the wire to a spare cell (the specification's section "Spare cells")
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
 # POWER
 # The top is fed at both ends of every TopMetal2 strap, on the east and west die edges
 [power]
