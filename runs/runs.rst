@@ -238,6 +238,26 @@ run did not reach the stage that gives the figure.
      - 0
      - 3,644,007 (flow's final report)
      - `release 1.5 candidate <2026-12-22-release-1.5-candidate.rst>`_
+   * - T27
+     - equalizer
+     - sign-off (extracted), register file gated
+     - +0.216
+     - 0.000
+     - +0.076
+     - -
+     - 0
+     - -
+     - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
+   * - P25
+     - carrier_equalizer
+     - sign-off (extracted), spares with the floorplan, repair at 0.12 ns
+     - +0.173
+     - 0.000
+     - +0.051
+     - -
+     - 0
+     - -
+     - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
 
    * - R2
      - both
