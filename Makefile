@@ -310,9 +310,12 @@ ci:
 # stage's: at 0.02 ns the stage let a path stand that its own clock buffers had cut to +0.055 ns (run T23).
 # The setup margin is the +0.10 ns that a spare cell's wire needs, and a little more: at 0.05 ns the stage left
 # the partition at +0.062 ns behind two single-drive gates with over 1 ns of slew (dev run of 9f0542b).
+# Slew is repaired to 1.0 ns, 60% inside the kit's 2.507 ns limit: the kit has sg13g2_nand3_1 and sg13g2_o21ai_1
+# in one size only, which timing repair left driving 126 fF at 1.71 ns in the partition, and a sg13g2_buf_1 at
+# the top drove 315 fF at 1.99 ns on the way to scan_out[5] (candidate run of cd6a0bd, -0.068 and -0.158 ns).
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=10 \
 	ECO_SETUP_MARGIN=0.12 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_REACH=400
 
 # Two rounds: the second sees the first one's new nets extracted, and only resizes

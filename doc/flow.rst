@@ -289,7 +289,7 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
      - the stock settings
      - none
    * - repair stage
-     - ``make eco-LEVEL``, two rounds. Setup margin 0.12 ns, hold 0.05 ns, slew and capacitance 10%, a clock
+     - ``make eco-LEVEL``, two rounds. Setup margin 0.12 ns, hold 0.05 ns, slew 60% (1.0 ns) and capacitance 10%, a clock
        buffer among registers over 400 um from their leaf driver. Capacitance at 1.12 (slow) and 0.88 (fast).
      - ``hooks/eco_parasitics.tcl`` extracts the routed database in a session of its own.
        ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, legalizes only the

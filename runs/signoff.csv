@@ -6,25 +6,25 @@ carrier_equalizer,core_area_um2,805768
 carrier_equalizer,die_area_um2,852604
 carrier_equalizer,excepted_endpoints,0
 carrier_equalizer,exceptions,4
-carrier_equalizer,hold_slack_ns,0.058815
+carrier_equalizer,hold_slack_ns,0.049944
 carrier_equalizer,period_ns,7.273
 carrier_equalizer,power_mw,24.5393
-carrier_equalizer,setup_slack_ns,0.091217
+carrier_equalizer,setup_slack_ns,0.310572
 carrier_equalizer,synth_cells,16851
 carrier_equalizer,timed_endpoints,12350
 carrier_equalizer,wire_length_um,876960
 equalizer,bench_latency_cycles,9
 equalizer,bench_symbol_cycles,8
-equalizer,cell_area_um2,162766
+equalizer,cell_area_um2,178989
 equalizer,core_area_um2,4.46011e+06
 equalizer,die_area_um2,4.55504e+06
-equalizer,excepted_endpoints,1730
+equalizer,excepted_endpoints,1554
 equalizer,exceptions,12
 equalizer,hold_slack_ns,0.050124
 equalizer,max_delays_ns,27
 equalizer,period_ns,7.273
-equalizer,power_mw,108.859
+equalizer,power_mw,106.758
 equalizer,setup_slack_ns,0.222721
-equalizer,synth_cells,7978
-equalizer,timed_endpoints,6986
-equalizer,wire_length_um,1.09946e+06
+equalizer,synth_cells,7863
+equalizer,timed_endpoints,6856
+equalizer,wire_length_um,1.05541e+06
