@@ -1,5 +1,5 @@
-Release 1.5 development runs T27 and P25
-========================================
+Release 1.5 development runs T27, P25, P26 and T28
+==================================================
 
 Two clean ``make signoff`` runs at 8 threads led to the release 1.5 design. Run T27 is the top of commit
 9f0542b, the first build of the register file's gates and of the clock enables without ``!rst_n``. Its partition
@@ -72,8 +72,43 @@ pin, and 22 leaf drivers lie beyond 100 um of their sinks' centre. We traced it 
 
 No fix was made, and the item stays in ``signoff/pending``.
 
+Candidate run P26 and T28
+-------------------------
+
+Commit cd6a0bd, with the spares on the rows' site grid, the register file's snapshot flag and the setup goals,
+was built the same way. It failed sign-off at both levels on setup, and at the top also on capacitance::
+
+    fail setup/func/slow_1p08V_125C: -0.067807 ns (at least 0), g_lane[1].u_correlator.new_carry_q[2]$_DFF_P_/Q
+         to g_lane[1].u_correlator.g_tap[4].held_q[12]$_DFF_P_/D; 7 of 5962 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire1518/X 315.3 fF (at most 300)
+
+The spares moved by up to a site against P25, and the partition's placement came out differently. Its worst
+path now ran through a ``sg13g2_nand3_1`` that drove 126 fF at 1.71 ns of slew, and the top's through two
+``sg13g2_buf_1`` repeaters to ``scan_out[5]``, the second at 315 fF and 1.99 ns. The kit has
+``sg13g2_nand3_1`` and ``sg13g2_o21ai_1`` in one size only, and the repair stage's timing repair did not buffer
+either net. With a design limit of 0.75 ns, 349 load pins in the partition and 728 at the top would have been
+over, and 109 and 358 over 1.0 ns.
+
+The repair stage now repairs slew to 1.0 ns, 60% inside the kit's 2.507 ns. Run again on P26's and T28's routed
+databases, it ended as follows.
+
+==============================  ===============  ===============
+Figure, repair stage            Before           Slew at 1.0 ns
+==============================  ===============  ===============
+Partition setup, hold           -0.068, +0.052   +0.310, +0.052
+Partition cells added           5                34
+Top setup, hold                 -0.158, +0.095   +0.130, +0.095
+Top cells added                 26               124
+==============================  ===============  ===============
+
+The top's first round read -1.119 ns on its own new nets, which the second round's sizing took back to +0.130
+ns. Sign-off's record was renewed from these runs before the release run: the top's areas, power and endpoint
+counts from T28 (``--record --only size,placement,routing,power,constrained,exceptions``) and the partition's
+slack from the repeated repair stage (``--record --only slack``).
+
 Not checked
 -----------
 
-The own checks of 0caf246 did not run, because the top stopped. The RC breakdown diagnostic was not looked at
+The own checks of 0caf246 did not run, because the top stopped, and those of cd6a0bd were stopped once its
+sign-off had failed. The RC breakdown diagnostic was not looked at
 again.

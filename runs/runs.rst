@@ -258,6 +258,26 @@ run did not reach the stage that gives the figure.
      - 0
      - -
      - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
+   * - P26
+     - carrier_equalizer
+     - sign-off (extracted), spares on the site grid, SIGNOFF FAIL
+     - -0.068
+     - -0.30
+     - +0.051
+     - -
+     - 0
+     - -
+     - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
+   * - T28
+     - equalizer
+     - sign-off (extracted), SIGNOFF FAIL (setup, capacitance)
+     - -0.131
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
 
    * - R2
      - both
