@@ -318,8 +318,10 @@ ECO_SETTINGS = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rule
 	ECO_CAPACITANCE_SCALE="slow 1.12 fast 0.88" ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=10 \
 	ECO_SETUP_MARGIN=0.12 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_REACH=400
 
-# Two rounds: the second sees the first one's new nets extracted, and only resizes
-ECO_ROUNDS = 1 2
+# Three rounds: the second sees the first one's new nets extracted, and only resizes, and the third sizes again
+# on the second's extraction. With two the top ended at +0.023 ns after its first round's slew repair had read
+# -0.446 ns on its own new nets (T29); a third round on T29's routed database gave +0.188 ns.
+ECO_ROUNDS = 1 2 3
 eco_logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/eco
 eco-%:
 	mkdir -p $(call eco_results,$*)

@@ -289,11 +289,11 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
      - the stock settings
      - none
    * - repair stage
-     - ``make eco-LEVEL``, two rounds. Setup margin 0.12 ns, hold 0.05 ns, slew 60% (1.0 ns) and capacitance 10%, a clock
+     - ``make eco-LEVEL``, three rounds. Setup margin 0.12 ns, hold 0.05 ns, slew 60% (1.0 ns) and capacitance 10%, a clock
        buffer among registers over 400 um from their leaf driver. Capacitance at 1.12 (slow) and 0.88 (fast).
      - ``hooks/eco_parasitics.tcl`` extracts the routed database in a session of its own.
        ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, legalizes only the
-       new and resized cells and routes only the touched nets again. The second round only resizes.
+       new and resized cells and routes only the touched nets again. The second and third rounds only resize.
    * - finish
      - Decap and fill cells, decap first. Metal density fill at the top only (``USE_FILL``).
      - ORFS's finish and GDS steps in the variant ``eco``, then one more extraction of the result.
