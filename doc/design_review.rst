@@ -346,7 +346,8 @@ hook, the bench and small simulations on copies.
      - Segments at one height form one row, a four-row group 16.80 um wide stands where no two-row group comes
        nearer, and a sample with no free place within a pitch is reported, not chased.
      - the top's floorplan in the release run; ``make check-spare-distance`` on both final databases
-     - hook ends in 4.5 s with 84 groups on the top floorplan of the dev run of 9f0542b; release run below
+     - hook ends in 4.5 s with 84 groups on the top floorplan of the dev run of 9f0542b. In runs P27 and T29
+       it placed 33 and 84 groups, and the spare distance check passed at both levels
    * - DR-29
      - The spare flip-flops' clock pins are tied low, so the CI check's ``check_setup`` reports 33 unclocked
        register pins and CI fails.
@@ -398,7 +399,7 @@ hook, the bench and small simulations on copies.
      - The specification says that spares stand there too, because those cells need spares within reach, and
        that the strip's groups take about an eighth of its sites.
      - the top's placement in the release run, which must place every repeater and pin buffer
-     - release run below
+     - T29 placed every cell, and sign-off's placement check passed
 
 State at the release run
 ------------------------
@@ -413,3 +414,7 @@ mutants drawn in the three modules that the flags changed. All three configurati
 correlation check fails, on its per-net target, which ``signoff/pending`` lists with its figure and cause, so
 release 1.4 is not signed off by its specification's definition. Release 1.5's release run will take every
 entry on the one RTL.
+
+Release 1.5's run of commit a9e234f (runs P27 and T29) ran every bench run and gate-level simulation that the
+entries above name on the one RTL, and all of them passed. The partition gave SIGNOFF PASS, and the top failed
+only its setup goal and the record (``runs/2026-12-22-release-1.5.rst``), so release 1.5 is not yet made.

@@ -297,6 +297,22 @@ Copies of the RTL with each of the ten survivors that we give reasons for, appli
 module, pass all twelve runs. These runs support the reasons but prove nothing, and they are not part of the
 project's checks.
 
+Survivors of run T29
+--------------------
+
+Run T29 drew mutants over the whole RTL of release 1.5's design. The partition caught 30 of 30 and 18 of 20 in
+control logic (P27), the top 27 of 30 and 20 of 20. The top's three survivors have neither a test nor a written
+reason yet, and stand as open items.
+
+* ``u_carrier2.write_enable`` never reset (``rtl/carrier/carrier_equalizer.sv``, line 158).
+* A partition correlator's holding clock inverted at the clock pin of another tap's state gate
+  (``rtl/common/clock_gate.sv``, line 9).
+* The register port's ``if (host_request)`` stuck at 0 in the logic of ``request_tag``
+  (``rtl/top/register_port.sv``, line 87).
+
+The survivors of the release 1.4 draws above were drawn on the RTL before the register file's gates came back
+and before the clock gate enables lost ``!rst_n``, so the entries that name those terms describe that RTL.
+
 Clock gates and the lane memory's read enable
 ---------------------------------------------
 

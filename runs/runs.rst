@@ -278,6 +278,26 @@ run did not reach the stage that gives the figure.
      - 0
      - -
      - `release 1.5 development <2026-12-22-release-1.5-dev.rst>`_
+   * - P27
+     - carrier_equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.311
+     - 0.000
+     - +0.050
+     - -
+     - 0
+     - 341,953 (sign-off)
+     - `release 1.5 run <2026-12-22-release-1.5.rst>`_
+   * - T29
+     - equalizer
+     - sign-off (extracted), SIGNOFF FAIL (setup goal, record)
+     - +0.027
+     - 0.000
+     - +0.076
+     - -
+     - 0
+     - 179,763 (sign-off)
+     - `release 1.5 run <2026-12-22-release-1.5.rst>`_
 
    * - R2
      - both

@@ -1,16 +1,17 @@
 # Four-carrier LMS equalizer
 
-Version 1.5, in progress. The latest release is 1.4.
+Version 1.5, not yet released. The latest release is 1.4.
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
 modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
 equalizer in the hardened partition `carrier_equalizer`, placed four times. The top level `equalizer` holds the
 time-shared coefficient update engine with its master coefficient memory, the mean-square-error monitors and
 the register port. Each monitor flags a new sum in STATUS[15:12] (MSE_NEW) until software reads it, and the ID's
-REVISION field reads 2 (`doc/interface.rst`). The design has 9 SRAM macros. Release 1.4 placed 87,828 standard
-cells over both levels (decap, fill and antenna cells apart, run E3), against about 80,000 planned.
+REVISION field reads 2 (`doc/interface.rst`). The design has 9 SRAM macros. The run of release 1.5's design
+placed 87,847 standard cells over both levels without its spare cells and 91,519 with them (decap, fill and
+antenna cells apart, runs P27 and T29), against about 80,000 planned.
 
-![Routed top level, run T23](runs/equalizer_routed.png)
+![Routed top level, run T29](runs/equalizer_routed.png)
 
 ## Releases
 
@@ -21,31 +22,31 @@ cells over both levels (decap, fill and antenna cells apart, run E3), against ab
 | 1.2 | P18, T18, commit 752fb5c | area recovery: shared tie cells, and margins cut back to their cause |
 | 1.3 | P21, T23, commit fb36da2 | power recovery: clock gates at the top, the top's tree on smaller buffers, the lane memory's read enable |
 | 1.4 | P22, T24, E3, commit 6a12415 | MSE_NEW and REVISION 2, as a functional ECO on release 1.3's routed top |
-| 1.5 | in progress | a new base, built by the full flow from the RTL that carries MSE_NEW and REVISION 2 |
+| 1.5 | not yet; run P27, T29 of commit a9e234f missed the top's setup goal | a new base from the RTL that carries MSE_NEW and REVISION 2, with spare cells at both levels, the register file gated again and setup slack of at least +0.10 ns |
 
-Release 1.4 added the flags and the revision after release 1.3. Its top was release 1.3's routed top with 43
-cells and one antenna diode added on sites of fill and decap, and no other cell moved, while the RTL, model and
-testbench changes were patches applied to a copy (record `runs/2026-12-22-release-1.4.rst`). Its release run is
-`make signoff` from a clean checkout of commit 6a12415 in an empty build folder, at 8 threads: runs P22
-(partition), T24 (release 1.3's top, rebuilt) and E3 (the top after the ECO). It gave SIGNOFF PASS for all three
-configurations, and `signoff run --release` afterwards gave SIGNOFF PASS for all three. Every own check passed
-on the design that ships but the RC check, which misses its per-net target and is listed in `signoff/pending`
-with its figure and cause. Release 1.4 is therefore not signed off by its specification's definition, which
-wants every own check to pass as well.
+Release 1.5 is the next base. The flags and the revision of release 1.4 are part of `rtl/`, `model/`, `tb/` and
+the vectors in `tests/cases/`, and the repository holds no ECO. Both levels carry spare cells for metal-only
+fixes, placed with the floorplan on a staggered grid, so that every standard cell lies within 150 um of a spare
+of each kind (specification, *Spare cells*). The register file is gated again behind a registered read path, no
+clock gate enable carries `!rst_n`, and the correlators take `run` from a flip-flop of their own. The repair stage
+works to 0.12 ns of setup and 1.0 ns of slew, which lifted both levels above the +0.10 ns that a spare's wire
+needs in the partition. The release run, `make signoff` from a clean checkout of commit a9e234f in an empty
+build folder at 8 threads (runs P27 and T29, record `runs/2026-12-22-release-1.5.rst`), gave SIGNOFF PASS for
+the partition, with +0.311 ns of setup slack. The top gave SIGNOFF FAIL on its setup goal and on the record:
+its best setup slack is +0.027 ns against the +0.10 ns goal, on a scan output path through two
+`sg13g2_buf_1` repeaters that the repair stage's first round put in and its second round could only resize.
+Every other check of sign-off passed at the top. A third repair round that only resizes, run on T29's routed
+database, gave +0.188 ns, and commit 4f0ba56 takes it into the flow, but no full run has built it yet. Of the
+own checks, the clock layer check failed at both levels, the RC check and the stage margin check failed, and
+`signoff/pending` lists each with its figure and cause. Release 1.5 is therefore not made, and the table below
+still gives release 1.4's figures, each with the run that made it; the table after it sets run P27 and T29
+against release 1.4. The spare groups of both levels are drawn in `runs/equalizer_spares.png` and
+`runs/carrier_equalizer_spares.png`.
 
-Release 1.4 stays buildable from commit 5c9494a, which still holds the ECO's script, patches and sign-off
-configuration: `git checkout 5c9494a && make signoff` in an empty build folder rebuilds it and runs sign-off on
-all three configurations.
-
-The flags and the revision are now part of `rtl/`, `model/`, `tb/` and the vectors in `tests/cases/`, and the
-repository holds no ECO. Release 1.5 is in progress. A clean `make signoff` of commit 3bfb3c2 (runs P24 and
-T26, `runs/2026-12-22-release-1.5-candidate.rst`) gave SIGNOFF PASS at both levels, also with `--release`, with spare groups added after
-global placement (16 groups at each level, 176 gates and 16 flip-flops), partition setup +0.062 ns and top
-setup +0.125 ns. Three parts of release 1.5 are not yet in that run or not yet in the design: the spare plan
-with groups on a grid placed with the floorplan, flip-flops outside the chains and an own distance check; the
-register file's gates and the reset-free clock enables, which are in the RTL since but not built; and the top's
-clock layers, which the clock layer check finds missed on T26. The table below gives release 1.4's figures,
-each with the run that made it, until release 1.5's run replaces them.
+Release 1.4 added the flags and the revision as a functional ECO on release 1.3's routed top (record
+`runs/2026-12-22-release-1.4.rst`). It stays buildable from commit 5c9494a, which still holds the ECO's script,
+patches and sign-off configuration: `git checkout 5c9494a && make signoff` in an empty build folder rebuilds it
+and runs sign-off on all three configurations.
 
 ## Targets and results of release 1.4
 
@@ -77,25 +78,30 @@ Sign-off figures are extracted; figures of earlier stages are the flow's estimat
 | Antennas | the kit's rules | SIGNOFF's antenna check at both levels, with the partition's inputs seen through the gate areas of its abstract; one net repaired after the ECO's routing | P22, E3 |
 | Sign-off | SIGNOFF PASS at both levels and the own checks passing | SIGNOFF PASS for the partition, release 1.3's top and the top after the ECO, also with `--release`; every own check passes but the RC check's per-net figure (pending) | P22, T24, E3 |
 
-### Release 1.4 against 1.3
+### The release 1.5 run against release 1.4
 
-The partition and the top before the ECO (P22, T24) are release 1.3's (P21, T23) byte for byte, so the table
-sets that top against the one that shipped (E3). Sign-off's figures are extracted, at the slow corner for setup
-and the fast one for hold.
+Release 1.4's figures are P22's for the partition and E3's for the top. Sign-off's figures are extracted, at the
+slow corner for setup and the fast one for hold.
 
-| Figure | 1.3 (T23, as T24) | 1.4 (E3) |
+| Figure | 1.4 (P22, E3) | 1.5 run (P27, T29) |
 |---|---|---|
-| Cells added, removed, resized and moved by the ECO (sign-off's `frozen` figures) | - | 43, 0, 0, 0 (goals 45, 0, 0, 0) |
-| Nets rerouted | - | 149 (goal 158), of which the ECO's script routes 79 |
-| Registers at the top, placed cells of the top's own (own count) | 1,105, 9,681 | 1,109, 9,724 |
-| Decap and fill cells at the top | 57,710, 6,504 | 57,654, 6,535 |
-| Sign-off setup and hold slack | +0.167, +0.055 ns | +0.165, +0.055 ns |
-| Flat timing over both levels, setup and hold | +0.040, +0.055 ns | +0.040, +0.055 ns |
-| `clk` insertion and skew, flat; sign-off latency and skew at the top | 2.652 ns, 0.389 ns; 2.326 ns, 0.353 ns | 2.652 ns, 0.388 ns; 2.327 ns, 0.353 ns |
-| Static IR drop at the top | 1.55 mV (0.129%) | 1.55 mV (0.130%) |
-| Power, block | 106.92 mW | 106.95 mW |
-| Scan | 18 of 18 chains intact, top chain 16 of 1,046 flip-flops | 18 of 18 chains intact, top chain 16 of 1,050 |
-| `make signoff` from an empty build folder, 8 threads | 1 h 04 min (two levels) | 1 h 38 min (two levels and the ECO, about 8 minutes of it, with the two tops' sign-off side by side at 4 threads each) |
+| Sign-off | PASS at both levels | partition PASS; top FAIL on the setup goal and the record |
+| Placed cells, partition (own count) | 19,526 | 20,097 with spares, 19,536 without |
+| Placed cells, top's own (own count) | 9,724 | 11,131 with spares, 9,703 without |
+| Placed cells, both levels | 87,828 | 91,519 with spares, 87,847 without |
+| Spare groups and cells | none | partition 33 groups, 561 cells (396 gates, 33 flip-flops, 132 tie cells); top 84 groups, 1,428 cells |
+| Partition utilization, core less the lane memories (own floorplan check) | 54.5% | 55.8%, spares included |
+| Spare reach (own spare distance check, at most 150 um) | - | 133.2 um (partition), 125.7 um (top) |
+| Setup slack, partition and top | +0.040, +0.165 ns | +0.311, +0.027 ns |
+| Hold slack, partition and top | +0.043, +0.055 ns | +0.050, +0.076 ns |
+| Flat timing over both levels, setup and hold | +0.040, +0.055 ns | +0.074, +0.060 ns |
+| `clk` insertion and skew, flat; sign-off latency and skew at the top | 2.652 ns, 0.388 ns; 2.327 ns, 0.353 ns | 2.672 ns, 0.391 ns; 2.370 ns, 0.293 ns |
+| Static IR drop, partition and top | 1.11 mV, 1.55 mV | 1.97 mV, 1.72 mV |
+| Power, block and partition | 106.95 mW, 24.30 mW | 106.78 mW, 24.37 mW |
+| RC correlation, nets over 100 um within 10% | 56.7% of 1,982, 53.8% of 1,836 | 59.6% of 1,962, 53.4% of 1,838 |
+| RC correlation, WNS from global route against extraction | 0.120, 0.054 ns | 0.404 ns (missed), 0.202 ns |
+| Mutants caught, partition and top (all, control) | 30 of 30, 19 of 20; 27 of 30, 15 of 20 (changed modules) | 30 of 30, 18 of 20; 27 of 30, 20 of 20 |
+| `make signoff` from an empty build folder, 8 threads | 1 h 38 min | @RUNTIME@ |
 
 ## Layout of the repository
 
@@ -189,11 +195,21 @@ changed the function with MSE_NEW and the revision, which release 1.5 carries in
   (`doc/integration.rst`).
 - The constraints and two flow hooks source the signoff command's `sdc.tcl` for port budgets that follow the
   built tree and for clock arrivals.
-- The partition's worst paths started at `u_input.run` (P22). The correlators now take `run` from a flip-flop
-  of their own, and P24 closed at +0.062 ns, short of the +0.10 ns aim, with its worst path not yet read.
-- The register file registers its decoded address and has two clock gates again (88 flip-flops), in the RTL
-  after run T26. Its control registers and write staging stay on the free clock, because they need their reset
-  values. No flow run has built this RTL yet, so its timing and power are not measured.
+- The top's setup slack is +0.027 ns in run T29, short of the +0.10 ns goal, on scan output paths that the
+  repair stage's slew repair buffered with `sg13g2_buf_1` (`signoff/pending`). A third repair round that only
+  resizes, which commit 4f0ba56 adds, gave +0.188 ns on T29's routed database. The next full run must build it.
+- The clock layer check fails at both levels (`signoff/pending`): at the top the leaf nets follow the signal
+  layers, part of the nets above them leave Metal5-TopMetal1 though the global router was given that range, and
+  `reg_clk`'s leaf drivers stand up to 514 um from registers that lie at both ends of the spine; in the
+  partition one leaf driver lies 160.2 um from its sinks against 150 um.
+- The stage margin check fails on the top's placement (+0.179 ns optimistic against 0.15), and the RC check's
+  WNS part on the partition (0.404 ns against 0.22), since the repair stage now carries more of the setup repair.
+- The spares are 2.8% of the partition's placed cells and 12.8% of the top's own, because the top's cells are
+  spread over the spine, the east strip and the band, and the reach sets the number of groups. A fix with a weak
+  spare kind must drive long nets through a spare buffer of the same group (DR-30), which no check enforces.
+- The top's mutant draw of run T29 left three survivors (a partition's `write_enable` reset, an inverted clock
+  gate input in a partition, and a stuck case in the register port's request tag), which have no test or
+  written reason yet.
 - Sign-off's power model treats the lane memory's chip and read enables as independent, which lowers the
   memories' figure; the release 1.3 record gives the block's power at the kit's energy per read, about 109.6 mW.
 - The southern partitions' clock pins are still reached 0.036 ns after the northern ones at global route
@@ -205,4 +221,4 @@ changed the function with MSE_NEW and the revision, which release 1.5 carries in
   the host receiving the sum. The interface tells software to read MSE_LOW again after such a reset. There is no
   test, since the ports show whether the read got there only through the flag.
 - Release 1.4's mutants on the RTL with MSE_NEW were drawn only in the three modules that it changed (E3), and
-  the other modules' on release 1.3's RTL (T24). Release 1.5's run draws them over the whole RTL.
+  the other modules' on release 1.3's RTL (T24). Run T29 drew them over the whole RTL.
