@@ -124,7 +124,9 @@ check-clock-layers-bad:
 		--case tests/cases/checks/clock_layers_bad.py) > $(CLOCK_LAYERS_OUT)/bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL\|^case" $(CLOCK_LAYERS_OUT)/bad.log
 	grep -q "^FAIL  carrier_equalizer: clock wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
-	grep -q "^FAIL  carrier_equalizer: every leaf driver within 150 um of its sinks' centre (1 beyond)" $(CLOCK_LAYERS_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: every leaf driver within 150 um of its sinks' centre" $(CLOCK_LAYERS_OUT)/bad.log
+	moved=$$(sed -n 's/^case  \([^ ]*\) moved.*/\1/p' $(CLOCK_LAYERS_OUT)/bad.log); test -n "$$moved" \
+		&& grep -qF "note  carrier_equalizer: $$moved (" $(CLOCK_LAYERS_OUT)/bad.log
 
 # SPARE DISTANCE
 # Every placed standard cell of each level's final database within SPARE_REACH of a free spare of each kind
