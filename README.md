@@ -100,8 +100,9 @@ slow corner for setup and the fast one for hold.
 | Power, block and partition | 106.95 mW, 24.30 mW | 106.78 mW, 24.37 mW |
 | RC correlation, nets over 100 um within 10% | 56.7% of 1,982, 53.8% of 1,836 | 59.6% of 1,962, 53.4% of 1,838 |
 | RC correlation, WNS from global route against extraction | 0.120, 0.054 ns | 0.404 ns (missed), 0.202 ns |
+| Scan chains (own scan shift on the final netlists) | 18 of 18 intact | 18 of 18 intact, spare flip-flops in none |
 | Mutants caught, partition and top (all, control) | 30 of 30, 19 of 20; 27 of 30, 15 of 20 (changed modules) | 30 of 30, 18 of 20; 27 of 30, 20 of 20 |
-| `make signoff` from an empty build folder, 8 threads | 1 h 38 min | @RUNTIME@ |
+| `make signoff` from an empty build folder, 8 threads | 1 h 38 min | 1 h 48 min, kit files unchanged |
 
 ## Layout of the repository
 
