@@ -29,8 +29,8 @@ the vectors in `tests/cases/`, and the repository holds no ECO. Both levels carr
 fixes, placed with the floorplan on a staggered grid, so that every standard cell lies within 150 um of a spare
 of each kind (specification, *Spare cells*). The register file is gated again behind a registered read path, no
 clock gate enable carries `!rst_n`, and the correlators take `run` from a flip-flop of their own. The repair stage
-works to 0.12 ns of setup and 1.0 ns of slew, which lifted both levels above the +0.10 ns that a spare's wire
-needs in the partition. The release run, `make signoff` from a clean checkout of commit a9e234f in an empty
+works to 0.12 ns of setup and 1.0 ns of slew, which lifted the partition above the +0.10 ns that a spare's wire
+needs. The release run, `make signoff` from a clean checkout of commit a9e234f in an empty
 build folder at 8 threads (runs P27 and T29, record `runs/2026-12-22-release-1.5.rst`), gave SIGNOFF PASS for
 the partition, with +0.311 ns of setup slack. The top gave SIGNOFF FAIL on its setup goal and on the record:
 its best setup slack is +0.027 ns against the +0.10 ns goal, on a scan output path through two
