@@ -279,6 +279,27 @@ bench-mutant-lost-resets:
 	done
 	test $$(grep -l "^BENCH PASS" $(MUTANTS)/*_reset/*.log | wc -l) -eq 4
 
+# The top's survivors of run T29 change no port in any mode that the specification defines (doc/verification.rst,
+# "Survivors of run T29"). Each patch makes its mutant's change, the first two in every lane and tap, and both
+# benches pass every run on each copy: the partition bench and the top bench's twelve runs.
+top_runs := $(shell sed -n 's/^ *"+test=\([a-z_]*\)",*$$/\1/p' design.json)
+survivor_cases := partition_write_enable_reset partition_state_gate_clock top_request_tag_held
+.PHONY: bench-mutant-survivors
+bench-mutant-survivors:
+	test $(words $(top_runs)) -eq 12
+	for case in $(survivor_cases); do \
+		rm -rf $(MUTANTS)/$$case && mkdir -p $(MUTANTS)/$$case && cp -r rtl $(MUTANTS)/$$case/ && \
+		patch -p1 -s -d $(MUTANTS)/$$case < tests/cases/mutants/$$case.patch && \
+		$(call mutant_bench,$$case,carrier_equalizer_tb,tb/carrier/carrier_equalizer_tb.sv) && \
+		$(call mutant_bench,$$case,equalizer_tb,$(MUTANTS)/$$case/rtl/top/*.sv tb/equalizer_tb.sv) || exit 1; \
+		$(MUTANTS)/$$case/carrier_equalizer_tb/bench +test=step_sampling > $(MUTANTS)/$$case/step_sampling.log 2>&1; \
+		for run in $(top_runs); do \
+			$(MUTANTS)/$$case/equalizer_tb/bench +test=$$run +period_ns=7.273 > $(MUTANTS)/$$case/$$run.log 2>&1; \
+		done; \
+		grep -H "^BENCH" $(MUTANTS)/$$case/*.log; \
+	done
+	test $$(grep -l "^BENCH PASS" $(foreach case,$(survivor_cases),$(MUTANTS)/$(case)/*.log) | wc -l) -eq 39
+
 # LAYOUT PICTURES
 # The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours
 picture = PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \

@@ -301,14 +301,47 @@ Survivors of run T29
 --------------------
 
 Run T29 drew mutants over the whole RTL of release 1.5's design. The partition caught 30 of 30 and 18 of 20 in
-control logic (P27), the top 27 of 30 and 20 of 20. The top's three survivors have neither a test nor a written
-reason yet, and stand as open items.
+control logic (P27), the top 27 of 30 and 20 of 20. The partition's two control survivors are the lost resets of
+``y_valid`` in the lane combine and ``partial_valid`` in the first MAC lane, the changes of mutants 99 and 103
+above, and the reasons there hold for them. The top's three survivors change no port in any mode that the
+specification defines, for the reasons below. No port-level test can catch them, so they stand as survivors
+with these reasons.
 
-* ``u_carrier2.write_enable`` never reset (``rtl/carrier/carrier_equalizer.sv``, line 158).
-* A partition correlator's holding clock inverted at the clock pin of another tap's state gate
-  (``rtl/common/clock_gate.sv``, line 9).
+* ``u_carrier2.write_enable`` never reset (``rtl/carrier/carrier_equalizer.sv``, line 158). The flag then holds
+  from the fall of ``reset_n`` to the next rising edge of ``clk``, and at that edge the lane memory can take one
+  more write, of the word and data of the last coefficient write before the reset. At the same edge the flag
+  takes ``coef_write``, which the top's update engine holds low in reset. After every reset the start-up writes
+  zeros to every word of both banks of every lane, and then the main taps, before the carrier runs and its lane
+  memories are read (``rtl/top/update_engine.sv``, "START-UP SEQUENCE"). The extra write is therefore overwritten
+  before any read. From a random start the flag is also random until the first edge, with the same effect.
+* A partition correlator's clock inverted at the clock pin of one tap's state gate (``rtl/common/clock_gate.sv``,
+  line 9, at ``g_lane[1].u_correlator.g_tap[3].u_state_gate`` of the first carrier). The gate's latch then
+  opens while ``clk`` is high and its output rises at the falling edge of ``clk`` in each cycle in which the
+  gate's enable is high. The tap's state registers take the same data half a cycle early, since that data
+  comes from flip-flops on the rising edge. A reader sees the difference only if it samples the tap's state at
+  the rising edge that ends the cycle of the write. The correlator reads a tap's state two cycles before it
+  writes it, and the tap's next read comes at least eight cycles later. While ``run`` is low every tap writes
+  zeros, and the sum that a read takes then is never written back, since ``new_valid`` follows ``run``.
 * The register port's ``if (host_request)`` stuck at 0 in the logic of ``request_tag``
-  (``rtl/top/register_port.sv``, line 87).
+  (``rtl/top/register_port.sv``, line 87). The tag then never toggles, the register file echoes 0, and the
+  front end's completion no longer compares tags. On the ``clk`` side ``acknowledge`` falls one edge before
+  ``idle`` rises, and both pass one synchronizer, so the front end leaves WAIT_IDLE only after the acknowledge
+  of the last request has fallen. In simulation no acknowledge of an older request is ever seen in BUSY, and the
+  tag never decides. The tag guards against the synchronizer's bits settling in different cycles after
+  metastability, which a two-state simulation does not produce.
+
+``make bench-mutant-survivors`` applies ``tests/cases/mutants/partition_write_enable_reset.patch``,
+``partition_state_gate_clock.patch`` and ``top_request_tag_held.patch``. The first two change every partition,
+and the second every lane and tap. It runs the partition bench and the top bench's twelve runs on each copy,
+and all 39 runs pass. A probe outside the project's checks, on copies of the RTL, found the following:
+
+* The ``reset`` run lowers ``rst_n`` with a partition's ``write_enable`` high 123 times, so that run reaches the
+  first mutant's window.
+* Over the twelve runs, no correlator reads a tap's state in the cycle of its write, in 524,480 state reads over
+  the correlators.
+* No completion in BUSY meets an acknowledge whose tag differs from the request's, in 8,131 completions.
+
+These runs support the reasons but prove nothing, and the probe is not part of the project's checks.
 
 The survivors of the release 1.4 draws above were drawn on the RTL before the register file's gates came back
 and before the clock gate enables lost ``!rst_n``, so the entries that name those terms describe that RTL.

@@ -17,6 +17,7 @@ steps=(
   bench-random-start-bad
   bench-mutant-step-load
   bench-mutant-lost-resets
+  bench-mutant-survivors
   ci-flow
   ci-flow-bad
   place-carrier_equalizer

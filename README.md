@@ -128,10 +128,11 @@ scripts, with NumPy for the layer RC fit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up and the cell check's bad input, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the partition through global placement with the CI, floorplan and spare distance checks and their bad inputs, and the early sign-off of both levels |
+| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up and the cell check's bad input, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the benches on copies of the RTL with a mutant's change, the partition through global placement with the CI, floorplan and spare distance checks and their bad inputs, and the early sign-off of both levels |
 | `make technology` | the technology set-up, generated from the installed kit (`doc/flow.rst`) |
 | `make function-LEVEL` | sign-off's lock, design, bench, coverage and mutant checks on a level |
 | `make model-test`, `make four-state` | the model's unit tests, and the four-state simulation of the top in Icarus |
+| `make bench-mutant-step-load`, `make bench-mutant-lost-resets`, `make bench-mutant-survivors` | the benches on copies of the RTL with a mutant's change (`tests/cases/mutants/`): the first must fail, the other two must pass, in support of the survivors' reasons in `doc/verification.rst` |
 | `make bench-bad-mse-new` | the bench on two copies of the RTL with the MSE_NEW priorities turned round (`tests/cases/mse_new/`), which it must reject |
 | `make place-carrier_equalizer` | synthesis, floorplan and placement of the partition |
 | `make synth-equalizer` | synthesis of the top level with the partition as a hardened block |
@@ -209,8 +210,10 @@ changed the function with MSE_NEW and the revision, which release 1.5 carries in
   spread over the spine, the east strip and the band, and the reach sets the number of groups. A fix with a weak
   spare kind must drive long nets through a spare buffer of the same group (DR-30), which no check enforces.
 - The top's mutant draw of run T29 left three survivors (a partition's `write_enable` reset, an inverted clock
-  gate input in a partition, and a stuck case in the register port's request tag), which have no test or
-  written reason yet.
+  gate input in a partition, and a stuck case in the register port's request tag). None changes a port in a
+  mode that the specification defines, so no test can catch them. `doc/verification.rst` gives the reasons, and
+  `make bench-mutant-survivors` runs both benches on a copy of the RTL with each change, where all 39 runs pass.
+  That supports the reasons but proves nothing.
 - Sign-off's power model treats the lane memory's chip and read enables as independent, which lowers the
   memories' figure; the release 1.3 record gives the block's power at the kit's energy per read, about 109.6 mW.
 - The southern partitions' clock pins are still reached 0.036 ns after the northern ones at global route
