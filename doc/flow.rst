@@ -271,7 +271,9 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
        ``HOLD_SLACK_MARGIN`` 0.05. Top: ``CTS_BUF_DISTANCE`` 100, ``HOLD_SLACK_MARGIN`` 0.10.
      - ``hooks/partition_clock_trunk.tcl`` and ``hooks/top_clock_trunk.tcl`` build the trunks and hand the
        leaf nets to the tree builder. In the partition ``hooks/clock_fanout.tcl`` clones a tree buffer that
-       drives more than eight loads. ``hooks/cts_repair.tcl`` with ``partition_clock_balance.tcl``, and
+       drives more than eight loads. At both levels ``hooks/clock_leaf_reach.tcl`` then moves each leaf
+       driver that lies beyond ``CTS_BUF_DISTANCE`` of its loads among them, or splits its loads under copies
+       of it. ``hooks/cts_repair.tcl`` with ``partition_clock_balance.tcl``, and
        ``hooks/top_cts.tcl`` with ``top_clock_report.tcl``, balance the branches, read the constraints again
        and repair.
    * - global route
@@ -284,7 +286,8 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
        routes. ``hooks/rc_congestion_grt.tcl`` repairs load and slew on the layer values and then on the
        scaled estimate, repairs timing on the scaled estimate, repairs antennas, runs
        ``hooks/partition_trunk_guides.tcl`` in the partition (``CONGESTION_POST_TCL``), which keeps the
-       trunk on Metal5, and reports the stage on the scaled estimate.
+       trunk on Metal5, or ``hooks/clock_guides.tcl`` at the top, which moves a clock tree net's runs below
+       Metal5 to Metal5 and TopMetal1 (``CLOCK_GUIDE_LAYERS``), and reports the stage on the scaled estimate.
    * - detailed route
      - the stock settings
      - none
@@ -293,7 +296,8 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
        buffer among registers over 400 um from their leaf driver. Capacitance at 1.12 (slow) and 0.88 (fast).
      - ``hooks/eco_parasitics.tcl`` extracts the routed database in a session of its own.
        ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, legalizes only the
-       new and resized cells and routes only the touched nets again. The second and third rounds only resize.
+       new and resized cells and routes only the touched nets again, with ``hooks/clock_guides.tcl`` at the
+       top after the global route. The second and third rounds only resize.
    * - finish
      - Decap and fill cells, decap first. Metal density fill at the top only (``USE_FILL``).
      - ORFS's finish and GDS steps in the variant ``eco``, then one more extraction of the result.
@@ -428,13 +432,34 @@ T18 the southern split also drove that group's root, 400 um of wire away, and th
 clocked 0.06 ns after the northern ones.
 
 We check the routed trees of both levels with ``make check-clock-layers``. A clock net is any net from a clock
-port through the clock role's buffers, inverters and gates, and every one must lie on its level's clock layers.
-These are Metal2 to Metal5 in the partition, whose technology layer file gives clocks the signal range, and
-Metal5 to TopMetal1 at the top (``ECO_CLOCK_LAYERS``). A wire or via on a lower layer is allowed within 2 um of
-a pin, which covers the via stack and the short jog that reach a cell pin. Every buffer, inverter or gate that
-drives a register clock pin must also lie within ``CTS_BUF_DISTANCE`` of the mean of its loads' pins, 150 um in
-the partition and 100 um at the top. A driver farther than that from the mean has at least one load farther
-still, and the tree builder would have split such a wire with another buffer.
+port through the clock role's buffers, inverters and gates. A leaf net reaches a register clock pin or a
+partition; every other clock net is a tree net. Tree nets must lie on the level's clock layers: Metal2 to Metal5
+in the partition, whose technology layer file gives clocks the signal range, and Metal5 to TopMetal1 at the top
+(``ECO_CLOCK_LAYERS``). Leaf nets must lie on the level's signal layers, Metal2 to Metal5 in the partition and
+Metal2 to TopMetal1 at the top. This is the split that the global router makes: it gives its clock range only to
+nets without register clock pins, and a leaf net takes the signal range. The leaf distance below bounds how
+long a leaf net on a lower layer can be. A wire or via on a lower layer is allowed within 2 um of a pin, which
+covers the via stack and the short jog that reach a cell pin. Every buffer, inverter or gate that drives a
+register clock pin must also lie within ``CTS_BUF_DISTANCE`` of the mean of its loads' pins, 150 um in the
+partition and 100 um at the top. A driver farther than that from the mean has at least one load farther still,
+and the tree builder would have split such a wire with another buffer. Until release 1.5 the check held leaf
+nets at the top to Metal5 and TopMetal1 as well, and all 227 of T29's leaf nets failed it.
+
+At both levels ``hooks/clock_leaf_reach.tcl`` runs after the tree step. A leaf driver beyond
+``CTS_BUF_DISTANCE`` of its loads' centre moves to that centre when its loads lie within that distance of the
+first of them. Otherwise each such group of loads gets a copy of the driver at its own centre. In T29 the
+builder left 14 top leaf drivers beyond 100 um, at most 514 um away on ``reg_clk``, and one partition leaf
+driver 160 um away.
+
+At the top the global router is given Metal5 and TopMetal1 for tree nets, yet in T29 it laid 15 of them with
+runs longer than one routing cell on Metal2 to Metal4. The spine repeater's net went 1,037 um up Metal4. A
+global route of the same database with Metal5 and TopMetal1 as the signal range kept every net on them, so the
+range holds for signal nets but not for these clock nets. ``hooks/clock_guides.tcl`` moves such runs to the
+clock layer of their direction, on the router's own path, after the global route and after each repair round's
+route. A first version laid its own runs along each pin's row and the driver's column. It took the trunk's
+root net across a partition, where detailed routing left 12 shorts. The detailed router still lays parts of
+these nets on Metal4 inside their TopMetal1 guides, so the check's tree part still fails at the top
+(``signoff/pending``).
 
 Repair margins
 ~~~~~~~~~~~~~~

@@ -92,11 +92,12 @@ check-clock-bad: flat-parasitics
 	grep -q "^FAIL  skew" $(CHECKS)/flat/clock_bad.log
 
 # CLOCK LAYERS AND LEAF DRIVERS
-# Each level's final database: every clock net on the level's clock layers, and every leaf driver within
-# CTS_BUF_DISTANCE of the centre of its sinks. The partition's clock layers are the -clock range of its
-# technology layer file (its routing layers), the top's the repair stage's ECO_CLOCK_LAYERS. A lower layer is
-# allowed within CLOCK_PIN_REACH of a pin, for the via stack and jog that reach it. Another build folder is
-# read with BUILD=..., and nothing is written there.
+# Each level's final database: every clock tree net on the level's clock layers, every leaf net on its signal
+# layers, and every leaf driver within CTS_BUF_DISTANCE of the centre of its sinks. A leaf net reaches a register
+# clock pin or a hard block. The partition's clock layers are the -clock range of its technology layer file (its
+# routing layers), the top's the repair stage's ECO_CLOCK_LAYERS. A lower layer is allowed within
+# CLOCK_PIN_REACH of a pin, for the via stack and jog that reach it. Another build folder is read with
+# BUILD=..., and nothing is written there.
 CLOCK_LAYERS_OUT ?= $(PROJECT)/build/checks/clock_layers
 CLOCK_PIN_REACH ?= 2
 config_value = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
@@ -104,8 +105,10 @@ partition_clock_layers = $(shell sed -n 's/.*-clock \([^ ]*\).*/\1/p' $(call kit
 clock_layers = $(CHECK_PYTHON) flow/checks/clock_layers.py --odb $(or $(3),$(call final_odb,$(1))) --level $(1) \
 	--cells $(TECHNOLOGY)/cells.json $(2) --pin-reach $(CLOCK_PIN_REACH) \
 	--leaf-distance $(call config_value,$(1),CTS_BUF_DISTANCE) $(4)
-partition_clock_layers_args = --clock clk --layers $(partition_clock_layers)
-top_clock_layers_args = --clock clk --clock reg_clk --layers $(call config_value,equalizer,ECO_CLOCK_LAYERS)
+partition_signal_layers = $(shell sed -n 's/.*-signal \([^ ]*\).*/\1/p' $(call kit,KIT_LAYERS_CARRIER_EQUALIZER))
+partition_clock_layers_args = --clock clk --layers $(partition_clock_layers) --leaf-layers $(partition_signal_layers)
+top_clock_layers_args = --clock clk --clock reg_clk --layers $(call config_value,equalizer,ECO_CLOCK_LAYERS) \
+	--leaf-layers $(call config_value,equalizer,MIN_ROUTING_LAYER)-$(call config_value,equalizer,MAX_ROUTING_LAYER)
 
 check-clock-layers:
 	mkdir -p $(CLOCK_LAYERS_OUT)
@@ -123,7 +126,8 @@ check-clock-layers-bad:
 	$(call clock_layers,carrier_equalizer,$(partition_clock_layers_args),$(CLOCK_LAYERS_PARTITION_ODB),\
 		--case tests/cases/checks/clock_layers_bad.py) > $(CLOCK_LAYERS_OUT)/bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL\|^case" $(CLOCK_LAYERS_OUT)/bad.log
-	grep -q "^FAIL  carrier_equalizer: clock wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: leaf nets' wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
+	grep -q "^FAIL  carrier_equalizer: tree nets' wire on Metal2-Metal5 beyond 2 um of a pin" $(CLOCK_LAYERS_OUT)/bad.log
 	grep -q "^FAIL  carrier_equalizer: every leaf driver within 150 um of its sinks' centre" $(CLOCK_LAYERS_OUT)/bad.log
 	moved=$$(sed -n 's/^case  \([^ ]*\) moved.*/\1/p' $(CLOCK_LAYERS_OUT)/bad.log); test -n "$$moved" \
 		&& grep -qF "note  carrier_equalizer: $$moved (" $(CLOCK_LAYERS_OUT)/bad.log

@@ -13,6 +13,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--cells", required=True, help="the technology set-up's cells.json")
 parser.add_argument("--clock", action="append", required=True, help="a clock port")
 parser.add_argument("--layers", required=True, help="the level's clock layers, such as Metal5-TopMetal1")
+parser.add_argument("--leaf-layers", required=True, help="the level's signal layers, which leaf nets may take")
 parser.add_argument("--pin-reach", type=float, required=True, help="um from a pin that a lower layer may reach")
 parser.add_argument("--leaf-distance", type=float, required=True, help="um from a leaf driver to its sinks' centre")
 parser.add_argument("--case", help="a script that edits the block before the checks")
@@ -46,15 +47,20 @@ def microns(value):
 
 
 # CLOCK LAYERS
+# Tree nets, which reach no register clock pin and no hard block, take the clock layers. Leaf nets take the
+# signal layers, as the global router gives them, and the leaf distance below bounds their length.
 routing = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
-low, high = arguments.layers.split("-")
-if low not in routing or high not in routing:
-    sys.exit(f"FAIL  {level}: clock layers {arguments.layers} are not in the kit")
-clock_layers = set(routing[routing.index(low):routing.index(high) + 1])
 
 
-def in_range(layer):
-    return layer.getName() in clock_layers
+def layer_range(text, what):
+    low, high = text.split("-")
+    if low not in routing or high not in routing:
+        sys.exit(f"FAIL  {level}: {what} {text} are not in the kit")
+    return set(routing[routing.index(low):routing.index(high) + 1])
+
+
+clock_layers = layer_range(arguments.layers, "clock layers")
+leaf_layers = layer_range(arguments.leaf_layers, "signal layers")
 
 
 # CLOCK NETS
@@ -165,13 +171,22 @@ def near_pin(shape, boxes, reach):
     return False
 
 
+def is_leaf_net(net):
+    return any(is_register_clock(iterm) or iterm.getInst().getMaster().isBlock() for iterm in loads(net))
+
+
 reach = int(round(arguments.pin_reach * dbu))
 lengths = defaultdict(float)
+tree_lengths = defaultdict(float)
 access_length = 0.0
 access_vias = 0
 missed = []
 unrouted = []
+leaf_nets = 0
 for net in nets:
+    leaf = is_leaf_net(net)
+    leaf_nets += leaf
+    allowed = leaf_layers if leaf else clock_layers
     wire = net.getWire()
     if wire is None:
         if len(list(net.getITerms())) + len(list(net.getBTerms())) > 1:
@@ -182,14 +197,16 @@ for net in nets:
         kind, bottom, top, start, end = shape
         length = microns(abs(end[0] - start[0]) + abs(end[1] - start[1])) if kind == "wire" else 0.0
         lengths[bottom.getName()] += length
-        if in_range(bottom) and in_range(top):
+        if not leaf:
+            tree_lengths[bottom.getName()] += length
+        if bottom.getName() in allowed and top.getName() in allowed:
             continue
         if near_pin(shape, boxes, reach):
             access_length += length
             access_vias += kind == "via"
             continue
         missed.append((net.getName(), kind, bottom.getName() if kind != "via" else f"{bottom.getName()}-{top.getName()}",
-                       microns(start[0]), microns(start[1]), length))
+                       microns(start[0]), microns(start[1]), length, leaf))
 
 total = sum(lengths.values())
 on_range = sum(value for name, value in lengths.items() if name in clock_layers)
@@ -198,17 +215,25 @@ for name in routing:
         print(f"FIGURE {level}_clock_wire_um_{name} {lengths[name]:.1f}")
 print(f"FIGURE {level}_clock_wire_um {total:.1f}")
 print(f"FIGURE {level}_clock_wire_on_clock_layers {on_range / total if total else 0:.4f}")
+tree_total = sum(tree_lengths.values())
+tree_on_range = sum(value for name, value in tree_lengths.items() if name in clock_layers)
+print(f"FIGURE {level}_clock_tree_nets {len(nets) - leaf_nets}")
+print(f"FIGURE {level}_clock_leaf_nets {leaf_nets}")
+print(f"FIGURE {level}_clock_tree_wire_um {tree_total:.1f}")
+print(f"FIGURE {level}_clock_tree_wire_on_clock_layers {tree_on_range / tree_total if tree_total else 0:.4f}")
 print(f"FIGURE {level}_clock_pin_access_um {access_length:.1f}")
 print(f"FIGURE {level}_clock_pin_access_vias {access_vias}")
 print(f"FIGURE {level}_clock_shapes_off_layers {len(missed)}")
 print(f"FIGURE {level}_clock_nets_unrouted {len(unrouted)}")
 check(total > 0, f"clock nets carry {total:.1f} um of wire")
 check(not unrouted, f"every clock net routed ({len(unrouted)} without wire{': ' + unrouted[0] if unrouted else ''})")
-off_nets = sorted({item[0] for item in missed})
-check(not missed, f"clock wire on {arguments.layers} beyond {arguments.pin_reach:g} um of a pin "
-      f"({len(missed)} shapes on {len(off_nets)} nets off those layers)")
-for net_name, kind, layer_name, x, y, length in missed[:10]:
-    print(f"note  {level}: {net_name} has a {kind} on {layer_name} at ({x:.2f}, {y:.2f}) um, {length:.1f} um long")
+for leaf, what, layers in ((False, "tree nets' wire", arguments.layers), (True, "leaf nets' wire", arguments.leaf_layers)):
+    shapes = [item for item in missed if item[6] == leaf]
+    off_nets = sorted({item[0] for item in shapes})
+    check(not shapes, f"{what} on {layers} beyond {arguments.pin_reach:g} um of a pin "
+          f"({len(shapes)} shapes on {len(off_nets)} nets off those layers)")
+    for net_name, kind, layer_name, x, y, length, _ in shapes[:10]:
+        print(f"note  {level}: {net_name} has a {kind} on {layer_name} at ({x:.2f}, {y:.2f}) um, {length:.1f} um long")
 
 
 # LEAF DRIVERS

@@ -139,6 +139,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl
+# Clock tree nets that the router took below Metal5 get guides on Metal5 and TopMetal1, after the repair and
+# again after each repair round's route (flow/hooks/clock_guides.tcl)
+export CONGESTION_POST_TCL = $(FLOW_SCRIPTS)/hooks/clock_guides.tcl
+export CLOCK_GUIDE_LAYERS = Metal5 TopMetal1
 # The repair stage's clock buffers are routed on the tree's layers. Left to the signal layers, one such net went
 # to low metal at 1,111 ohm and clocked its register 0.18 ns late (run T23).
 export ECO_CLOCK_LAYERS = Metal5-TopMetal1

@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/hooks/clock_fanout.tcl
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/hooks/clock_leaf_reach.tcl
+estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/hooks/partition_clock_balance.tcl
 
 read_sdc $::env(FLOW_SDC)

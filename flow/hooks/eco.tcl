@@ -209,6 +209,8 @@ dict for {name net} $changed_nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+# A clock tree net that the router took below the clock layers gets guides on them (flow/hooks/clock_guides.tcl)
+if {[info exists ::env(CLOCK_GUIDE_LAYERS)]} { source $::env(FLOW_SCRIPTS)/hooks/clock_guides.tcl }
 # Incremental global route can also drop the wires of nets that repair only looked at (R6: after five nets over
 # their load limit that the second round could not mend), so the router runs whenever a wire is missing
 set bare 0

@@ -12,6 +12,8 @@ estimate_parasitics -placement
 # monitors' and the engine's gates (run T20), so such a buffer is cloned before the gates move
 source $::env(FLOW_SCRIPTS)/hooks/clock_fanout.tcl
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/hooks/clock_leaf_reach.tcl
+estimate_parasitics -placement
 
 # REGISTER PORT CLOCK
 # The reg_clk tree spans the die's height. On sg13g2_buf_8 it gave 144 ps of slew at typical against the limit
