@@ -9,6 +9,8 @@ import odb
 
 TOLERANCE = 0.10
 BIN = 20.0
+# The most that one of the detailed router's patches adds to the database's wire length, in um
+PATCH_LENGTH = 0.4
 CAUSES = [
     ("length", "routed length against guide length"),
     ("layer", "layer changes between guide and route"),
@@ -291,6 +293,7 @@ for name in names:
     beside = dict.fromkeys(layer_names, 0.0)
     across = dict.fromkeys(layer_names, 0.0)
     vias = 0
+    patches = 0
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
     layer = None
@@ -322,13 +325,17 @@ for name in names:
             at_pin = any(box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax() for box in pins)
             vias += 1 if at_pin else 0
             layer = decoder.getLayer().getName()
+        elif opcode == odb.dbWireDecoder.RECT:
+            patches += 1
     routed_length[name] = lengths
     beside_strap[name] = beside
     across_strap[name] = across
     pin_vias[name] = vias
-    # The database's length also counts a little at each via
+    # The database's length also counts a little at each via, and each of the detailed router's patches, whose
+    # size the wrapper doesn't give: in P31's partition it exceeded the decoded length by 0.33 um a patch on
+    # net300 (22 patches) and by at most 0.39 um a patch on any net with 20 or more
     reported = net.getWire().getLength() / dbu
-    if abs(sum(lengths.values()) - reported) > 0.02 * reported + 2.0:
+    if abs(sum(lengths.values()) - reported) > 0.02 * reported + 2.0 + PATCH_LENGTH * patches:
         fail(f"{name}: {sum(lengths.values()):.1f} um of decoded wire against {reported:.1f} um in the database")
 
 # FEATURES
