@@ -279,11 +279,13 @@ bench-mutant-lost-resets:
 	done
 	test $$(grep -l "^BENCH PASS" $(MUTANTS)/*_reset/*.log | wc -l) -eq 4
 
-# The top's survivors of run T29 change no port in any mode that the specification defines (doc/verification.rst,
-# "Survivors of run T29"). Each patch makes its mutant's change, the first two in every lane and tap, and both
-# benches pass every run on each copy: the partition bench and the top bench's twelve runs.
+# The survivors of runs T29 and T33 change no port in any mode that the specification defines
+# (doc/verification.rst, "Survivors of runs T29 and T33"). Each patch makes its mutant's change, the first three
+# in every lane and tap, and both benches pass every run on each copy: the partition bench and the top bench's
+# twelve runs.
 top_runs := $(shell sed -n 's/^ *"+test=\([a-z_]*\)",*$$/\1/p' design.json)
-survivor_cases := partition_write_enable_reset partition_state_gate_clock top_request_tag_held
+survivor_cases := partition_write_enable_reset partition_state_gate_clock partition_read_enable_epoch \
+	top_request_tag_held
 .PHONY: bench-mutant-survivors
 bench-mutant-survivors:
 	test $(words $(top_runs)) -eq 12
@@ -298,7 +300,7 @@ bench-mutant-survivors:
 		done; \
 		grep -H "^BENCH" $(MUTANTS)/$$case/*.log; \
 	done
-	test $$(grep -l "^BENCH PASS" $(foreach case,$(survivor_cases),$(MUTANTS)/$(case)/*.log) | wc -l) -eq 39
+	test $$(grep -l "^BENCH PASS" $(foreach case,$(survivor_cases),$(MUTANTS)/$(case)/*.log) | wc -l) -eq 52
 
 # LAYOUT PICTURES
 # The committed pictures in runs/ are written by this target from the current databases, cut to 64 colours

@@ -297,8 +297,8 @@ Copies of the RTL with each of the ten survivors that we give reasons for, appli
 module, pass all twelve runs. These runs support the reasons but prove nothing, and they are not part of the
 project's checks.
 
-Survivors of run T29
---------------------
+Survivors of runs T29 and T33
+-----------------------------
 
 Run T29 drew mutants over the whole RTL of release 1.5's design. The partition caught 30 of 30 and 18 of 20 in
 control logic (P27), the top 27 of 30 and 20 of 20. The partition's two control survivors are the lost resets of
@@ -330,10 +330,28 @@ with these reasons.
   tag never decides. The tag guards against the synchronizer's bits settling in different cycles after
   metastability, which a two-state simulation does not produce.
 
+Run T33, the release run of commit 8404e4a, drew over the same RTL. The top's draw left the same three
+survivors, with 27 of 30 and 20 of 20 caught. The partition caught 30 of 30 and 18 of 20 in control logic (P31).
+Its two control survivors are the lost reset of ``y_valid`` in the lane combine, as in P27, and one that P27's
+draw did not leave:
+
+* ``'epoch == 2'd0'`` inverted in the logic of the first lane memory's read enable
+  (``rtl/carrier/tap_sequencer.sv``, line 116). The memory then reads while the address rests on tap 0 in
+  epochs 1 to 3, and does not read in epoch 0, before the first sample of a run. A read at rest gives the word
+  that the walk's last read gave, since the address and the bank stay as they were and no write reaches the
+  read bank while the carrier runs, so the memory's output does not change. The read that epoch 0 loses gives
+  the tap 0 word that the first fetch after the accept of x(-1) takes. That fetch completes the sum of the
+  sample before x(-1), which the lane computes only as a by-product: the sequencer raises ``fetch_emit`` first
+  at the accept of x(0), and the update takes errors from epoch 2 on. The emitted sum of x(-1) takes its tap 0
+  word from the last read of its own walk, which the change leaves in place. No output, error or update
+  therefore sees the lost read.
+
 ``make bench-mutant-survivors`` applies ``tests/cases/mutants/partition_write_enable_reset.patch``,
-``partition_state_gate_clock.patch`` and ``top_request_tag_held.patch``. The first two change every partition,
-and the second every lane and tap. It runs the partition bench and the top bench's twelve runs on each copy,
-and all 39 runs pass. A probe outside the project's checks, on copies of the RTL, found the following:
+``partition_state_gate_clock.patch``, ``partition_read_enable_epoch.patch`` and ``top_request_tag_held.patch``.
+The first three change every partition, the second every lane and tap, and the third both lanes where the
+draw changed only the first. It runs the partition bench and the top bench's twelve runs on each copy, and all
+52 runs pass. The four-state simulation also passes with the third change, with no unknown output. A probe
+outside the project's checks, on copies of the RTL, found the following:
 
 * The ``reset`` run lowers ``rst_n`` with a partition's ``write_enable`` high 123 times, so that run reaches the
   first mutant's window.
