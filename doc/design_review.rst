@@ -346,8 +346,9 @@ hook, the bench and small simulations on copies.
      - Segments at one height form one row, a four-row group 16.80 um wide stands where no two-row group comes
        nearer, and a sample with no free place within a pitch is reported, not chased.
      - the top's floorplan in the release run; ``make check-spare-distance`` on both final databases
-     - hook ends in 4.5 s with 84 groups on the top floorplan of the dev run of 9f0542b. In runs P27 and T29
-       it placed 33 and 84 groups, and the spare distance check passed at both levels
+     - hook ends in 4.5 s with 84 groups on the top floorplan of the dev run of 9f0542b. In runs P27 and T29,
+       and in the release run P31 and T33, it placed 33 and 84 groups, and the spare distance check passed at
+       both levels (at most 133.2 and 125.2 um in P31 and T33)
    * - DR-29
      - The spare flip-flops' clock pins are tied low, so the CI check's ``check_setup`` reports 33 unclocked
        register pins and CI fails.
@@ -399,7 +400,7 @@ hook, the bench and small simulations on copies.
      - The specification says that spares stand there too, because those cells need spares within reach, and
        that the strip's groups take about an eighth of its sites.
      - the top's placement in the release run, which must place every repeater and pin buffer
-     - T29 placed every cell, and sign-off's placement check passed
+     - T29 and the release run's T33 placed every cell, and sign-off's placement check passed
 
 State at the release run
 ------------------------
@@ -418,3 +419,12 @@ entry on the one RTL.
 Release 1.5's run of commit a9e234f (runs P27 and T29) ran every bench run and gate-level simulation that the
 entries above name on the one RTL, and all of them passed. The partition gave SIGNOFF PASS, and the top failed
 only its setup goal and the record (``runs/2026-12-22-release-1.5.rst``), so release 1.5 is not yet made.
+
+Release 1.5's release run of commit 8404e4a (runs P31 and T33), ``make signoff`` from a clean checkout, ran
+sign-off's bench runs and gate-level simulations at both levels, the scan shift, the floorplan, outline and spare
+distance checks, the global routes and the flat clock check, and all of these passed. The landing checks of
+``tests/ci.sh``, which other entries name, passed on a clean checkout of the same commit. Both levels gave SIGNOFF
+PASS, and ``signoff run --release`` gave SIGNOFF PASS on each afterwards (``runs/2026-12-23-release-1.5.rst``).
+DR-25 has no test, and DR-30, DR-32 and DR-33 are rules for a later fix; none of them was run. Of the project's own
+checks the RC correlation check and the clock layer check's tree part at the top fail, which ``signoff/pending``
+lists with their figures and causes.

@@ -458,8 +458,11 @@ range holds for signal nets but not for these clock nets. ``hooks/clock_guides.t
 clock layer of their direction, on the router's own path, after the global route and after each repair round's
 route. A first version laid its own runs along each pin's row and the driver's column. It took the trunk's
 root net across a partition, where detailed routing left 12 shorts. The detailed router still lays parts of
-these nets on Metal4 inside their TopMetal1 guides, so the check's tree part still fails at the top
-(``signoff/pending``).
+these nets on Metal4 beside their TopMetal1 guides, so the check's tree part still fails at the top
+(``signoff/pending``). In the release run (P31, T33) no leaf driver lay beyond ``CTS_BUF_DISTANCE`` at either
+level, at most 96.1 um from its sinks' centre at the top and 106.6 um in the partition, every clock wire of the
+partition lay on its layers, and 87.5% of the top's tree wire lay on Metal5 and TopMetal1. Of the 4,203 um off
+them, 2,797 um start within 8 um of a pin and 1,332 um lie in 21 runs of 30 um or more.
 
 Repair margins
 ~~~~~~~~~~~~~~

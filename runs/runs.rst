@@ -298,6 +298,106 @@ run did not reach the stage that gives the figure.
      - 0
      - 179,763 (sign-off)
      - `release 1.5 run <2026-12-22-release-1.5.rst>`_
+   * - P28
+     - carrier_equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.311
+     - 0.000
+     - +0.050
+     - -
+     - 0
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - T30
+     - equalizer
+     - sign-off (extracted), SIGNOFF FAIL (goals and record ask for the met setup row to go)
+     - +0.188
+     - 0.000
+     - +0.080
+     - -
+     - 0
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - P29
+     - carrier_equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.311
+     - 0.000
+     - +0.050
+     - -
+     - 0
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - T31
+     - equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.188
+     - 0.000
+     - +0.080
+     - -
+     - 0
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - K1
+     - equalizer
+     - repair stage from the tree step on T29's placement, leaf reach and clock guides
+     - +0.286
+     - -
+     - +0.103
+     - -
+     - -
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - K2
+     - carrier_equalizer
+     - repair stage from the tree step on P27's placement, leaf reach
+     - +0.317
+     - -
+     - +0.054
+     - -
+     - -
+     - -
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - P30
+     - carrier_equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.317
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 341,891 (sign-off)
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - T32
+     - equalizer
+     - sign-off (extracted), SIGNOFF PASS
+     - +0.165
+     - 0.000
+     - +0.107
+     - -
+     - 0
+     - 180,917 (sign-off)
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - P31
+     - carrier_equalizer
+     - sign-off (extracted), SIGNOFF PASS, also with ``--release``
+     - +0.317
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 341,891 (sign-off)
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - T33
+     - equalizer
+     - sign-off (extracted), SIGNOFF PASS, also with ``--release``
+     - +0.165
+     - 0.000
+     - +0.107
+     - -
+     - 0
+     - 180,917 (sign-off)
+     - `release 1.5 <2026-12-23-release-1.5.rst>`_
 
    * - R2
      - both
@@ -837,3 +937,27 @@ routed database, after repair it is sign-off's.
      - +0.002 (placement)
      - +0.167
      - +0.167
+   * - P27
+     - 59.6% of 1,962
+     - 0.404 (missed)
+     - passed, figure not recorded
+     - -0.182
+     - +0.311
+   * - T29
+     - 53.4% of 1,838
+     - 0.202
+     - +0.179 (placement, missed)
+     - +0.001
+     - +0.027
+   * - P31
+     - 58.3% of 1,965
+     - 0.356 (missed)
+     - -0.184 (synthesis)
+     - -0.151
+     - +0.317
+   * - T33
+     - 57.1% of 1,828
+     - 0.042
+     - -0.005 (placement)
+     - +0.251
+     - +0.165
