@@ -212,11 +212,16 @@ changed the function with MSE_NEW and the revision, which release 1.5 carries in
 - The spares are 2.8% of the partition's placed cells and 12.8% of the top's own, because the top's cells are
   spread over the spine, the east strip and the band, and the reach sets the number of groups. A fix with a weak
   spare kind must drive long nets through a spare buffer of the same group (DR-30), which no check enforces.
-- The mutant draws of runs T29 and T33 left four survivors that no test catches: a partition's `write_enable`
-  reset, an inverted clock gate input in a partition, the lane memory's read enable in epoch 0 (P31 only) and a
-  stuck case in the register port's request tag. None changes a port in a mode that the specification defines.
-  `doc/verification.rst` gives the reasons, and `make bench-mutant-survivors` runs both benches on a copy of the
-  RTL with each change, where all 52 runs pass. That supports the reasons but proves nothing.
+- Besides the lost resets of `y_valid` and `partial_valid`, whose reasons `make bench-mutant-lost-resets`
+  supports, the mutant draws of runs T29 and T33 left four survivors that no test catches: a partition's
+  `write_enable` reset, an inverted clock gate input in a partition, the lane memory's read enable in epoch 0
+  (P31 only) and a stuck case in the register port's request tag. None changes a port in a mode that the
+  specification defines. `doc/verification.rst` gives the reasons, and `make bench-mutant-survivors` runs both
+  benches on a copy of the RTL with each change, where all 52 runs pass. That supports the reasons but proves
+  nothing.
+- At the top the repair stage lowers setup slack: the routed top reads +0.251 ns in the flow's extraction, the
+  first round's slew repair to 1.0 ns takes it to -0.760 ns, and the next two rounds bring it back to +0.178 ns
+  (+0.165 ns in sign-off, T33). The goal is met; which repairs cost the difference was not traced.
 - Sign-off's power model treats the lane memory's chip and read enables as independent, which lowers the
   memories' figure; the release 1.3 record gives the block's power at the kit's energy per read, about 109.6 mW.
 - The southern partitions' clock pins were reached 0.036 ns after the northern ones at global route in T23
