@@ -41,7 +41,8 @@ Release run
 ``make signoff`` from a fresh clone of commit 8404e4a took 1 h 18 min on this machine, and the kit's files were
 unchanged by it. The ``--release`` runs started beside its last steps, with the specification's locked limits
 installed beside the clone: sign-off's ``lock`` item passed there, while in ``make signoff``, which had no locked
-limits beside it, it read "not applicable". P31 and T33 repeat every sign-off figure of P30 and T32.
+limits beside it, it read "not applicable". P31 and T33 repeat the sign-off figures of P30 and T32 that were
+read (slacks, power, clock latency and skew, IR drop, placed cells, coverage and mutants).
 
 ==============================  ====================  ====================
 Figure                          P31 (partition)       T33 (top)
@@ -119,6 +120,6 @@ the RTL with that change in both lanes too: 52 of 52 runs pass. The four-state s
 Not checked
 -----------
 
-The byte-for-byte comparison with P30 and T32 could not be made, since their databases went with the machine;
-the sign-off figures are equal. The views model case (``make views-model-case``) ran in another build folder of
-the same commit and gave the figures that ``signoff/pending`` lists.
+The byte-for-byte comparison with P30 and T32 could not be made, since their databases went with the machine; the
+sign-off figures that were read are equal. The views model case (``make views-model-case``) ran in another build
+folder of the same commit and gave the figures that ``signoff/pending`` lists.

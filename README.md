@@ -159,8 +159,8 @@ partition came out of P12 and P14, on two machines, with the same figures in eve
 release run P18 and T18 repeated P17 and T17 byte for byte in both final databases, and so did release 1.3's
 P21 and T23 with P20 and T22, whose sign-off figures they repeat but for the RTL simulation's run time, and
 release 1.4's P22 and T24 repeated P21 and T23 byte for byte, and its E3 repeated the trial E2. Release 1.5's
-P31 and T33, on a new machine, repeated every sign-off figure of P30 and T32, whose databases went with the
-machine that ran them.
+P31 and T33, on a new machine, repeated the sign-off figures of P30 and T32 that were read (slacks, power,
+clock latency and skew, IR drop, placed cells, coverage and mutants); their databases went with that machine.
 
 ## Hand-off views
 
