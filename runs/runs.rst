@@ -398,6 +398,26 @@ run did not reach the stage that gives the figure.
      - 0
      - 180,917 (sign-off)
      - `release 1.5 <2026-12-23-release-1.5.rst>`_
+   * - P32
+     - carrier_equalizer
+     - synthesis; sign-off's ``lock`` and ``size`` pass, 15,796 cells against a bar of 26,250
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 264,400 (+ 192,535 SRAM)
+     - `size bars <2026-12-23-size-bars.rst>`_
+   * - T34
+     - equalizer
+     - synthesis; sign-off's ``lock`` and ``size`` pass, 7,484 cells against a bar of 15,000
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 186,718 with the master SRAM
+     - `size bars <2026-12-23-size-bars.rst>`_
 
    * - R2
      - both

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# About 17,500 cells planned; ceiling of twice that
-cells = 35000
+# Planned size, about 17,500 cells
+cells = 17500
 
 [limits]
 # 3% per rail shared between levels: 1.5% here, 1.5% in equalizer

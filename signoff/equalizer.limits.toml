@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Top level's own cells, about 10,000 planned; ceiling of twice that
-cells = 20000
+# Planned size of the top level's own cells, about 10,000
+cells = 10000
 
 [limits]
 # 3% per rail shared between levels: 1.5% here, 1.5% in carrier_equalizer

@@ -49,7 +49,8 @@ and runs sign-off on all three configurations.
 ## Targets and results of release 1.5
 
 Sign-off figures are extracted; figures of earlier stages are the flow's estimates. Every figure comes from the
-release run, P31 for the partition and T33 for the top.
+release run, P31 for the partition and T33 for the top, but the size checks' counts, which come from the
+synthesis runs P32 and T34 against the locked limits of this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,8 +60,8 @@ release run, P31 for the partition and T33 for the top.
 | Clock `reg_clk` | 50 MHz, uncertainty 0.6 ns, hold 50 ps | met at every corner in both modes (sign-off's slack items) | T33 |
 | Throughput | one symbol per 8 cycles per carrier | 8.00 cycles (bench `workload`) | T33 |
 | Latency, sample in to decision out | at most 16 cycles | 9 cycles in every run | T33 |
-| Partition size | about 17,500 cells | 16,824 after synthesis, `LANES` = 2; 19,536 placed without spares, 20,097 with them | P31 |
-| Top size | about 10,000 cells | 7,863 after synthesis; 9,729 placed without spares, 11,157 with them; with the four partitions 87,873 without spares and 91,545 with them | T33 |
+| Partition size | about 17,500 cells; sign-off's size bar 1.5 times that, 26,250 | 16,824 after synthesis, `LANES` = 2, of which the size check counts 15,796 (buffers and ties aside), under its bar; 19,536 placed without spares, 20,097 with them | P31, P32 |
+| Top size | about 10,000 cells; sign-off's size bar 1.5 times that, 15,000 | 7,863 after synthesis, of which the size check counts 7,484, under its bar; 9,729 placed without spares, 11,157 with them; with the four partitions 87,873 without spares and 91,545 with them | T33, T34 |
 | Spare cells | groups on a regular grid, every cell within 150 um of a spare of each kind, about 1% to 3% of the cells | partition 33 groups, 561 cells (2.8%), at most 133.2 um; top 84 groups, 1,428 cells (12.8% of its own), at most 125.2 um (own spare distance check) | P31, T33 |
 | Utilization in partitions | 54% | 55.7% of the core less the lane memories on the final database, spares included (own floorplan check; sign-off's `utilisation_pct`, macros included, 66.3%) | P31 |
 | Channels between partitions | at most 20 um | 10.24 um | T33 |
