@@ -3,49 +3,16 @@ Integration notes
 
 These notes are for the modem top that instantiates ``equalizer``. Ports and registers are in the *Equalizer
 interface*, function and timing in the *Four-carrier LMS equalizer specification*, whose section *Clocking and
-floorplan* derives the sizes and budgets used here. The figures come from the run of release 1.4, the latest
-release, a clean ``make signoff`` of commit 6a12415: P22 for the partition ``carrier_equalizer``, T24 for release
-1.3's top and E3 for the top that release 1.4 ships. P22 and T24 repeat release 1.3's P21 and T23 byte for byte
-in their final databases, so a figure that names P21 or T23 holds for them. Release 1.5 builds both levels from
-the same RTL by the full flow, and its figures will replace these.
-
-Release 1.4
------------
-
-Release 1.4 added the MSE_NEW flags and the ID's revision to release 1.3's routed top as a functional ECO. It
-added 43 cells to the top (4 flip-flops, 34 gates and 5 buffers) and one antenna diode on sites of fill and
-decap, and moved, removed and resized none. The outline, pins, partitions and clock tree are those of release
-1.3, with the four new flip-flops on existing leaves. Sign-off's figures of the top before and after:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - T24 (release 1.3's top)
-     - E3 (shipped)
-   * - Setup slack, slow; hold slack, fast
-     - +0.167 ns, +0.055 ns
-     - +0.165 ns, +0.055 ns
-   * - ``clk`` latency and skew at the top's registers, slow
-     - 2.326 ns, 0.353 ns
-     - 2.327 ns, 0.353 ns
-   * - Static IR drop at the top
-     - 1.55 mV
-     - 1.55 mV
-   * - Power, block
-     - 106.92 mW
-     - 106.95 mW
-   * - Registers at the top, sign-off's placed cells at the top
-     - 1,105, 10,290
-     - 1,109, 10,334
-
-Release 1.4's hand-off views of the top come from E3. A checkout of commit 5c9494a rebuilds them with
-``make signoff``.
+floorplan* derives the sizes and budgets used here. The figures are those of release 1.5. Its release run is a
+clean ``make signoff`` of commit 8404e4a: P31 for the partition ``carrier_equalizer`` and T33 for the top.
+P33 and T35 are a clean ``make signoff`` of commit 10a23ba, which has the same RTL, constraints and flow (its own
+checks differ only in the RC error analysis), and they repeat every figure of P31's and T33's record. Figures
+that the release run's record does not hold were read from P33 and T35, and name them.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1,687.04 x 2,700.02 um (T23). Samples enter on the west edge and equalized outputs
+The block is a rectangle of 1,687.04 x 2,700.02 um (T33). Samples enter on the west edge and equalized outputs
 leave on the east edge, both in carrier order with carrier 0 northmost, so the front end sits to the west and
 the demapper to the east.
 
@@ -83,23 +50,23 @@ pins and at the ends of the TopMetal2 straps.
    :header-rows: 1
 
    * - Layer
-     - Routed wire in one partition (P21)
-     - Routed wire at the top (T23)
+     - Routed wire in one partition (P33)
+     - Routed wire at the top (T35)
    * - Metal2
-     - 259,695 um
-     - 451,406 um
+     - 260,953 um
+     - 419,171 um
    * - Metal3
-     - 370,261 um
-     - 267,127 um
+     - 375,675 um
+     - 279,303 um
    * - Metal4
-     - 114,362 um
-     - 239,783 um
+     - 116,028 um
+     - 255,429 um
    * - Metal5
-     - 122,825 um
-     - 83,013 um
+     - 117,672 um
+     - 77,469 um
    * - TopMetal1
      - none
-     - 16,050 um
+     - 27,421 um
    * - TopMetal2
      - none
      - none, power straps only
@@ -125,20 +92,20 @@ the TopMetal2 straps inward, with 18 mV (1.5%) for each level, because the drops
      - Run
    * - partition, from its TopMetal1 pins
      - 18 mV
-     - 1.11 mV
-     - 0.82 mV
-     - P21
-   * - top, from the strap ends, with each partition a 24.30 mW load
+     - 1.97 mV
+     - 1.23 mV
+     - P31 (VDD), P33 (VSS)
+   * - top, from the strap ends, with each partition a 24.36 mW load
      - 18 mV
-     - 1.55 mV
-     - 1.50 mV
-     - T23
+     - 1.69 mV
+     - 1.31 mV
+     - T33 (VDD), T35 (VSS)
 
 The whole 36 mV is shared out between the block's two levels, so the drop in the modem top's grid up to the
 strap ends lies outside it and must be budgeted by the modem top. Against the same 36 mV the block measures at
-most 2.66 mV (0.22%), which leaves 33.3 mV (P21, T23). Both analyses are static and take ideal supplies at
+most 3.66 mV (0.31%) on VDD, which leaves 32.3 mV (P31, T33). Both analyses are static and take ideal supplies at
 their pins. Sign-off fed the top's grid at the two ends of 35 straps for each net (70 points a net), so the
-northmost VSS strap at y = 2,677.34 um was not a feed point in that analysis.
+northmost VSS strap at y = 2,677.34 um was not a feed point in that analysis (T35).
 
 Power
 -----
@@ -157,34 +124,33 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Leakage
      - Run
    * - one partition
-     - 24.30 mW
-     - 4.27 mW
+     - 24.36 mW
+     - 4.33 mW
      - 5.63 mW, two lane memories
-     - 17.2 uW
-     - P21
+     - 16.8 uW
+     - P31, P33
    * - the top's own cells
-     - 9.74 mW
-     - 3.53 mW
-     - 1.18 mW, master memory
-     - 47.1 uW
-     - T23
+     - 9.48 mW
+     - 3.55 mW
+     - 1.17 mW, master memory
+     - 46.0 uW
+     - T33, T35
    * - the block, four partitions and the top
-     - 106.9 mW
+     - 106.94 mW
      -
      -
-     - 116.0 uW, four partitions and the top's cells added
-     - P21, T23
+     - 113.2 uW, four partitions and the top's cells added
+     - P31, T33
 
-The top counts each partition with the 24.30 mW of the partition's own run, whose activity is carrier 0's in
+The top counts each partition with the 24.36 mW of the partition's own run, whose activity is carrier 0's in
 the same workload. ``make power-table`` splits these figures by kind, by unit and by register group
-(``runs/2026-12-21-power-P21-T23.rst``). 12 clock gates at the top and 48 in each partition hold 596 of the
-top's 1,105 and 2,679 of each partition's 2,881 flip-flops (T23, P21). Sign-off's power model takes a lane
+(``runs/2026-12-23-power-P33-T35.rst``). 14 clock gates at the top and 48 in each partition hold 684 of the
+top's 1,123 and 2,679 of each partition's 2,882 flip-flops (T35, P33). Sign-off's power model takes a lane
 memory's ``B_MEN`` and ``B_REN``, which are one signal, as independent, so it counts a read in 0.736 of the
 cycles where the workload reads in 0.858. At the kit's 26.0 pJ a read each lane memory then takes about
 0.33 mW more than the table gives, and the block about 109.6 mW.
 
-Most of the leakage is the decap's, which took the partition's from 4.75 uW (P9) to 17.2 uW and the top's from
-2.51 uW (T9) to 47.1 uW. ``make corner-power`` repeats sign-off's analysis with each corner's Liberty and
+Most of the leakage is the decap's: 12 of the partition's 16.8 uW and 43 of the top's 46.0 uW (P33, T35). ``make corner-power`` repeats sign-off's analysis with each corner's Liberty and
 extraction on the final databases, and checks typical against sign-off within 0.5%.
 
 .. list-table::
@@ -196,20 +162,20 @@ extraction on the final databases, and checks typical against sign-off within 0.
      - Block leakage
      - Block total
    * - slow, 1.08 V, 125 C
-     - 24.2 uW
-     - 20.54 mW
-     - 118.6 uW
-     - 90.09 mW
+     - 24.4 uW
+     - 20.59 mW
+     - 120.9 uW
+     - 90.10 mW
    * - typical, 1.2 V, 25 C
-     - 17.2 uW
-     - 24.30 mW
-     - 116.0 uW
-     - 106.92 mW
+     - 16.8 uW
+     - 24.36 mW
+     - 113.1 uW
+     - 106.94 mW
    * - fast, 1.32 V, -40 C
-     - 57.1 uW
-     - 30.24 mW
-     - 399.7 uW
-     - 133.00 mW
+     - 55.3 uW
+     - 30.33 mW
+     - 387.8 uW
+     - 133.04 mW
 
 The kit characterizes its fast memories at -55 C, so the fast figures rest on that model and are estimates. At
 the slow corner the cells leak more, but the kit's ``sg13g2_decap_8`` leaks a quarter of its typical figure, so
@@ -230,44 +196,45 @@ from the pin to every flip-flop and memory clock pin is at most 4.6 ns with at m
      - Mean (sign-off)
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.262 ns
-     - 2.652 ns
-     - 2.326 ns
-     - 0.389 ns flat, 0.353 ns (sign-off)
+     - 2.236 ns
+     - 2.669 ns
+     - 2.321 ns
+     - 0.432 ns flat, 0.280 ns (sign-off)
    * - typical, 1.2 V, 25 C
-     - 1.320 ns
+     - 1.300 ns
      - 1.588 ns
-     - 1.459 ns
-     - 0.268 ns (timing view)
+     - 1.454 ns
+     - 0.288 ns (timing view)
    * - fast, 1.32 V, -40 C
-     - 0.900 ns
-     - 1.086 ns
-     - 0.984 ns
-     - 0.187 ns (timing view)
+     - 0.886 ns
+     - 1.084 ns
+     - 0.981 ns
+     - 0.198 ns (timing view)
 
-The least and most are late arrivals from the project's flat check over all 12,587 clock sinks of both levels,
-extracted, with the 5% derates (T23). Between the earliest early arrival and the latest late one the same check
-reads 0.605 ns. The mean is sign-off's clock latency at the top, and its skew covers the top's 1,110 clock
-pins, among them the partitions' (T23). At typical and fast the least and most are the rising ``clk`` edge's
-``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without derates (T23); the
-views give 2.100 to 2.471 ns at slow, 2.594 ns at most with 5% of derate against the flat check's 2.652 ns,
-which also counts the driver on the ``clk`` pin. The flat check itself has
-not been run at those corners.
+The least and most are late arrivals from the project's flat check over all 12,609 clock sinks of both levels,
+extracted, with the 5% derates (T33, T35). Between the earliest early arrival and the latest late one the same
+check reads 0.645 ns (T35). The mean is sign-off's clock latency at the top, and its skew covers the top's 1,128
+clock pins, among them the partitions' (T33, T35). At typical and fast the least and most are the rising
+``clk`` edge's ``clock_tree_path`` arcs of the top's timing views, written from the flat netlist without
+derates (T35); the views give 2.073 to 2.485 ns at slow, 2.609 ns at most with 5% of derate against the flat
+check's 2.669 ns, which also counts the driver on the ``clk`` pin. The flat check itself has not been run at
+those corners.
 
-Inside a partition its timing view gives 1.259 to 1.583 ns at slow, 0.806 to 1.007 ns at typical and 0.558 to
-0.680 ns at fast from the partition's clock pin (P21), and the top's trunk adds 1.090 to 1.127 ns at slow (T23,
-global route estimate). ``reg_clk`` reaches its registers at a mean of 1.295 ns at slow, 0.827 ns at typical
-and 0.575 ns at fast, with 0.279 ns of skew at its port registers (T23). The worst clock pin slew at typical is
-109.5 ps at the top (T23) and 73.3 ps in a partition (P21). At the top 12 clock gates hold 596 of the 1,105
-flip-flops (T23), and each gate is clocked from the point of the tree that brings its registers to the free
+Inside a partition its timing view gives 1.247 to 1.597 ns at slow, 0.801 to 1.014 ns at typical and 0.557 to
+0.691 ns at fast from the partition's clock pin (P33). The top's trunk brings ``clk`` to the partitions' clock
+root buffers at 0.971 to 0.973 ns at slow, flat and extracted with the 5% derates (T35, a session of the flat
+check's set-up). ``reg_clk`` reaches its registers at a mean of 1.397 ns at slow, 0.894 ns at typical and
+0.621 ns at fast, with 0.130 ns of skew at its port registers (T35). The worst clock pin slew at typical is
+62.6 ps at the top (T33) and 70.9 ps in a partition (P33). At the top 14 clock gates hold 684 of the 1,123
+flip-flops (T35), and each gate is clocked from the point of the tree that brings its registers to the free
 ones' arrival.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 To balance the block with the front-end and demapper neighbours, the modem top takes the block's ``clk`` pin as
 a sink with the mean insertion above and delays the block's branch by the neighbours' insertion less that mean,
-or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.389 ns
+or the neighbours' branches by the difference the other way. The spread of the block's own arrivals, 0.432 ns
 over the flat design at slow, stays as skew between the block and its neighbours. The block uses at most
-2.652 ns of the 4.6 ns that the specification allows.
+2.669 ns of the 4.6 ns that the specification allows.
 
 The timing models give the insertion from the ``clk`` pin as ``clock_tree_path`` arcs, without derates. The
 top's model is written from the flat netlist of both levels, because OpenROAD's ``write_timing_model`` drops a
@@ -279,7 +246,7 @@ Port timing
 
 The budgets hold outside the block and count from the mean clock arrival at its registers, with 0 ns as the
 least delay. They assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The slacks are
-sign-off's worst over each group in the functional mode (T23).
+sign-off's worst over each group in the functional mode (T35).
 
 .. list-table::
    :header-rows: 1
@@ -292,28 +259,28 @@ sign-off's worst over each group in the functional mode (T23).
    * - ``cN_in_i``, ``cN_in_q``, ``cN_in_valid``
      - ``clk``
      - input 2.9 ns
-     - +1.991 ns
-     - +0.163 ns
+     - +2.087 ns
+     - +0.148 ns
    * - ``cN_out_i``, ``cN_out_q``, ``cN_out_dec_i``, ``cN_out_dec_q``, ``cN_out_valid``
      - ``clk``
      - output 3.6 ns
-     - +1.819 ns
-     - +0.280 ns
+     - +2.301 ns
+     - +0.263 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 9.0 ns
-     - +8.269 ns
-     - +0.250 ns
+     - +8.557 ns
+     - +0.121 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 9.0 ns
-     - +7.889 ns
-     - +0.200 ns
+     - +8.186 ns
+     - +0.424 ns
    * - ``scan_in``
      - ``clk``, ``reg_clk`` for ``scan_in[17]``
      - input 2.9 ns
-     - +1.342 ns
-     - +0.145 ns
+     - +1.238 ns
+     - +0.327 ns
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - input 2.9 ns
@@ -322,8 +289,8 @@ sign-off's worst over each group in the functional mode (T23).
    * - ``scan_out``
      - ``clk``, ``reg_clk`` for ``scan_out[17]``
      - output 3.6 ns
-     - +0.988 ns
-     - +0.268 ns
+     - +0.165 ns
+     - +0.254 ns
    * - ``rst_n``, ``reg_rst_n``
      - none
      - asynchronous, see below
@@ -340,9 +307,9 @@ Resets and test
 ``rst_n`` and ``reg_rst_n`` may be asserted and released at any time. The block asserts each asynchronously and
 releases it through a two-flop synchronizer in its own domain, and its constraints bound the assertion path to
 the synchronizer at 7.0 ns (in scan shift, to every flip-flop at 20 ns). While ``reg_rst_n`` is low the host
-must hold ``reg_req`` low. A ``reg_rst_n`` pulse shorter than one ``reg_clk`` cycle in test mode is not covered
-by the testbench, and random runs outside it fired the RTL assertion ``ack_held_until_request_falls`` on such a
-pulse.
+must hold ``reg_req`` low. A ``reg_rst_n`` pulse may be shorter than one ``reg_clk`` cycle, also in test mode; the
+testbench's ``port_reset`` run gives eight such pulses, four of them in test mode, each followed by a write and
+its read-back (design review DR-22).
 
 In test mode the flip-flops take their resets straight from the pins, so the tester must hold ``rst_n`` and
 ``reg_rst_n`` high while it shifts, and clock gates are held open. The eighteen scan chains run from
@@ -362,13 +329,13 @@ In test mode the flip-flops take their resets straight from the pins, so the tes
    * - 16
      - top
      - ``clk``
-     - 1,050 flip-flops
+     - 1,064 flip-flops
    * - 17
      - top
      - ``reg_clk``
      - 59 flip-flops
 
-Every chain shifts its pattern intact on the final netlists (E3, own check).
+Every chain shifts its pattern intact on the final netlists (T33, own check; lengths from T35).
 
 Software
 --------
@@ -400,9 +367,9 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   characterized at -55 C. At the top each partition counts with its own run's figure, taken from carrier 0's
   activity, not from the partition's netlist in place.
 * The top's sign-off timing, clock latency and skew read each partition through its timing model and abstract.
-  The flat timing and flat clock checks (T23) read both levels' netlists and extracted parasitics instead.
-* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 24.30 mW
-  load (T23).
+  The flat timing and flat clock checks (T33) read both levels' netlists and extracted parasitics instead.
+* IR drop is static, with ideal supplies at the pins, and at the top each partition is a single 24.36 mW
+  load (T33).
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The top's antenna check reads each partition input's gate area from the
   abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each
@@ -416,7 +383,8 @@ Hand-off views
 
 ``make views`` writes the views of both levels from their final databases into
 ``build/views/carrier_equalizer`` and ``build/views/equalizer``. Both databases are the flow variant ``eco``,
-after the repair stage.
+after the repair stage. Release 1.5's views are those that ``make views`` wrote from the final databases of P31 and
+T33, in the release run of commit 8404e4a, whose ``make signoff`` writes them again.
 
 .. list-table::
    :header-rows: 1

@@ -109,13 +109,18 @@ The port is a four-phase handshake on ``reg_clk``:
    ``reg_ack`` is low.
 
 An access is performed once, however long ``reg_req`` stays high after ``reg_ack``, and an access
-acknowledged before ``rst_n`` falls is not performed again after the reset. An access takes a few ``reg_clk``
-cycles for the synchronizers plus its wait in the ``clk`` domain. Register
-accesses complete within 8 ``clk`` cycles. An access to the master memory waits for the engine and completes
-within 1,000 ``clk`` cycles.
+acknowledged before ``rst_n`` falls is not performed again after the reset.
 
-``rst_n`` must stay low for at least 8 ``clk`` cycles. While it is low, and until the block has left reset, a
-request waits and completes afterwards on the reset values. The exception is an access that the block performed
+From the rise of ``reg_req``, or from the block's leaving reset if that comes later, ``reg_ack`` rises within 9
+``reg_clk`` cycles plus 7 ``clk`` cycles for a register (231 ns at 50 and 137.5 MHz), and within 9 ``reg_clk``
+cycles plus 1,000 ``clk`` cycles for the master memory, which waits for the engine. These bounds count the
+request register and the handshake, the front end's wait for the ``clk`` side to report idle after the previous
+access or a reset, two synchronizer stages into ``clk``, three ``clk`` edges in the register file, two stages
+back and the acknowledge register, and one more cycle in each crossing for a first stage that resolves late.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles. While it is low, and until the block leaves reset at the
+second rising edge of ``clk`` with ``rst_n`` high, a request waits. It then completes on the reset values,
+within the bounds above counted from that edge. The exception is an access that the block performed
 just before ``rst_n`` fell, while its acknowledge was still crossing into ``reg_clk``. Its ``reg_ack`` can
 still rise up to 40 ns (two ``reg_clk`` periods) after the fall. If it does, the access is not performed again
 after the reset, its effect is lost with the reset like that of any access acknowledged earlier, and a read
@@ -126,7 +131,8 @@ while ``rst_n`` is low.
 ``reg_req`` low while it is low. ``reg_ack`` falls as ``reg_rst_n`` falls. In functional mode the front end
 stays in reset until the second rising edge of ``reg_clk`` after ``reg_rst_n`` rises, and in test mode it
 leaves reset with the pin. An access that was not acknowledged before ``reg_rst_n`` fell has taken effect once
-or not at all. A request raised in the first cycle after ``reg_rst_n`` rises is served normally.
+or not at all. A request raised in the first cycle after ``reg_rst_n`` rises is served normally, within 5
+``reg_clk`` cycles more than the bounds above.
 
 Resets in test mode
 -------------------
@@ -231,9 +237,14 @@ so a value read low half first is never torn. The block has one snapshot registe
 low-half read of another word replaces it. ``rst_n`` clears the snapshot, and every high half reads 0 until a
 low half is read.
 
+The snapshot holds a master word as {imaginary, real} in bits 47:0, and an MSE sum in bits 31:0 with 0 above.
+Every high half (COEF_RE_HIGH, COEF_IM_LOW, COEF_IM_HIGH and MSE_HIGH) reads its bits of the snapshot, whatever
+word or carrier it addresses: MSE_HIGH after a master word returns that word's bits 31:16, and the COEF halves
+after an MSE_LOW return their bits of the sum.
+
 Writes of COEF_RE_LOW, COEF_RE_HIGH and COEF_IM_LOW are staged, and a write of COEF_IM_HIGH writes the staged
-halves and its own into the word at its address in one memory cycle. Software writes the four halves in address
-order.
+halves and its own into the word at its address in one memory cycle. Reads leave the staged halves alone.
+Software writes the four halves in address order.
 
 Concurrent requests
 -------------------
@@ -262,7 +273,12 @@ Concurrent requests
        serves, MSE_WINDOW from the next window. Software that needs a fixed symbol holds samples back while it
        writes.
    * - MAIN_TAP written during a start-up
-     - The start-up keeps the value latched as it began, and the new value serves the next restart.
+     - The start-up keeps the value latched as it began, and the new value serves the next restart. A write
+       acknowledged after a RESTART of its carrier may serve that restart or the next, because the start-up
+       begins when the engine is free, so software writes MAIN_TAP before RESTART.
+   * - a master word access and a start-up of its carrier
+     - The access falls before or after the whole start-up. A write before it is replaced by the start-up set,
+       and a read after it returns that set.
    * - MAIN_TAP written while ``rst_n`` is low
      - A write that waits through the reset and was raised at least two ``reg_clk`` cycles before ``rst_n``
        rises is performed before the start-up after the reset latches MAIN_TAP, so that start-up uses the

@@ -173,11 +173,16 @@ holding array, rewrites the shadow bank and swaps, so coefficients written throu
 effect and then stay constant.
 
 A complex tap takes two cycles of the single-port master memory. The holding values and the coefficient digits
-cross between the levels as 16-bit halves (real, then imaginary) in those two cycles. A carrier takes
-16 x 2 = 32 memory cycles with two lanes (48 with three) plus about 15 cycles of pipeline. The engine must finish
-a carrier between its ``acc_ready`` and its next bank swap, about 29 symbols or 232 cycles, and four carriers
-that end their blocks together need 4 x 47 = 188 cycles (252 with three lanes, which overruns when four
-carriers end together at full rate and is accepted only as a measured trial).
+cross between the levels as 16-bit halves (real, then imaginary) in those two cycles. The engine starts its next
+job in the cycle after one ends. A block service takes 16 LANES + 7 cycles, two memory cycles for each of the
+carrier's 8 LANES taps and the pipeline, and a start-up of k carriers max(32 k, 32 LANES + 8) + 6 cycles (78 for
+one or two carriers with two lanes). A carrier's ``acc_ready`` rises 11 cycles after the edge that accepts
+x(32b+33), and its service can start 2 cycles later.
+
+The engine must finish a carrier between its ``acc_ready`` and its next bank swap, about 29 symbols or 232
+cycles. Four carriers that end their blocks together start their services 2, 41, 80 and 119 cycles after their
+common ``acc_ready`` and are done after 4 x 39 = 156 cycles. With three lanes a service takes 55 cycles, and four
+carriers are done after 220, also within that budget.
 
 Bank swap
 ~~~~~~~~~
@@ -190,7 +195,7 @@ Coefficients from block b are written during block b+1 and used from symbol 32(b
 bank between the tap 0 read of symbol 32(b+2) - 1 and the tap 7 read of symbol 32(b+2), and only after a
 ``coef_swap``. If no swap has arrived at such a boundary (from the boundary of symbol 64 on) the partition keeps
 the bank, raises ``swap_overrun`` for one cycle and flips at the next boundary. The top keeps a sticky OVERRUN
-bit.
+bit. STATUS.BANK changes 2 cycles and OVERRUN 3 cycles after the edge that accepts x(32k - 1).
 
 Block updates alone always fit the budget above. Start-ups can hold the engine longer, since one takes 78
 cycles with two lanes and goes first, so RESTART writes that follow each other within 78 cycles hold off every
@@ -234,6 +239,7 @@ Mean-square-error monitor
 For each carrier the top sums e_i^2 + e_q^2 over windows of 2^w symbols, w from 0 to 15 (the MSE_WINDOW
 field). Windows follow each other from x(0), and w is taken when a window's first error arrives. At the end of
 each window the sum is latched into the carrier's MSE register, which reads 0 until the first window ends.
+MSE n and MSE_NEW n change 12 cycles after the edge that accepts the window's last sample.
 
 The monitor also tells software that a sum is new. The edge that latches a sum sets the carrier's MSE_NEW flag
 in STATUS, and the edge at which a read of MSE_LOW takes its snapshot clears it:
@@ -255,8 +261,8 @@ Register file
 The register file serves one access at a time in the ``clk`` domain. It takes the request's address, direction
 and data in the cycle that first sees the synchronized request, decodes the address in the next cycle (ACCESS),
 and registers the decoded source there. Writes land at that edge. A read takes its value one edge later, at the
-edge that raises the acknowledge, so the read of MSE_LOW takes its snapshot and clears MSE_NEW there too. The
-acknowledge rises at the same edge as before the decode was registered, so no latency at the port changes.
+edge that raises the acknowledge, so the read of MSE_LOW takes its snapshot and clears MSE_NEW there too. At the
+pins that edge lies 2 to 4 ``reg_clk`` cycles before ``reg_ack`` rises.
 
 * The request capture and the read path (decoded source, read data, snapshot) sit behind two clock gates. The
   decode register keeps the path from the request's address to the read data down to the decode, so the skew
@@ -546,8 +552,8 @@ only the leaves below it.
 At the top a ``sg13g2_buf_16`` root under the ``clk`` pin drives a repeater on the way to the spine and a centre
 buffer in the spine. The centre drives one buffer midway between each pair of partition clock pins, and each of
 those drives one buffer beside each of its two pins. The stages stand up to about 1 mm apart, and the trunk is
-routed on Metal5 and TopMetal1. The split is symmetric, so the four partition pins were reached within 8 ps of
-each other without padding (T14). A group of the top's registers beside a partition takes its clock from that
+routed on Metal5 and TopMetal1. The split is symmetric, so the four partitions' clock roots are reached within
+2 ps of each other without padding (T35). A group of the top's registers beside a partition takes its clock from that
 partition's tap. In T18 it hung on the southern split, whose branch then clocked the two southern partitions
 0.06 ns after the northern ones.
 
@@ -555,8 +561,8 @@ The top's own registers form groups (the south band, the master memory, and the 
 a partition). Each group has its own root, padded with ``sg13g2_buf_2`` stages so that its registers are
 clocked with the partitions' flip-flops. The padding is set at the tree step and trimmed again on the global
 routes, where the trunk's upper layers are known. The band's tree is built on ``sg13g2_buf_8`` with
-``sg13g2_buf_4`` leaves. Twelve clock gates in the band hold 596 of the top's 1,105 flip-flops (T23), and the
-register file has added two more in the RTL since, for 88 flip-flops, which no flow run has placed yet. Each
+``sg13g2_buf_4`` leaves. Fourteen clock gates, the register file's two among them with 88 flip-flops, hold 684
+of the top's 1,123 flip-flops (T35). Each
 gate hangs on the net of the band's tree or of its root's padding that clocks its registers with the free ones
 (the flow notes, *Clock gates and the top's tree*). ``reg_clk`` has a root of its own beside its pin and a tree
 on ``sg13g2_buf_16``.
@@ -589,25 +595,24 @@ We budget the insertion from the measured parts, all at the slow corner with 5% 
    * - Part
      - Measured
      - Run
-   * - ``clk`` pin to the partitions' clock pins
-     - 1.090 to 1.127 ns
-     - T23, global route
+   * - ``clk`` pin to the partitions' clock root buffers
+     - 0.971 to 0.973 ns
+     - T35, flat, extracted, with the 5% derates
    * - partition clock pin to its flip-flops and memories
-     - 1.259 to 1.583 ns
-     - P21, the partition's timing view
+     - 1.247 to 1.597 ns
+     - P33, the partition's timing view
    * - ``clk`` pin to the top's own registers, padded and gated
-     - 2.339 to 2.709 ns
-     - T23, global route
+     - 2.236 to 2.531 ns
+     - T35, own flat check
    * - both levels, flat, extracted
-     - 2.262 to 2.652 ns, skew 0.389 ns
-     - T23, own check
+     - 2.236 to 2.669 ns, skew 0.432 ns
+     - T33, own check
 
 The first budget gave about 1.0 ns to the top's trunk and 2.2 ns to a partition. The trunk takes at most
-1.13 ns and a partition at most 1.59 ns, so the flat design stays 1.95 ns below the 4.6 ns limit and 0.21 ns
-below the skew limit. The southern partitions' pins are reached 0.036 ns after the northern ones at global
-route, against 0.065 ns in T18. Sign-off reads a mean latency of 1.546 ns and a skew of 0.175 ns in the
-partition (P21), 2.326 ns and 0.353 ns at the top (T23), and a worst clock pin slew at typical of 73.3 ps and
-109.5 ps against its 150 ps.
+0.973 ns with derates and a partition's timing view at most 1.597 ns without, and the flat design stays
+1.93 ns below the 4.6 ns limit and 0.17 ns below the skew limit. Sign-off reads a mean latency of 1.541 ns and
+a skew of 0.205 ns in the partition (P33), 2.321 ns and 0.280 ns at the top (T33), and a worst clock pin slew
+at typical of 70.9 ps and 62.6 ps against its 150 ps (P33, T33).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +655,7 @@ Stage margins
 
 Each stage times against its own estimate and works to a fixed setup margin, which stands in the flow
 configuration. A stage's slack less its margin should then predict the extracted sign-off slack, and the
-specification allows it to be optimistic by at most 0.15 ns. We set each margin from the gap that the stage
+specification allows it to be optimistic by at most 0.15 ns. Each margin was set from the gap that the stage
 showed against extraction, and the project's margin check reads the gaps again on every full run.
 
 .. list-table::
@@ -658,43 +663,43 @@ showed against extraction, and the project's margin check reads the gaps again o
 
    * - Stage
      - Margin
-     - Partition slack (P9)
-     - Optimism (P9)
-     - Top slack (T9)
-     - Optimism (T9)
+     - Partition slack (P33)
+     - Optimism (P33)
+     - Top slack (T35)
+     - Optimism (T35)
    * - synthesis
      - 1.20 ns
      - +1.333 ns
-     - +0.115 ns
+     - -0.184 ns
      - +1.330 ns
-     - +0.092 ns
+     - -0.035 ns
    * - placement
      - 0.30 ns
-     - +0.420 ns
-     - +0.102 ns
-     - +0.425 ns
-     - +0.087 ns
+     - +0.404 ns
+     - -0.213 ns
+     - +0.460 ns
+     - -0.005 ns
    * - clock tree
      - 0.15 ns
-     - +0.226 ns
-     - +0.058 ns
-     - +0.153 ns
-     - -0.035 ns
+     - +0.231 ns
+     - -0.236 ns
+     - +0.272 ns
+     - -0.043 ns
    * - global route
-     - 0 (partition), 0.30 ns (top)
-     - -0.053 ns
-     - -0.072 ns
-     - +0.252 ns
-     - -0.086 ns
+     - 0.20 ns at both levels, from the gaps of R6 and R7
+     - +0.205 ns
+     - -0.312 ns
+     - +0.209 ns
+     - -0.156 ns
    * - sign-off, extracted
      -
-     - +0.018 ns
+     - +0.317 ns
      -
-     - +0.038 ns
+     - +0.165 ns
      -
 
-* Synthesis times neither wires nor a clock tree, and at both levels it reads about 1.3 ns more slack than
-  sign-off. ABC's area script does not read its delay target, so the margin only sets what synthesis's own
+* Synthesis times neither wires nor a clock tree, and it reads 1.0 ns (partition) and 1.2 ns (top) more slack
+  than sign-off. ABC's area script does not read its delay target, so the margin only sets what synthesis's own
   timing must keep.
 * From global route on, the flow times on the estimate scaled by track usage. Each level's global-route margin
   is that estimate's optimism at its worst endpoint, measured on a rebuild of the release 1.0 layouts: 0.196 ns in
@@ -783,19 +788,22 @@ strobes and configuration.
    * - ``coef_swap``
      - in
      - 1
-     - one-cycle pulse, the shadow bank is complete
+     - one-cycle pulse, the shadow bank is complete. A pulse taken at or before the edge that accepts
+       x(32k - 1) flips the bank at that boundary, a later one at the next.
    * - ``coef_bank``
      - out
      - 1
-     - the active bank
+     - the active bank. Changes one cycle after the edge that accepts x(32k - 1).
    * - ``swap_overrun``
      - out
      - 1
-     - one-cycle pulse, a block boundary passed with no swap
+     - one-cycle pulse, a block boundary passed with no swap. Rises one cycle after the edge that accepts
+       x(32k - 1).
    * - ``acc_ready``
      - out
      - 1
-     - one-cycle pulse, the holding array has a new block
+     - one-cycle pulse, the holding array has a new block. Rises 11 cycles after the edge that accepts
+       x(32b+33).
    * - ``acc_read``, ``acc_addr``
      - in
      - 1, 6
@@ -807,16 +815,19 @@ strobes and configuration.
    * - ``err_valid``, ``err_i``, ``err_q``
      - out
      - 1, 6, 6
-     - e(n) for the monitor, one pulse per output symbol
+     - e(n) for the monitor, one pulse per output symbol, with ``out_valid``, 9 cycles after the edge that accepts
+       x(n)
    * - ``cfg_run``
      - in
      - 1
      - high while the carrier runs. Low holds and clears the filter state as after reset and blocks lane
-       memory reads, while coefficient writes to either bank are still taken.
+       memory reads, while coefficient writes to either bank are still taken. An ``acc_ready`` of the ending
+       run can still rise at the edge after the one that lowers ``cfg_run``.
    * - ``cfg_qam``, ``cfg_step``
      - in
      - 3, 4
-     - QAM and STEP fields of the carrier's CONTROL register
+     - QAM and STEP fields of the carrier's CONTROL register. STEP is taken at the edge that accepts
+       x(32b+1), QAM at the edge 7 cycles after the one that accepts the symbol's sample.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1

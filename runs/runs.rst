@@ -418,6 +418,26 @@ run did not reach the stage that gives the figure.
      - -
      - 186,718 with the master SRAM
      - `size bars <2026-12-23-size-bars.rst>`_
+   * - P33
+     - carrier_equalizer
+     - sign-off (extracted) of commit 10a23ba under the locked size bars, SIGNOFF PASS, also with ``--release``
+     - +0.317
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 341,891 (sign-off)
+     - `release 1.5 repeated <2026-12-23-release-1.5-repeat.rst>`_
+   * - T35
+     - equalizer
+     - sign-off (extracted) of commit 10a23ba under the locked size bars, SIGNOFF PASS, also with ``--release``
+     - +0.165
+     - 0.000
+     - +0.107
+     - -
+     - 0
+     - 180,917 (sign-off)
+     - `release 1.5 repeated <2026-12-23-release-1.5-repeat.rst>`_
 
    * - R2
      - both
@@ -976,6 +996,18 @@ routed database, after repair it is sign-off's.
      - -0.151
      - +0.317
    * - T33
+     - 57.1% of 1,828
+     - 0.042
+     - -0.005 (placement)
+     - +0.251
+     - +0.165
+   * - P33
+     - 58.3% of 1,965
+     - 0.356 (missed)
+     - -0.184 (synthesis)
+     - -0.151
+     - +0.317
+   * - T35
      - 57.1% of 1,828
      - 0.042
      - -0.005 (placement)

@@ -1,7 +1,8 @@
 # Four-carrier LMS equalizer
 
 Version 1.5, released from commit 8404e4a (release run P31 and T33). Later commits change only the documents,
-the records, the analysis of the RC error by cause and the bench runs on mutant survivors.
+the records, the analysis of the RC error by cause, the bench runs on mutant survivors, the locked limits (the
+planned cell counts, which set sign-off's size bars) and the CI script's install of pytest.
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
 modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
@@ -40,6 +41,11 @@ the RC correlation check fails its per-net figure at both levels and its WNS fig
 clock layer check fails on the top's tree nets; `signoff/pending` lists each with its figure and cause, so
 release 1.5 is not signed off by its specification's definition either. The spare groups of both levels are
 drawn in `runs/equalizer_spares.png` and `runs/carrier_equalizer_spares.png`.
+
+Under the locked limits that bar synthesized cells at 1.5 times the planned counts, 26,250 in the partition and
+15,000 at the top, `make signoff` of commit 10a23ba from a clean checkout repeated the release run (runs P33 and
+T35, record `runs/2026-12-23-release-1.5-repeat.rst`): SIGNOFF PASS at both levels, also with
+`signoff run --release`, and every figure of P31's and T33's record came out the same.
 
 Release 1.4 added the flags and the revision as a functional ECO on release 1.3's routed top (record
 `runs/2026-12-22-release-1.4.rst`). It stays buildable from commit 5c9494a, which still holds the ECO's script,
