@@ -181,8 +181,8 @@ x(32b+33), and its service can start 2 cycles later.
 
 The engine must finish a carrier between its ``acc_ready`` and its next bank swap, about 29 symbols or 232
 cycles. Four carriers that end their blocks together start their services 2, 41, 80 and 119 cycles after their
-common ``acc_ready`` and are done after 4 x 39 = 156 cycles. With three lanes a service takes 55 cycles, and four
-carriers are done after 220, also within that budget.
+common ``acc_ready`` and need 4 x 39 = 156 cycles of the engine. With three lanes a service takes 55 cycles, and
+four carriers need 220, also within that budget.
 
 Bank swap
 ~~~~~~~~~
