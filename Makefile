@@ -368,6 +368,7 @@ eco-%:
 -include flow/carrier_equalizer/backend.mk
 -include flow/equalizer/backend.mk
 -include flow/checks/checks.mk
+-include flow/checks/kit_rules.mk
 -include flow/checks/layer_rc.mk
 -include flow/views.mk
 -include flow/power/power.mk
@@ -388,8 +389,12 @@ signoff:
 	$(MAKE) views-carrier_equalizer
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) signoff-carrier_equalizer > $(BUILD)/signoff/carrier_equalizer.make.log 2>&1 & partition=$$!; \
-		$(MAKE) final-equalizer && $(MAKE) eco-equalizer; top=$$?; wait $$partition; exit $$top
-	$(MAKE) signoff-equalizer
+		$(MAKE) check-antenna-carrier_equalizer > $(BUILD)/signoff/antenna_carrier_equalizer.log 2>&1 & antenna=$$!; \
+		$(MAKE) final-equalizer && $(MAKE) eco-equalizer; top=$$?; wait $$partition; \
+		wait $$antenna; echo "strict antenna check of carrier_equalizer exit status $$?"; exit $$top
+	$(MAKE) check-antenna-equalizer > $(BUILD)/signoff/antenna_equalizer.log 2>&1 & antenna=$$!; \
+		$(MAKE) signoff-equalizer; top=$$?; wait $$antenna; echo "strict antenna check of equalizer exit status $$?"; \
+		exit $$top
 	$(MAKE) views; echo "views exit status $$?"
 	$(MAKE) -k checks; echo "own checks exit status $$?"
 	$(MAKE) -k checks-bad; echo "bad inputs of the own checks exit status $$?"

@@ -14,9 +14,9 @@ STAGES = [
     ("placement", "base/3_3_place_gp.odb", "macros, grid, pins, port buffers, global placement and its hook"),
     ("placement repair", "base/3_place.odb", "design and setup repair, detailed placement"),
     ("clock tree", "base/4_1_cts.odb", "trunk, tree and balance, then setup and hold repair"),
-    ("global route", "base/5_1_grt.odb", "diodes at partition pins (top), repair on the scaled estimate, antennas"),
+    ("global route", "base/5_1_grt.odb", "diodes at block pins and driven gates, repair on the scaled estimate, diodes again, antennas"),
     ("detailed route", "base/6_final.odb", "antenna repair, decap and fill"),
-    ("repair stage", "eco/6_final.odb", "fanout and clock reach buffers, repair on extraction, antennas, fill"),
+    ("repair stage", "eco/6_final.odb", "fanout and clock reach buffers, repair on extraction, block diodes, antennas, fill"),
 ]
 ROLES = ["tie", "buffer or inverter", "clock", "hold", "diode", "other logic"]
 HOLD_NAME = re.compile(r"hold\d+$")
@@ -313,7 +313,7 @@ NOTES = """Notes on the tables:
 - The names column gives the added cells' names with each number as #. The resizer names its cells after
   the repair (fanout, wire, load_slew, max_cap, rebuffer, split, clone, hold) and its port buffers input and
   output. The tree builder uses clkbuf and clkload, and antenna repair ANTENNA. The flow's own scripts use
-  clock_trunk, clock_leaf, clock_memory, clock_pad, clock_group, scan_out_buffer, partition_antenna,
+  clock_trunk, clock_leaf, clock_memory, clock_pad, clock_group, scan_out_buffer, block_antenna,
   eco_fanout, eco_clock, and a port's name followed by _buffer. A tie cell from the fan-out repair takes
   its load's name and a number, and netlist names are those that synthesis gave.
 - Standard cells are counted as flow/checks/cell_count.py counts them, without decap, fill, diodes and

@@ -228,6 +228,34 @@ elif level == "equalizer":
     for (low, _), (_, high) in zip(spans, spans[1:]):
         odb.dbBlockage_create(block, to_dbu(partition_x), to_dbu(high), to_dbu(partition_x + partition_width),
                               to_dbu(low))
+
+    # CHANNEL ROWS
+    # A row that lies wholly inside a channel is cut back to its parts west and east of the partitions, 2 um
+    # clear of them as the flow's row cutting leaves the rows beside a partition. The blockage above keeps such
+    # a row empty, and the grid generator would otherwise join its rails to the grid by straps of its own on
+    # TopMetal2 across the channel: two 6 um straps 2 um apart in a 10 um channel, where the kit's rule TM2.bR
+    # wants 5 um beside a line over 5 um wide.
+    cut = 0
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        inside = any(to_dbu(high) <= box.yMin() and box.yMax() <= to_dbu(low)
+                     for (low, _), (_, high) in zip(spans, spans[1:]))
+        if not inside or box.xMax() <= to_dbu(partition_x) or box.xMin() >= to_dbu(partition_x + partition_width):
+            continue
+        site = row.getSite()
+        step = site.getWidth()
+        origin_x, origin_y = row.getOrigin()
+        west_sites = (to_dbu(partition_x - 2.0) - origin_x) // step
+        east_x = origin_x + -(-(to_dbu(partition_x + partition_width + 2.0) - origin_x) // step) * step
+        east_sites = (box.xMax() - east_x) // step
+        name, orient = row.getName(), row.getOrient()
+        odb.dbRow.destroy(row)
+        if west_sites > 0:
+            odb.dbRow_create(block, f"{name}_1", site, origin_x, origin_y, orient, "HORIZONTAL", west_sites, step)
+        if east_sites > 0:
+            odb.dbRow_create(block, f"{name}_2", site, east_x, origin_y, orient, "HORIZONTAL", east_sites, step)
+        cut += 1
+    print(f"floorplan: {cut} rows inside the channels cut back to the spine and the east strip")
     free = core_width * core_height - 4 * partition_width * partition_height - master_area(master.getMaster())
     print(f"floorplan: partitions at x {partition_x:.2f}, channels {', '.join(f'{c:.2f}' for c in channels)} um, "
           f"south band {spans[-1][0] - margin:.2f} um high; {measured:.0f} um2 of cells in {free:.0f} um2")

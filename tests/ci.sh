@@ -9,6 +9,8 @@ steps=(
   four-state
   four-state-bad
   check-cells-bad
+  check-antenna-bad
+  check-recommended-bad
   function-equalizer
   function-carrier_equalizer
   bench-bad-mse-new

@@ -110,6 +110,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export GRT_SETUP_MARGIN = 0.20
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+# A diode of a block's net this near a block's pin or a gate that a block drives counts as present
+# (hooks/block_antennas.tcl)
+export BLOCK_ANTENNA_REACH = 40
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
 # Extraction read up to 59% more load than the estimate on long nets estimated at 100 fF or more, and up to

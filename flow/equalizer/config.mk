@@ -136,6 +136,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/top_grt.tcl
 # Repair on the estimate scaled by track usage, in place of the stage's own repair and antenna repair
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+# A diode of a block's net this near a block's pin or a gate that a block drives counts as present
+# (hooks/block_antennas.tcl)
+export BLOCK_ANTENNA_REACH = 40
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/rc_congestion_grt.tcl

@@ -167,6 +167,11 @@ set sizing [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal {*}$sizing -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 
+# BLOCK ANTENNAS
+# The repair's new gates between a block and its loads get their diodes (hooks/block_antennas.tcl)
+source $::env(FLOW_SCRIPTS)/hooks/block_antennas.tcl
+::block_antennas
+
 # LEGALIZATION
 # The cells that were there before stay where they are
 set locked {}

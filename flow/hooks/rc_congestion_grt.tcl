@@ -55,6 +55,15 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
     ::congestion_reroute congestion_post_repair_timing_$round
 }
 
+# BLOCK ANTENNAS
+# A repair buffer between a block and its loads is a new gate that a block drives, and gets its diode here
+# (hooks/block_antennas.tcl)
+source $::env(FLOW_SCRIPTS)/hooks/block_antennas.tcl
+global_route -start_incremental
+::block_antennas
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_block_antennas.rpt
+
 # ANTENNAS
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose

@@ -4,43 +4,14 @@ set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 # Clock nets without flip-flop pins, the trunk and the upper levels of the trees, take Metal5 and TopMetal1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 
-# PARTITION ANTENNAS
-# The partitions' abstracts carry no antenna areas, so no repair sees a net that crosses their edge. Each
-# partition input gets a diode beside its pin and each gate that a partition drives a diode beside the gate.
+# BLOCK ANTENNAS
+# Diodes beside the inputs of the partitions and the master memory and beside the gates that they drive
+# (hooks/block_antennas.tcl)
+source $::env(FLOW_SCRIPTS)/hooks/block_antennas.tcl
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster $::env(KIT_ANTENNA_CELL)]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "carrier_equalizer"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set places {}
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            lappend places [list [expr {[$box xMin] - 4000}] [$box yMin] $net]
-        } else {
-            foreach load [$net getITerms] {
-                if {$load eq $iterm || ![$load isInputSignal]} continue
-                if {[[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                lappend places [list $x $y $net]
-            }
-        }
-        foreach place $places {
-            lassign $place x y net
-            set cell [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
-            [$cell findITerm A] connect $net
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            incr diodes
-        }
-    }
-}
-global_connect
+::block_antennas
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 check_placement
-puts "antennas: $diodes diodes beside the partitions' pins and the gates they drive"
 
 # CLOCK BALANCE ON GLOBAL ROUTES
 # The tree step balanced on placement estimates, which put every clock wire on one middle layer, while the
