@@ -124,8 +124,8 @@ cell outside the data, clock, hold and tie roles goes into ``DONT_USE_CELLS`` (2
      - filling every gap that takes one
    * - antenna
      - ``sg13g2_antennanp``
-     - antenna repair, and at the top a diode beside every partition input and every gate that a partition
-       drives
+     - antenna repair, and at both levels a diode beside every input of a partition or a memory and beside
+       every gate that one drives (``hooks/block_antennas.tcl``)
    * - spare
      - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``,
        ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``,
@@ -281,10 +281,12 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
        top, and ``SLEW_MARGIN`` 30% at the top. The partition's margin also binds placement's repair. ``SKIP_INCREMENTAL_REPAIR`` and ``SKIP_ANTENNA_REPAIR`` hand
        both repairs to the hook, which scales the estimate by ``CONGESTION_CAPACITANCE_SCALE`` at each corner
        and repairs timing in at most ``CONGESTION_REPAIR_ROUNDS`` rounds less one.
-     - ``hooks/grt_margin.tcl`` sets the margin. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5 and
-       TopMetal1, places antenna diodes at the partitions' pins and balances the clock again on the global
-       routes. ``hooks/rc_congestion_grt.tcl`` repairs load and slew on the layer values and then on the
-       scaled estimate, repairs timing on the scaled estimate, repairs antennas, runs
+     - ``hooks/grt_margin.tcl`` sets the margin and, in the partition, places the diodes of
+       ``hooks/block_antennas.tcl`` at the lane memories. ``hooks/top_grt.tcl`` puts the top's trunk on Metal5
+       and TopMetal1, places those diodes at the partitions and the master memory and balances the clock again
+       on the global routes. ``hooks/rc_congestion_grt.tcl`` repairs load and slew on the layer values and then
+       on the scaled estimate, repairs timing on the scaled estimate, adds the diodes that the repair's new
+       cells between a block and its loads need, repairs antennas, runs
        ``hooks/partition_trunk_guides.tcl`` in the partition (``CONGESTION_POST_TCL``), which keeps the
        trunk on Metal5, or ``hooks/clock_guides.tcl`` at the top, which moves a clock tree net's runs below
        Metal5 to Metal5 and TopMetal1 (``CLOCK_GUIDE_LAYERS``), and reports the stage on the scaled estimate.
@@ -295,9 +297,10 @@ specification's *Clocking and floorplan* section derives the sizes and margins.
      - ``make eco-LEVEL``, three rounds. Setup margin 0.12 ns, hold 0.05 ns, slew 60% (1.0 ns) and capacitance 10%, a clock
        buffer among registers over 400 um from their leaf driver. Capacitance at 1.12 (slow) and 0.88 (fast).
      - ``hooks/eco_parasitics.tcl`` extracts the routed database in a session of its own.
-       ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, legalizes only the
-       new and resized cells and routes only the touched nets again, with ``hooks/clock_guides.tcl`` at the
-       top after the global route. The second and third rounds only resize.
+       ``hooks/eco.tcl`` splits nets over the fanout limit, repairs against that extraction, adds the block
+       diodes that new cells need, legalizes only the new and resized cells and routes only the touched nets
+       again, with ``hooks/clock_guides.tcl`` at the top after the global route. The second and third rounds
+       only resize.
    * - finish
      - Decap and fill cells, decap first. Metal density fill at the top only (``USE_FILL``).
      - ORFS's finish and GDS steps in the variant ``eco``, then one more extraction of the result.
@@ -584,6 +587,15 @@ Checks
    * - ``cell-count``
      - the placed cells of both final databases beside the synthesized ones, with and without the spares, and
        every spare cell FIRM and dont_touch
+   * - ``check-antenna-LEVEL``
+     - the kit's antenna rule on the level's final GDS, memories and partitions inside, with a diode or driver
+       counted at a layer only where the metal up to that layer joins it (a copy of the kit's deck made at
+       run time; about 10 minutes for the partition and more for the top, so ``make signoff`` runs it and
+       ``make checks`` does not)
+   * - ``check-tm2-spacing``
+     - the kit's rule TM2.bR (5 um between TopMetal2 lines beside a line over 5 um wide along a run over
+       50 um) on both final GDS files, as the kit's rule table states it. Sign-off leaves the rule out, and the
+       kit's deck lets two wide lines facing each other shield each other (``flow/checks/tm2_spacing.drc``)
 
 Each check has a bad twin (``-bad``) that must fail on its case in ``tests/cases``.
 

@@ -372,8 +372,11 @@ The figures below rest on an abstract, a typical-only analysis or a simplified m
   load (T33).
 * DRC and LVS treat the memories as the kit's black boxes, and the top treats each partition as a black box
   checked at its own level. The top's antenna check reads each partition input's gate area from the
-  abstract, but not the partition's own wire behind the pin, so the top still places a diode beside each
-  partition input.
+  abstract, but not the partition's own wire behind the pin, and a memory's LEF gives only part of its own
+  wire. Each level therefore places a diode beside every input of a partition or memory and beside every gate
+  that one drives, and the project's ``make check-antenna-LEVEL`` reads the final GDS with the blocks' layouts
+  inside, counting a diode or driver only at the layers where metal joins it. A modem top that instantiates
+  the block should do the same at its own level.
 
 No figure rests on a typical-only memory model, since the kit's memory views cover all three corners. Note
 that its fast view is characterized at -55 C, against -40 C for the standard cells.

@@ -526,7 +526,9 @@ Top-level outline
 * Height. The die is 1.6 times as high as it is wide, with the core rounded to whole rows, which gives
   2,700.02 um (1.6004).
 * Channels. The partitions stand on the row grid with 10 um asked between them, which comes to 10.24 um
-  against the specification's 20 um. A placement blockage keeps cells out of each channel.
+  against the specification's 20 um. A placement blockage keeps cells out of each channel, and the rows that
+  lie wholly inside a channel are cut back to the spine and the east strip, so that the grid generator has no
+  rails there to join by straps of its own (see *Power grid and IR drop*).
 * South band. The stacked partitions leave 374.22 um at the south, 136.08 um more than with release 1.1's
   partitions. At the floorplan the top's 127,122 um2 of cells have 986,433 um2 of free area (T23), against
   782,204 um2 in release 1.1 (T14), so the band's logic spreads at 12.9% in place of 16.2%. The top's routed
@@ -623,7 +625,11 @@ Power grid and IR drop
   repair (P3). A Metal5 grid crosses each lane memory's Metal4 supply pins.
 * Top. Metal1 rails join TopMetal1 straps in the spine and the band. TopMetal2 straps, 6 um wide at a 75.6 um
   pitch, run the full width over the partitions, join the partitions' TopMetal1 pins by vias, and are the
-  top's supply pins, fed at their ends on the east and west edges.
+  top's supply pins, fed at their ends on the east and west edges. No other wire lies on TopMetal2. A row
+  inside a channel between partitions would have rails that no TopMetal1 strap reaches, and the grid
+  generator joined such rails by TopMetal2 straps of its own across the channel, two of them 2 um apart,
+  where the kit's rule TM2.bR wants 5 um beside a line over 5 um wide. The floorplan therefore leaves no row
+  inside a channel.
 
 Static IR drop is limited to 3% of the 1.2 V supply per rail, 36 mV. The drops of the two levels add, so each
 level gets half, 18 mV (1.5%).

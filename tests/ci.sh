@@ -10,7 +10,7 @@ steps=(
   four-state-bad
   check-cells-bad
   check-antenna-bad
-  check-recommended-bad
+  check-tm2-spacing-bad
   function-equalizer
   function-carrier_equalizer
   bench-bad-mse-new

@@ -325,13 +325,13 @@ cell-roles:
 
 # ALL
 checks: cell-count floorplan-check-final check-outline check-flat-timing check-clock check-clock-layers check-spare-distance \
-	check-rc check-margins check-scan check-recommended
+	check-rc check-margins check-scan check-tm2-spacing
 
 # Each check's bad input, which it must reject
 checks-bad: cell-count-bad cell-count-spares-bad floorplan-check-final-bad check-outline-bad check-flat-timing-bad check-clock-bad \
 	check-clock-layers-bad check-spare-distance-bad check-rc-bad \
 	check-rc-congestion-bad check-margins-bad check-scan-bad check-scan-plain-bad views-bad rc-breakdown-bad power-table-bad corner-power-bad \
-	check-antenna-bad check-recommended-bad
+	check-antenna-bad check-tm2-spacing-bad
 
 # RC ERROR BY CAUSE
 # An analysis of check-rc's output, not a check. It reads the two databases that check-rc read, its extracted

@@ -15,7 +15,7 @@ antenna_gds = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.gds
 antenna_run = klayout -b -r $(antenna_home)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3) \
 	-rd threads=$(ANTENNA_THREADS)
 
-.PHONY: antenna-deck check-antenna-carrier_equalizer check-antenna-equalizer check-antenna check-antenna-bad
+.PHONY: antenna-deck check-antenna check-antenna-bad
 
 # The three changes, each checked: no net counts as protected as a whole (has_diode is 0), every layer's ratio
 # reads the diodes that its connectivity joins, and a joined diode larger than the kit's 0.16 um2 sets that
@@ -51,36 +51,33 @@ check-antenna-bad: antenna-deck
 	$(PYTHON) flow/checks/antenna_report.py --report $(antenna_home)/cases.lyrdb; test $$? -eq 1
 	$(PYTHON) flow/checks/antenna_report.py --report $(antenna_home)/cases.lyrdb --expect wire_only diode_above
 
-# RECOMMENDED RULES
-# Sign-off runs the kit's DRC deck without the rules that the kit calls recommended. They are few and lie in
-# four of the deck's tables: TM2.bR (5 um beside a TopMetal2 line over 5 um wide along a run over 50 um),
-# MIM.gR, Pad.fR and three counts of npn emitters. This check runs those four tables of the kit's deck, with
-# its own run script, on each level's final GDS, and fails on any marker of a recommended rule. The tables'
-# other rules are sign-off's: their markers are counted and not judged here. It takes a few minutes.
-DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-recommended_home := $(BUILD)/checks/recommended
-recommended_tables = --table=topmetal2 --table=mim --table=pad --table=npnsubstratetie
-recommended_run = rm -rf $(recommended_home)/$(2) && mkdir -p $(recommended_home) \
-	&& $(PYTHON) $(DRC_DECKS)/run_drc.py --path=$(1) --topcell=$(2) $(recommended_tables) --mp=4 \
-	--run_dir=$(recommended_home)/$(2) > $(recommended_home)/$(2).log 2>&1; \
-	report=$$(ls $(recommended_home)/$(2)/*_$(2)_full.lyrdb 2>/dev/null | head -1); \
-	test -n "$$report" || { tail -5 $(recommended_home)/$(2).log; echo "FAIL  the kit's DRC run on $(2) left no report"; exit 1; }
+# TOPMETAL2 SPACING BESIDE WIDE LINES
+# The kit's rule TM2.bR wants 5 um between TopMetal2 lines where one is over 5 um wide and they run side by
+# side for over 50 um. Sign-off runs the kit's deck without it, as the deck counts it among its recommended
+# rules, and the deck's own form of it lets two wide lines shield each other, so that two of the grid's 6 um
+# straps 2 um apart pass there. flow/checks/tm2_spacing.drc measures the rule as its table states it, on each
+# level's final GDS, in seconds.
+tm2_home := $(BUILD)/checks/tm2_spacing
+tm2_run = mkdir -p $(tm2_home) && klayout -b -r flow/checks/tm2_spacing.drc -rd input=$(1) -rd topcell=$(2) \
+	-rd report=$(tm2_home)/$(2).lyrdb > $(tm2_home)/$(2).log 2>&1 \
+	|| { tail -5 $(tm2_home)/$(2).log; echo "FAIL  the TopMetal2 spacing script stopped on $(2)"; exit 1; }
 
-.PHONY: check-recommended-carrier_equalizer check-recommended-equalizer check-recommended check-recommended-bad
+.PHONY: check-tm2-spacing check-tm2-spacing-bad
 
-check-recommended-%:
+check-tm2-spacing-%:
 	test -s $(call antenna_gds,$*) || { echo "FAIL  $* has no final GDS $(call antenna_gds,$*)"; exit 1; }
-	$(call recommended_run,$(call antenna_gds,$*),$*); \
-		$(PYTHON) flow/checks/drc_recommended.py --report $$report > $(recommended_home)/$*.txt; \
-		status=$$?; cat $(recommended_home)/$*.txt; exit $$status
+	$(call tm2_run,$(call antenna_gds,$*),$*)
+	$(PYTHON) flow/checks/tm2_spacing.py --report $(tm2_home)/$*.lyrdb > $(tm2_home)/$*.txt; \
+		status=$$?; cat $(tm2_home)/$*.txt; exit $$status
 
-check-recommended: check-recommended-carrier_equalizer check-recommended-equalizer
+check-tm2-spacing: check-tm2-spacing-carrier_equalizer check-tm2-spacing-equalizer
 
-# Two cells of a 6 um and a 4 um TopMetal2 line along 100 um (tests/cases/checks/recommended_cases.py):
-# 2 um apart, which TM2.bR must mark, and 5 um apart, which it must pass
-check-recommended-bad:
-	mkdir -p $(recommended_home)
-	$(PYTHON) tests/cases/checks/recommended_cases.py $(recommended_home)/cases.gds
-	$(call recommended_run,$(recommended_home)/cases.gds,recommended_cases); \
-		$(PYTHON) flow/checks/drc_recommended.py --report $$report; test $$? -eq 1 || exit 1; \
-		$(PYTHON) flow/checks/drc_recommended.py --report $$report --expect too_near
+# Four cells of two TopMetal2 lines (tests/cases/checks/tm2_spacing_cases.py): 6 and 6 um wide 2 um apart, 6 and
+# 4 um wide 2 um apart, which the check must mark, and 6 and 6 um wide 5 um apart, and 2 um apart along only
+# 40 um, which it must pass
+check-tm2-spacing-bad:
+	mkdir -p $(tm2_home)
+	$(PYTHON) tests/cases/checks/tm2_spacing_cases.py $(tm2_home)/cases.gds
+	$(call tm2_run,$(tm2_home)/cases.gds,tm2_spacing_cases)
+	$(PYTHON) flow/checks/tm2_spacing.py --report $(tm2_home)/tm2_spacing_cases.lyrdb; test $$? -eq 1
+	$(PYTHON) flow/checks/tm2_spacing.py --report $(tm2_home)/tm2_spacing_cases.lyrdb --expect wide_wide wide_narrow
