@@ -113,6 +113,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # A diode of a block's net this near a block's pin or a gate that a block drives counts as present
 # (hooks/block_antennas.tcl)
 export BLOCK_ANTENNA_REACH = 40
+# Antenna repair at global route and in the repair stage works to this share of the limit, in %
+export ANTENNA_RATIO_MARGIN = 10
 export CONGESTION_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CONGESTION_REPAIR_ROUNDS = 4
 # Extraction read up to 59% more load than the estimate on long nets estimated at 100 fF or more, and up to

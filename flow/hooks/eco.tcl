@@ -229,8 +229,11 @@ if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) 
 if {$bare} { detailed_route {*}$route_args }
 
 # ANTENNAS
-# Check and repair repeat, as in the stock detailed route step. A diode that the router joins above the
-# violating layer does not help, and one Metal2 violation at the top took a second pass (release run of eede9ea).
+# A first repair keeps ANTENNA_RATIO_MARGIN of the limit in hand, because the kit's deck measures the metal on
+# the GDS and can read a ratio slightly above this checker's. Check and repair then repeat without the margin,
+# as in the stock detailed route step. A diode that the router joins above the violating layer does not help, and one Metal2 violation
+# at the top took a second pass (release run of eede9ea).
+if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} { detailed_route {*}$route_args }
 set limit [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
 set pass 0
 while {[check_antennas] && $pass < $limit} {

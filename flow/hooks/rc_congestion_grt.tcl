@@ -65,7 +65,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_block_antennas.rpt
 
 # ANTENNAS
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# With ANTENNA_RATIO_MARGIN in hand (see the repair stage, hooks/eco.tcl)
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
