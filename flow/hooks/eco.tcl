@@ -159,6 +159,12 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
 global_connect
 puts "eco: $reached clock buffers for registers beyond $::env(ECO_CLOCK_REACH) um of their leaf driver"
 
+# BLOCK ANTENNAS
+# The fanout buffers between a block and its loads get their diodes before the repair, which then sees them,
+# and the repair's own new cells get theirs after it (hooks/block_antennas.tcl)
+source $::env(FLOW_SCRIPTS)/hooks/block_antennas.tcl
+::block_antennas
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # The first round's new nets were judged on estimates, so the second round sees their extraction and only
@@ -167,9 +173,6 @@ set sizing [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal {*}$sizing -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 
-# BLOCK ANTENNAS
-# The repair's new gates between a block and its loads get their diodes (hooks/block_antennas.tcl)
-source $::env(FLOW_SCRIPTS)/hooks/block_antennas.tcl
 ::block_antennas
 
 # LEGALIZATION
