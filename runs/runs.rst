@@ -438,6 +438,48 @@ run did not reach the stage that gives the figure.
      - 0
      - 180,917 (sign-off)
      - `release 1.5 repeated <2026-12-23-release-1.5-repeat.rst>`_
+   * - P34
+     - carrier_equalizer
+     - GDS of commit 857535e (release 1.5, final database byte-identical to P33's), strict antenna check by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 1.5 against the kit's rules <2026-12-24-kit-rules-release-1.5.rst>`_
+   * - T36
+     - equalizer
+     - GDS of commit 857535e (release 1.5, final database byte-identical to T35's), strict antenna and
+       TopMetal2 spacing checks by hand: two gates over the antenna limit, one pair of straps 2 um apart
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 1.5 against the kit's rules <2026-12-24-kit-rules-release-1.5.rst>`_
+   * - P35
+     - carrier_equalizer
+     - sign-off (extracted) of commit 31edcd6, block diodes; SIGNOFF FAIL on the record's cell area alone
+     - +0.303
+     - 0.000
+     - +0.055
+     - -
+     - 0
+     - 346,270 (sign-off)
+     - `block diodes, first run <2026-12-24-block-diodes-P35-T37.rst>`_
+   * - T37
+     - equalizer
+     - sign-off (extracted) of commit 31edcd6, block diodes and no channel rows; SIGNOFF FAIL on one output's
+       setup, the setup goal and the record
+     - -0.137
+     - -0.137
+     - +0.085
+     - -
+     - 0
+     - 183,650 (sign-off)
+     - `block diodes, first run <2026-12-24-block-diodes-P35-T37.rst>`_
 
    * - R2
      - both
