@@ -1,18 +1,18 @@
 name,figure,value
 carrier_equalizer,bench_latency_cycles,9
 carrier_equalizer,bench_symbol_cycles,8
-carrier_equalizer,cell_area_um2,337996
+carrier_equalizer,cell_area_um2,345794
 carrier_equalizer,core_area_um2,805768
 carrier_equalizer,die_area_um2,852604
 carrier_equalizer,excepted_endpoints,0
 carrier_equalizer,exceptions,4
-carrier_equalizer,hold_slack_ns,0.049944
+carrier_equalizer,hold_slack_ns,0.05092
 carrier_equalizer,period_ns,7.273
-carrier_equalizer,power_mw,24.5393
-carrier_equalizer,setup_slack_ns,0.310572
-carrier_equalizer,synth_cells,16851
-carrier_equalizer,timed_endpoints,12350
-carrier_equalizer,wire_length_um,876960
+carrier_equalizer,power_mw,24.413
+carrier_equalizer,setup_slack_ns,0.294443
+carrier_equalizer,synth_cells,16824
+carrier_equalizer,timed_endpoints,12324
+carrier_equalizer,wire_length_um,877593
 equalizer,bench_latency_cycles,9
 equalizer,bench_symbol_cycles,8
 equalizer,cell_area_um2,178989
