@@ -7,7 +7,9 @@ floorplan* derives the sizes and budgets used here. The figures are those of rel
 clean ``make signoff`` of commit 8404e4a: P31 for the partition ``carrier_equalizer`` and T33 for the top.
 P33 and T35 are a clean ``make signoff`` of commit 10a23ba, which has the same RTL, constraints and flow (its own
 checks differ only in the RC error analysis), and they repeat every figure of P31's and T33's record. Figures
-that the release run's record does not hold were read from P33 and T35, and name them.
+that the release run's record does not hold were read from P33 and T35, and name them. Release 1.6, not yet
+released, changes only the diodes beside the blocks' pins and the gates that they drive, and the rows in the
+channels between partitions (README, *Release 1.6*); its figures are in its record and not here.
 
 Outline and pins
 ----------------

@@ -48,7 +48,7 @@ that lie wholly inside the channels (one row from 956.34 to 960.12 um between ca
 project's grid script on the placed floorplan without the partitions' grid gave the same four wires.
 
 * ``flow/checks/tm2_spacing.drc`` (the rule TM2.bR as its table states it): one pair, at (887.41, 958.00) um,
-  2.00 um apart along 1,578.46 um, against 5 um.
+  2.00 um apart along 1,578.46 um, against 5 um. On the partition's GDS it finds no pair.
 * The kit's DRC deck, tables ``topmetal2``, ``mim``, ``pad`` and ``npnsubstratetie`` with its recommended
   rules (``run_drc.py``, deep mode, 1 min 19 s), and table ``topmetal2`` in flat mode (9 min 42 s): no marker.
   The deck measures TM2.bR with a shielded separation, and the two straps, both wider than 5 um, shield each

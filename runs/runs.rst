@@ -480,6 +480,27 @@ run did not reach the stage that gives the figure.
      - 0
      - 183,650 (sign-off)
      - `block diodes, first run <2026-12-24-block-diodes-P35-T37.rst>`_
+   * - P36
+     - carrier_equalizer
+     - sign-off (extracted) of commit d55d633, block diodes with named targets; SIGNOFF FAIL on the record's cell
+       area alone, then SIGNOFF PASS with the record renewed (commit 71ef309), also with ``--release``
+     - +0.294
+     - 0.000
+     - +0.051
+     - -
+     - 0
+     - 345,794 (sign-off)
+     - `release 1.6 candidate <2026-12-24-release-1.6.rst>`_
+   * - T38
+     - equalizer
+     - sign-off (extracted) of commit d55d633; strict antenna and TopMetal2 spacing checks pass
+     - +0.130
+     - 0.000
+     - +0.077
+     - -
+     - -
+     - -
+     - `release 1.6 candidate <2026-12-24-release-1.6.rst>`_
 
    * - R2
      - both

@@ -1,8 +1,9 @@
 # Four-carrier LMS equalizer
 
-Version 1.5, released from commit 8404e4a (release run P31 and T33). Later commits change only the documents,
-the records, the analysis of the RC error by cause, the bench runs on mutant survivors, the locked limits (the
-planned cell counts, which set sign-off's size bars) and the CI script's install of pytest.
+Version 1.5, released from commit 8404e4a (release run P31 and T33). Release 1.5 breaks two of the kit's rules
+that sign-off does not show (*Known issues*). Release 1.6, the layout that mends them, is built from commit
+d55d633 (runs P36 and T38) and is not yet released: its top has not been through sign-off with the renewed
+record (*Release 1.6*).
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
 modem, on IHP SG13G2 at 137.5 MHz. Each of the four radio carriers (17.19 MBd) has its own complex transversal
@@ -13,7 +14,7 @@ REVISION field reads 2 (`doc/interface.rst`). The design has 9 SRAM macros. Rele
 cells over both levels without its spare cells and 91,545 with them (decap, fill and antenna cells apart, runs
 P31 and T33), against about 80,000 planned.
 
-![Routed top level, run T33](runs/equalizer_routed.png)
+![Routed top level, run T38](runs/equalizer_routed.png)
 
 ## Releases
 
@@ -25,6 +26,7 @@ P31 and T33), against about 80,000 planned.
 | 1.3 | P21, T23, commit fb36da2 | power recovery: clock gates at the top, the top's tree on smaller buffers, the lane memory's read enable |
 | 1.4 | P22, T24, E3, commit 6a12415 | MSE_NEW and REVISION 2, as a functional ECO on release 1.3's routed top |
 | 1.5 | P31, T33, commit 8404e4a | a new base from the RTL that carries MSE_NEW and REVISION 2, with spare cells at both levels, the register file gated again, setup slack of at least +0.10 ns and clock leaves among their registers |
+| 1.6 (not yet released) | P36, T38, commit d55d633 | a diode beside every input of a partition or memory and every gate that one drives, at both levels; no rows in the channels between partitions; antenna repair to 90% of the limit |
 
 Release 1.5 is the new base. The flags and the revision of release 1.4 are part of `rtl/`, `model/`, `tb/` and
 the vectors in `tests/cases/`, and the repository holds no ECO. Both levels carry spare cells for metal-only
@@ -51,6 +53,49 @@ Release 1.4 added the flags and the revision as a functional ECO on release 1.3'
 `runs/2026-12-22-release-1.4.rst`). It stays buildable from commit 5c9494a, which still holds the ECO's script,
 patches and sign-off configuration: `git checkout 5c9494a && make signoff` in an empty build folder rebuilds it
 and runs sign-off on all three configurations.
+
+## Release 1.6
+
+Release 1.5's layout breaks two of the kit's rules that neither sign-off nor the flow shows (record
+`runs/2026-12-24-kit-rules-release-1.5.rst`, runs P34 and T36 on release 1.5's databases). At the top, the
+repair at global route put repeaters between partition pins and their loads after the partitions' diodes had
+gone in, and the kit's antenna rule, read on the GDS with each diode or driver counted only where metal joins
+it, gives `wire1620/A` a ratio of 284.1 on Metal3 against 200; an ordinary net that OpenROAD reads at 199.45
+reads 200.2 there. And the grid generator joined the rails of the rows inside the channels between partitions by
+TopMetal2 straps of its own, two of them 2 um apart at y 954 and 962 um, where rule TM2.bR wants 5 um.
+
+Release 1.6 mends both in the flow:
+
+- `flow/hooks/block_antennas.tcl` puts a diode beside every input of a partition or memory and beside every
+  gate that one drives, at both levels, before global route, after its repair and in each round of the repair
+  stage. Each diode names the pins and gates that it serves, so legalization can't make the step place it twice.
+- The floorplan cuts the rows inside the channels back to the spine and the east strip, so the top's grid has
+  no TopMetal2 wire but its straps.
+- Antenna repair at global route and in the repair stage first works to 90% of the limit.
+- Two own checks read each level's final GDS: `make check-antenna-LEVEL` (the kit's antenna deck made strict at
+  run time) and `make check-tm2-spacing-LEVEL` (rule TM2.bR as the kit's rule table states it). `make signoff`
+  runs both, and CI runs their bad cases.
+
+Runs P36 and T38 are `make signoff` of commit d55d633 from a clean checkout at 8 threads (record
+`runs/2026-12-24-release-1.6.rst`). The diodes raise the partition's cell area 2.3% over sign-off's record
+(`runs/signoff.csv`), so the partition failed the record check alone. With the partition's record renewed from
+P36 (commit 71ef309), sign-off on the same databases gave SIGNOFF PASS for the partition, also with `--release`.
+The top's sign-off in T38 was still running at the end of this session's work: it had passed lock, size,
+design, structure, antenna, placement, crossings, routing, parasitics, electrical, slack, corners, grid,
+equiv, clocks, constrained, exceptions, sdc, rtl, macros and coverage, with setup slack +0.130 ns (the goal is
++0.10 ns) and hold +0.077 ns, and had lvs, drc, power, ir, bench, gatesim, mutants, goals, record and levels
+still to run. Its cell area is likely to fail the record too, as T37's did (183,650 um2 against 178,989 um2
++-2%), and the top's rows of `runs/signoff.csv` are not yet renewed. Until the top has SIGNOFF PASS, release 1.5
+stays the released version, with its known issues.
+
+| Figure | 1.5 (P31, T33) | 1.6 (P36, T38) |
+|---|---|---|
+| Strict antenna check (own), partition and top | no gate over the limit; two gates (284.1 and 200.2 on Metal3) | no gate over the limit at either level |
+| TopMetal2 spacing, TM2.bR (own), top | one pair of straps 2.00 um apart along 1,578.46 um | no pair |
+| Setup slack, partition and top (sign-off) | +0.317, +0.165 ns | +0.294, +0.130 ns |
+| Hold slack, partition and top (sign-off) | +0.053, +0.107 ns | +0.051, +0.077 ns |
+| Partition power, cell area (sign-off) | 24.36 mW, 341,891 um2 | 24.41 mW, 345,794 um2 |
+| Diodes placed for blocks (own count on the final databases), partition and top | none; 570 at the top, at partition pins and their loads | 342; 800 |
 
 ## Targets and results of release 1.5
 
@@ -131,14 +176,15 @@ slow corner for setup and the fast one for hold.
 
 The project needs the installed tools of this machine: `signoff` (the sign-off command, which alone decides
 whether a level is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 runs the model and the
-scripts, with NumPy for the layer RC fit.
+Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`, whose KLayout antenna deck the strict
+antenna check copies at run time. Python 3 runs the model and the scripts, with NumPy for the layer RC fit and
+KLayout's Python module for the two kit-rule checks' test layouts.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up and the cell check's bad input, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the benches on copies of the RTL with a mutant's change, the partition through global placement with the CI, floorplan and spare distance checks and their bad inputs, and the early sign-off of both levels |
+| `make ci` | the test command, which runs the steps of `tests/ci.sh` and counts them: the technology set-up, the bad inputs of the cell, strict antenna and TopMetal2 spacing checks, the model's tests, the four-state simulation and its bad input, sign-off's function checks at both levels, the bench on the two bad MSE_NEW priorities, the benches on copies of the RTL with a mutant's change, the partition through global placement with the CI, floorplan and spare distance checks and their bad inputs, and the early sign-off of both levels |
 | `make technology` | the technology set-up, generated from the installed kit (`doc/flow.rst`) |
 | `make function-LEVEL` | sign-off's lock, design, bench, coverage and mutant checks on a level |
 | `make model-test`, `make four-state` | the model's unit tests, and the four-state simulation of the top in Icarus |
@@ -150,8 +196,10 @@ scripts, with NumPy for the layer RC fit.
 | `make final-LEVEL`, `make eco-LEVEL` | a level to GDS, then the repair stage on its routed database (flow variant `eco`, which sign-off reads) |
 | `make signoff-LEVEL` | `signoff run` on a level's final database |
 | `make views` | the hand-off views of both levels in `build/views/`, read back by the views check |
-| `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the hand-off views, the project's own checks and their bad inputs, the RC error by cause and the power tables, with the kit's checksums before and after (1 h 18 min at 8 threads for release 1.5) |
-| `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, spare distance, RC correlation, stage margins, scan shift |
+| `make signoff` | both levels from the checkout to GDS and repair, `signoff run` at each level, the strict antenna check beside each level's sign-off, the hand-off views, the project's own checks and their bad inputs, the RC error by cause and the power tables, with the kit's checksums before and after |
+| `make checks` | the project's own checks on the current databases: placed cells, the partition's final utilization and fill, flat timing, clock insertion and skew, outline and pins, spare distance, RC correlation, stage margins, scan shift, TopMetal2 spacing beside wide lines |
+| `make check-antenna-LEVEL` | the kit's antenna rule on a level's final GDS, memories and partitions inside, counting a diode or driver only at the layers where metal joins it (a stricter copy of the kit's deck, made at run time; about 8 minutes for the partition and 20 for the top at 4 threads) |
+| `make check-tm2-spacing-LEVEL` | the kit's rule TM2.bR on a level's final GDS as its rule table states it, which sign-off leaves out and the kit's deck measures with shielding |
 | `make checks-bad` | each own check on its bad input, which it must reject |
 | `make layer-rc` | fits the layer RC files `flow/layer_rc_LEVEL.tcl`, with the track-usage model, to OpenRCX on the current routed databases |
 | `make rc-breakdown-LEVEL` | splits the per-net capacitance error that the RC check leaves by cause (an analysis, not a check) |
@@ -188,6 +236,22 @@ top's integrator.
 Each abstract carries the antenna gate and diffusion areas behind every signal pin, summed from the final
 database. In release 1.5's run (P31, T33), as in release 1.1's (P14, T14), the views check passed 98 items on the
 partition and 106 on the top, reading the LEF in OpenROAD and each Liberty in OpenSTA.
+
+## Known issues
+
+Faults against the kit's rules that sign-off does not show, by the names that the checks give them. They are not
+on sign-off's pending list, since sign-off passes them.
+
+- Release 1.5 (P34, T36, on databases byte-identical to P33's and T35's): `equalizer:antenna`, two gates over
+  the Metal3 limit of 200 in the strict reading, `wire1620/A` on `net301` (284.1, driven from inside carrier 3)
+  and `wire1528/A` on `u_mse_monitor2/_0008_` (200.2); and `equalizer:drc:rule/TM2.bR`, one pair of TopMetal2
+  straps 2.00 um apart along 1,578.46 um at (887.41, 958.00) um. The partition passes both checks.
+- Release 1.6 (P36, T38): none. The strict antenna check finds no gate over a limit at either level, and the
+  TopMetal2 spacing check no pair.
+- The checks' reach. The strict antenna check changes three lines of the kit's deck at run time and fails if a
+  later kit lacks one of them. The TopMetal2 spacing check covers TM2.bR alone. The kit's deck measures its
+  wide-line spacing rules of Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) with the same shielded separation, so
+  two wide lines facing each other pass there too, and no own check repeats those rules.
 
 ## Open items
 
