@@ -15,16 +15,16 @@ carrier_equalizer,timed_endpoints,12324
 carrier_equalizer,wire_length_um,877593
 equalizer,bench_latency_cycles,9
 equalizer,bench_symbol_cycles,8
-equalizer,cell_area_um2,178989
+equalizer,cell_area_um2,182414
 equalizer,core_area_um2,4.46011e+06
 equalizer,die_area_um2,4.55504e+06
 equalizer,excepted_endpoints,1554
 equalizer,exceptions,12
-equalizer,hold_slack_ns,0.050124
+equalizer,hold_slack_ns,0.077429
 equalizer,max_delays_ns,27
 equalizer,period_ns,7.273
-equalizer,power_mw,106.758
-equalizer,setup_slack_ns,0.222721
+equalizer,power_mw,107.054
+equalizer,setup_slack_ns,0.130305
 equalizer,synth_cells,7863
 equalizer,timed_endpoints,6856
-equalizer,wire_length_um,1.05541e+06
+equalizer,wire_length_um,1.06172e+06
