@@ -7,9 +7,16 @@ floorplan* derives the sizes and budgets used here. The figures are those of rel
 clean ``make signoff`` of commit 8404e4a: P31 for the partition ``carrier_equalizer`` and T33 for the top.
 P33 and T35 are a clean ``make signoff`` of commit 10a23ba, which has the same RTL, constraints and flow (its own
 checks differ only in the RC error analysis), and they repeat every figure of P31's and T33's record. Figures
-that the release run's record does not hold were read from P33 and T35, and name them. Release 1.6, not yet
-released, changes only the diodes beside the blocks' pins and the gates that they drive, and the rows in the
-channels between partitions (README, *Release 1.6*); its figures are in its record and not here.
+that the release run's record does not hold were read from P33 and T35, and name them.
+
+Release 1.6 (runs P36 and T38) is the released version. It changes only the diodes beside the blocks' pins and
+the gates that they drive, and the rows in the channels between partitions (README, *Release 1.6*), and it
+keeps the outline, pins, constraints and port budgets of release 1.5. The figures below were not measured
+again for it unless they name P36 or T38; its sign-off and own checks' figures are in its record
+(``runs/2026-12-24-release-1.6.rst``) and in the README's comparison with release 1.5. Those that an integrator
+reads first: setup slack +0.294 ns (partition) and +0.130 ns (top), hold +0.051 and +0.077 ns, block power
+107.05 mW, static IR drop 1.97 mV in a partition and 1.61 mV at the top, and at the top a clock latency of
+2.301 ns with 0.308 ns of skew (sign-off, P36 and T38).
 
 Outline and pins
 ----------------
@@ -388,8 +395,9 @@ Hand-off views
 
 ``make views`` writes the views of both levels from their final databases into
 ``build/views/carrier_equalizer`` and ``build/views/equalizer``. Both databases are the flow variant ``eco``,
-after the repair stage. Release 1.5's views are those that ``make views`` wrote from the final databases of P31 and
-T33, in the release run of commit 8404e4a, whose ``make signoff`` writes them again.
+after the repair stage. Release 1.6's views are those that ``make views`` wrote from the final databases of P36 and
+T38 (views check: 98 items passed on the partition, 106 on the top), and ``make signoff`` of commit d55d633 or a
+later one writes them again.
 
 .. list-table::
    :header-rows: 1

@@ -483,24 +483,26 @@ run did not reach the stage that gives the figure.
    * - P36
      - carrier_equalizer
      - sign-off (extracted) of commit d55d633, block diodes with named targets; SIGNOFF FAIL on the record's cell
-       area alone, then SIGNOFF PASS with the record renewed (commit 71ef309), also with ``--release``
+       area alone, then SIGNOFF PASS with the record renewed (commit 71ef309), also with ``--release``; release 1.6
      - +0.294
      - 0.000
      - +0.051
      - -
      - 0
      - 345,794 (sign-off)
-     - `release 1.6 candidate <2026-12-24-release-1.6.rst>`_
+     - `release 1.6 <2026-12-24-release-1.6.rst>`_
    * - T38
      - equalizer
-     - sign-off (extracted) of commit d55d633; strict antenna and TopMetal2 spacing checks pass
+     - sign-off (extracted) of commit d55d633; strict antenna and TopMetal2 spacing checks pass; the sign-off in
+       ``make signoff`` stopped unfinished, then SIGNOFF PASS with the record renewed (commit 1d3389a), also with
+       ``--release``; release 1.6
      - +0.130
      - 0.000
      - +0.077
      - -
-     - -
-     - -
-     - `release 1.6 candidate <2026-12-24-release-1.6.rst>`_
+     - 0
+     - 182,414 (sign-off)
+     - `release 1.6 <2026-12-24-release-1.6.rst>`_
 
    * - R2
      - both
