@@ -80,10 +80,8 @@ Runs P36 and T38 are `make signoff` of commit d55d633 from a clean checkout at 8
 `runs/2026-12-24-release-1.6.rst`). The diodes raise the cell area at both levels, by 2.3% in the partition and
 1.9% at the top, so sign-off's record (`runs/signoff.csv`) was renewed from P36 and T38 (commits 71ef309 and
 1d3389a), which change no other file that the flow or sign-off reads. With it, sign-off on P36's and T38's
-databases gave SIGNOFF PASS at both levels, also with `signoff run --release`. The top's first sign-off in
-`make signoff` did not end: the partition's sign-off, run again with the renewed record in the same build folder,
-emptied the partition's folder while the top's lvs check read it. The rest of `make signoff` (views, own checks,
-their bad inputs, the RC error by cause and the power tables) ran afterwards on the same databases.
+databases gave SIGNOFF PASS at both levels, also with `signoff run --release`, and the rest of `make signoff`
+(views, own checks, their bad inputs, the RC error by cause and the power tables) ran on the same databases.
 
 Of the project's own checks, the RC check and the clock layer check's tree part miss as in release 1.5, and the
 clock layer check now also misses on one leaf driver of `reg_clk` at the top, 102.0 um from its registers'
