@@ -1,8 +1,8 @@
 # Four-carrier LMS equalizer
 
 Version 1.6, from release run P36 and T38 (*Release 1.6*). Its layout is built by the flow of commit d55d633,
-and `make signoff` passes at both levels from commit 1d3389a on, whose sign-off record holds that layout's
-figures. Release 1.6 mends the two faults against the kit's rules that release 1.5's layout has and sign-off does
+which later commits leave unchanged, and sign-off passes on that layout at both levels with the sign-off record
+of commit 1d3389a and later. `make signoff` has not been run end to end from a commit after d55d633. Release 1.6 mends the two faults against the kit's rules that release 1.5's layout has and sign-off does
 not show (*Known issues*).
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
