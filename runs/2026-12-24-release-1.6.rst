@@ -206,11 +206,35 @@ read on T38's databases with OpenROAD's Python), so it is over the limit by eith
 moved it past the step's reach was not traced. Release 1.5's placement left this driver within the limit (96.1 um
 at most, T33). The flow is not changed for it in this release; ``signoff/pending`` lists it.
 
+Repeat: runs P37 and T39
+------------------------
+
+P37 and T39 are ``make signoff`` of commit 6ac9675 from a fresh clone, with an empty build folder, 8 threads, an
+empty HOME and the locked limits beside the clone; commit 6ac9675 has the flow of d55d633 and the record of
+1d3389a. Both final databases are byte-identical to P36's and T38's, and both final GDS files hold the same
+records apart from their timestamps (a record-by-record comparison). In that one run:
+
+=======================================  =====================================================
+Step                                     Result
+=======================================  =====================================================
+Partition sign-off                       SIGNOFF PASS, 30 passed
+Top sign-off                             SIGNOFF PASS, 31 passed (drc 2,087 s), the same
+                                         figures as T38's
+Strict antenna check, both levels        no gate over a limit (exit status 0)
+Views                                    98 and 106 items passed (exit status 0)
+Own checks                               exit status 2; every pass, fail and figure line of
+                                         every check's log equal to P36's and T38's
+Bad inputs of the own checks             exit status 0
+RC error by cause, power tables          exit status 0
+Kit files                                unchanged by the run
+Time                                     3 h 0 min
+=======================================  =====================================================
+
 Verdict
 -------
 
 Both levels give SIGNOFF PASS, with and without ``--release``, on the layout of commit d55d633 with the record
-of commit 1d3389a. The strict antenna check and the TopMetal2 spacing check find nothing at either level. The
+of commit 1d3389a, and ``make signoff`` of commit 6ac9675 repeats that layout and that verdict (P37, T39). The strict antenna check and the TopMetal2 spacing check find nothing at either level. The
 own checks miss where release 1.5 missed (RC correlation; the top's clock tree layers) and on one leaf driver's
 distance at the top, which release 1.5 met; each is listed in ``signoff/pending``. Release 1.6 is released on
 this record, as release 1.5 was with its own pending items.

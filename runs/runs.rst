@@ -503,6 +503,28 @@ run did not reach the stage that gives the figure.
      - 0
      - 182,414 (sign-off)
      - `release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - P37
+     - carrier_equalizer
+     - sign-off (extracted) of commit 6ac9675, clean ``make signoff``; final database byte-identical to P36's;
+       SIGNOFF PASS
+     - +0.294
+     - 0.000
+     - +0.051
+     - -
+     - 0
+     - 345,794 (sign-off)
+     - `release 1.6 <2026-12-24-release-1.6.rst>`_
+   * - T39
+     - equalizer
+     - sign-off (extracted) of commit 6ac9675, clean ``make signoff``; final database byte-identical to T38's;
+       SIGNOFF PASS
+     - +0.130
+     - 0.000
+     - +0.077
+     - -
+     - 0
+     - 182,414 (sign-off)
+     - `release 1.6 <2026-12-24-release-1.6.rst>`_
 
    * - R2
      - both

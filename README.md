@@ -1,8 +1,8 @@
 # Four-carrier LMS equalizer
 
 Version 1.6, from release run P36 and T38 (*Release 1.6*). Its layout is built by the flow of commit d55d633,
-which later commits leave unchanged, and sign-off passes on that layout at both levels with the sign-off record
-of commit 1d3389a and later. `make signoff` has not been run end to end from a commit after d55d633. Release 1.6 mends the two faults against the kit's rules that release 1.5's layout has and sign-off does
+which later commits leave unchanged. `make signoff` of commit 6ac9675 from a clean checkout (runs P37 and T39)
+rebuilt both final databases byte for byte and gave SIGNOFF PASS at both levels. Release 1.6 mends the two faults against the kit's rules that release 1.5's layout has and sign-off does
 not show (*Known issues*).
 
 This repository holds the implementation of a four-carrier adaptive LMS equalizer for a microwave backhaul
@@ -82,6 +82,9 @@ Runs P36 and T38 are `make signoff` of commit d55d633 from a clean checkout at 8
 1d3389a), which change no other file that the flow or sign-off reads. With it, sign-off on P36's and T38's
 databases gave SIGNOFF PASS at both levels, also with `signoff run --release`, and the rest of `make signoff`
 (views, own checks, their bad inputs, the RC error by cause and the power tables) ran on the same databases.
+`make signoff` of commit 6ac9675 from a clean checkout at 8 threads (runs P37 and T39) then rebuilt both final
+databases byte for byte, gave SIGNOFF PASS at both levels in one run, and its strict antenna checks, views and
+own checks gave the same results.
 
 Of the project's own checks, the RC check and the clock layer check's tree part miss as in release 1.5, and the
 clock layer check now also misses on one leaf driver of `reg_clk` at the top, 102.0 um from its registers'
@@ -108,6 +111,7 @@ centre against 100 um (*Open items*, `signoff/pending`). The flow is unchanged f
 | RC correlation, nets over 100 um within 10% | 58.3% of 1,965, 57.1% of 1,828 | 59.5% of 1,969, 54.1% of 1,842 |
 | RC correlation, WNS from global route against extraction | 0.356 ns (missed), 0.042 ns | 0.364 ns (missed), 0.159 ns |
 | Mutants caught, partition and top (all, control) | 30 of 30, 18 of 20; 27 of 30, 20 of 20 | 30 of 30, 18 of 20; 27 of 30, 20 of 20 |
+| `make signoff` from an empty build folder, 8 threads | 1 h 18 min, kit files unchanged | 3 h 0 min with the strict antenna checks beside each level's sign-off (P37, T39), kit files unchanged |
 
 ## Targets and results of release 1.6
 
@@ -230,7 +234,8 @@ release 1.4's P22 and T24 repeated P21 and T23 byte for byte, and its E3 repeate
 P31 and T33, on a new machine, repeated the sign-off figures of P30 and T32 that were read (slacks, power,
 clock latency and skew, IR drop, placed cells, coverage and mutants); their databases went with that machine.
 Release 1.5's P33 and T35 repeated every figure of P31's and T33's record, and P34 and T36 rebuilt P33 and T35
-byte for byte in both final databases. Release 1.6's P36 and T38 have not been repeated.
+byte for byte in both final databases. Release 1.6's P37 and T39, `make signoff` of commit 6ac9675, repeated
+P36 and T38 byte for byte in both final databases, and their GDS files differ only in their timestamps.
 
 ## Hand-off views
 
